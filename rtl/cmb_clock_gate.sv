@@ -1,0 +1,20 @@
+// ----------------------------------------------------------------------------
+// cmb_clock_gate.sv
+// Integrated clock gate with scan enable
+// ----------------------------------------------------------------------------
+
+module cmb_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .ENA  (enable),
+    .SE   (scan_en),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule
