@@ -27,7 +27,8 @@ Clock          Frequency   Ports timed
 
 Each domain has an active-low reset input (``host_rst_n``, ``core_rst_n``,
 ``fab_rst_n``) that may assert and release at any time, asynchronously to every
-clock. A reset pulse must be at least two cycles of its own domain's clock long.
+clock. A reset pulse must be at least two cycles of its own domain's clock long
+and at least 1.5 ns.
 A longer pulse may end at any time. The effects of a reset are given in
 section 9.
 
@@ -141,9 +142,9 @@ A read that hits in every line, with no other traffic in the cache and
 ``host_cpl_ready`` held at 1, sends its first beat no later than 16 core_clk
 cycles plus 7 host_clk cycles after its transfer on ``host_req_``.
 
-Back-to-back reads that hit, of 512, 64 or 32 bytes each, with
-``host_cpl_ready`` held at 1, leave one beat in every host_clk cycle in the
-steady state.
+Back-to-back reads that hit, of 512, 64 or 32 bytes each, naturally aligned
+to their size, with ``host_cpl_ready`` held at 1, leave one beat in every
+host_clk cycle in the steady state.
 
 5. AXI4 read port
 =================
@@ -262,9 +263,11 @@ STATUS.IDLE is 1. A write at any other time gets the ERROR response and
 changes nothing. WIN_SIZE values above 0x100000 are written as 0x100000.
 
 STATUS.IDLE is 1 only when the cache is disabled, the core has seen the
-disable, and no request, miss or fill is in flight. A write of 0 to
-CTRL.ENABLE clears STATUS.IDLE at once. STATUS.ENABLED is the enable as the
-core last saw it.
+disable, and no request, miss or fill is in flight. A write of CTRL clears
+STATUS.IDLE at once, and IDLE is set no earlier than eight fabric cycles after
+the last CTRL write. STATUS.ENABLED is the enable as the core last saw it.
+A write to STATUS, HITS, MISSES or MERGES gets the ERROR response. A SNAPSHOT
+write while a copy is under way is ignored and gets OKAY.
 
 HITS, MISSES and MERGES read the copy made by the last SNAPSHOT write. The
 counters themselves count in the core domain and wrap at 2^32. A copy
@@ -333,19 +336,24 @@ Port               Bits   Meaning
 ``sp_req_notify``  1      1 for a write-notify, 0 for a read
 ``sp_req_line``    23     {tag[17:0], set[4:0]}
 ``sp_req_slot``    8      Reorder-buffer slot of the line (reads)
+``sp_req_beats``   2      Beats of the line that the read needs, bit *b* for beat *b*
 ``sp_req_meta``    32     Carried to the return unchanged (reads)
 =================  =====  ==========================================================
 
 10.2 Line returns (core)
 ------------------------
 
-``sp_ret_avail`` is 1 when the slice can send a line's beat 0 in the cycle
-after a grant and its beat 1 in the cycle after that. The top raises
+The slice returns only the beats that a read needs. ``sp_ret_avail`` is 1
+when the slice can send its next line's first beat in the cycle after a grant
+and, where the line has two beats, the second in the cycle after that.
+``sp_ret_two`` is 1 when that line has two beats. The top raises
 ``sp_ret_grant`` for one cycle, only when ``sp_ret_avail`` is 1 and never in
 two consecutive cycles for one slice. With a grant in cycle *g*, the slice
-drives beat 0 with ``sp_ret_valid`` in cycle *g+1* and beat 1 in *g+2*, with
-``sp_ret_beat``, ``sp_ret_slot``, ``sp_ret_meta`` and ``sp_ret_error``.
-``sp_ret_avail`` in cycle *g+1* already counts the granted line. The grant
+drives the first beat with ``sp_ret_valid`` in cycle *g+1* and the second, if
+any, in *g+2*, with ``sp_ret_beat``, ``sp_ret_slot``, ``sp_ret_meta`` and
+``sp_ret_error``. ``sp_ret_avail`` and ``sp_ret_two`` in cycle *g+1* already
+count the granted line. Another slice may be granted so that its first beat
+follows directly. The grant
 input drives the enable of the return register, which is the one input of the
 slice that is not registered first.
 
