@@ -1,0 +1,120 @@
+=============================
+CMB read cache: design review
+=============================
+
+The plan of the CMB read cache was reviewed twice, by reviewers who had only
+the requirements and the plan. They worked concrete cases through it and
+reported the faults they could show. Findings R1 to R11 come from the first
+review and S1 to S5 from the second. Each was fixed in the specification, and
+the table gives the failing case, its severity, the fix, and the test or run
+that covers it. Bench runs are runs of the top-level
+testbench ``tb/cmb_cache_tb.sv``, chosen with ``+test=NAME``, and the two
+Murphi models run with ``make model``.
+
+====  ========================================  ========  ========================================  ==================================
+No.   Failing case                              Severity  Fix                                       Covered by
+====  ========================================  ========  ========================================  ==================================
+R1    Back-to-back 512-byte hits. The return    High      The return net grants both beats of a     ``+test=workload`` (512 bytes,
+      chain sent beats of different lines in              line together. Slots are written and      staggered slices)
+      runs, so several writes went to one                 read whole. A line that makes up the
+      reorder macro while completion reads had            next piece of its request bypasses the
+      to alternate. About 0.64 beats per core             buffer.
+      cycle, 72% of the goal.
+
+R2    The host writes line X and then reads     High      The transaction layer presents no read    ``+test=notify``,
+      it. The notify comes only when the write            to the window until the notify of every   ``model/cmb_messages.m``
+      is visible, about 300 ns later, and the             earlier write has been accepted. A
+      read hits the old line in between.                  notify and a read in one cycle are
+                                                          ordered notify first.
+
+R3    Back-to-back 32-byte hits. The            Medium    A request within one line carries its     ``+test=workload`` (64 and 32
+      single-port per-tag macro took one write            completion fields with the line and       bytes)
+      and one read per request, at most 0.56              skips the per-tag macro. The rate is the
+      requests per host cycle.                            lowest of the 512, 64 and 32-byte runs.
+
+R4    A miss is in flight when software         High      Disabling makes every busy miss entry     ``+test=window``,
+      disables the cache, moves the window and            stale. Window and base registers take     ``model/cmb_messages.m``
+      NoC base, and enables it again. The old             writes only while disabled and idle, and
+      fill returns after the invalidate and               answer ERROR otherwise.
+      installs old data under the new window.
+
+R5    A host or core reset alone reset the      High      The core reads base and size as           ``+test=reset_host``,
+      core's copy of the window while the                 quasi-static values qualified by the      ``+test=reset_core`` (first access
+      registers still read enabled, so every              enable, which crosses through a           after the reset)
+      later read completed Unsupported                    synchronizer and is seen again after the
+      Request.                                            release.
+
+R6    A fabric reset dropped                    High      Handshake state resets only with its own  ``+test=reset_host``,
+      ``host_cpl_valid`` in the middle of a               port's reset. A started piece is          ``+test=reset_core``,
+      completion, and a core reset dropped                finished with poisoned beats. A           ``+test=reset_fab``, with protocol
+      ``axi_arvalid`` before ``axi_arready``.             presented AR stays until accepted.        assertions on every port
+
+R7    A 512-byte read has sent lines 0 to 3     High      Status is kept per slot. The first line   ``+test=errors`` (first, middle
+      when line 4 returns SLVERR. Status was              with an error ends the request with one   and last line, either beat),
+      kept per request, and one beat of a line            Completer Abort beat. A fill is used      ``model/cmb_slice_pipe.m``
+      could bypass before the other returned              only once both beats have returned.
+      an error.
+
+R8    A core reset let two requests in before   Medium    Ports close at once on any reset behind   ``+test=reset_host``,
+      ``host_req_ready`` fell. An AHB write               them, and logic enters reset eight        ``+test=reset_core``,
+      just after ``fab_rst_n`` rose was lost.             cycles later. Ports open only when every  ``+test=reset_fab`` (a transfer
+                                                          domain is out of reset. AHB after reset   offered in every cycle around
+                                                          as in S5.                                 entry and release)
+
+R9    The clock branch to a macro pair crossed  High      Each macro pair has a clock buffer in     Clock-slew and macro-lead report
+      the slice on M7 unbuffered, about 76 um,            its strip. The lead over the macro-edge   per corner, not run yet
+      giving about 65 ps of slew at the outer             registers is held between 25 ps at FF
+      clock pin against a 60 ps limit, and                and 100 ps at SS, measured at every
+      less lead at FF.                                    corner.
+
+R10   Macros turned by 90 degrees had their M4  Medium    Replaced by the fix of S3. Upright        Supply-connection check of the top
+      supply stripes parallel to M5, and a 5.4            macros have horizontal stripes, which     grid, not run yet
+      um M5 strap pitch missed the VDD stripes            the top's vertical M5 straps cross.
+      of about one macro in four.
+
+R11   About 150 to 170 mW on 0.127 mm2, fed     Medium    The 3% is split 2.0% to the top and 1.0%  IR-drop runs of both levels, not
+      from points at a 50 um bump pitch,                  to the slice. The integration notes       run yet
+      dropped about 2.0 to 2.2% across the top            state the top's sources.
+      against a 1.5% share, while the slice
+      dropped about 0.2%.
+
+S1    Two tags each read 512 aligned bytes.     High      Completions leave in 128-byte pieces,     ``+test=misses``,
+      The first tag's line 0 hits and                     each started only when all its lines      ``+test=errors``,
+      bypasses, its line 1 misses, and the                have returned and sent without another    ``model/cmb_messages.m``
+      second tag's line 0 leaves next. The                request's beat inside. ``sop`` and
+      first completion is 64 bytes, a split               ``eop`` mark a piece. Only a line that
+      PCIe forbids except at 128-byte                     is a whole piece bypasses.
+      boundaries. An error on line 1 gives the
+      same split.
+
+S2    ``core_rst_n`` is low for 8.5 ns in       High      Each domain synchronizes all three        ``+test=reset_core``,
+      mid-traffic. The core enters reset after            resets and holds the request until all    ``+test=reset_host``,
+      7.1 ns, the fabric would need 10 ns and             three report their logic in reset. A      ``+test=reset_fab`` (minimum-width
+      sees the release first, so only the core            pulse lasts at least two cycles of its    pulses in mid-traffic)
+      ends of the slice queues reset and stale            own clock and 1.5 ns.
+      pointers give false fills and reads.
+
+S3    The slice macros were turned by 90        High      Only R0, R180, MX and MY are used. Each   Macro-orientation check of the
+      degrees, which a FinFET process cannot              pair stands upright beyond the slice's    placed top, not run yet
+      build, while placement, DRC and LVS on              macro edge, pin edges facing a 26 um
+      the abstracts would still pass.                     strip.
+
+S4    The cache is enabled and quiet. Software  High      A CTRL write clears IDLE at once. IDLE    ``+test=window``
+      disables it and at once writes a new NoC            is set again only after the core reports
+      base, accepted because IDLE still reads             the disable seen and nothing in flight,
+      1, while a read past the splitter misses            and no earlier than eight fabric cycles
+      and its AR uses the new base. Wrong data            after the write. Reads while disabled
+      returns with success status. Reads while            complete with Unsupported Request.
+      disabled had no outcome.
+
+S5    ``fab_rst_n`` rises and the master        Medium    The address phase is captured in flops    ``+test=reset_fab`` (AHB write in
+      writes the window base in the first                 without reset, and ``ahb_hreadyout`` is   the first cycle after release)
+      fabric cycle. The registers are still in            held low in the data phase until the
+      reset with ``ahb_hreadyout`` high, and              registers leave reset. No wait after
+      the write is lost.                                  reset is asked of the master.
+====  ========================================  ========  ========================================  ==================================
+
+The first review also counted about 930 wires at the west end of the spine
+band against about 1,130 usable M4 and M6 tracks. The band is congested there
+but does not fail, and its height is left to the global-route runs of the
+floorplan (specification, section 8.4).
