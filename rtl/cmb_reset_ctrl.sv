@@ -52,6 +52,7 @@ module cmb_reset_ctrl (
     logic [DOMAINS-1:0]            raw_seen_n;
     logic [DOMAINS-1:0]            trst_seen;
     logic [DOMAINS-1:0]            trst_seen_last;
+    logic [DOMAINS-1:0]            trst_was_seen;
     logic                          request;
     logic                          other_entered;
     logic                          all_in_reset;
@@ -89,7 +90,7 @@ module cmb_reset_ctrl (
 
     assign request       = ~&raw_seen_n;
     assign other_entered = |(trst_seen & ~trst_seen_last & ~OWN);
-    assign all_in_reset  = &trst_seen;
+    assign all_in_reset  = &(trst_was_seen | trst_seen);
 
     // Request latch
     always_ff @(posedge domain_clk[d]) begin
@@ -110,8 +111,18 @@ module cmb_reset_ctrl (
 
     assign traffic_rst[d] = entry_line[ENTRY_WAIT-1];
 
-    // The barrier counts only after the last request and the last entry of
-    // another domain, so a pulse during release is never left half done.
+    // Each domain's traffic reset must have been seen at least once since the
+    // last request. A sticky record, rather than all three at once, keeps a
+    // domain with a much faster clock from leaving before a slow one sees it.
+    always_ff @(posedge domain_clk[d]) begin
+      if (request | release_now) begin
+        trst_was_seen <= '0;
+      end else begin
+        trst_was_seen <= trst_was_seen | trst_seen;
+      end
+    end
+
+    // Barrier
     always_ff @(posedge domain_clk[d]) begin
       if (request | other_entered | release_now | ~traffic_rst[d]) begin
         barrier_met <= 1'b0;
