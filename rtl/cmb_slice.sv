@@ -70,4 +70,315 @@ module cmb_slice
   output logic [1:0]                 scan_out
 );
 
+  logic                       core_rst_q;
+  logic                       fab_rst_q;
+
+  logic                       head_valid;
+  logic                       head_notify;
+  logic [SLICE_LINE_BITS-1:0] head_line;
+  logic [SLOT_BITS-1:0]       head_slot;
+  logic [META_BITS-1:0]       head_meta;
+  logic                       pop;
+  logic                       queue_empty;
+
+  logic [WAYS-1:0]            look_hit;
+  logic [WAYS-1:0]            look_pending;
+  logic [WAY_BITS-1:0]        look_victim_start;
+  logic                       tag_wr_en;
+  logic [SET_BITS-1:0]        tag_wr_set;
+  logic [WAY_BITS-1:0]        tag_wr_way;
+  logic                       tag_wr_valid;
+  logic                       tag_wr_pending;
+  logic                       tag_wr_tag_en;
+  logic [TAG_BITS-1:0]        tag_wr_tag;
+  logic                       tag_clear;
+
+  logic [MISS_ENTRIES-1:0]    look_match;
+  logic [MISS_ENTRIES-1:0]    entry_busy;
+  logic [MISS_ENTRIES-1:0]    entry_stale;
+  logic [MISS_ENTRIES-1:0]    entry_done;
+  logic [MISS_ENTRIES-1:0]    entry_full;
+  logic                       free_any;
+  logic [ENTRY_BITS-1:0]      free_index;
+  logic                       alloc;
+  logic [SLICE_LINE_BITS-1:0] alloc_line;
+  logic [WAY_BITS-1:0]        alloc_way;
+  logic                       alloc_stale;
+  logic                       merge;
+  logic [MISS_ENTRIES-1:0]    merge_entry;
+  logic [SLOT_BITS-1:0]       reader_slot;
+  logic [META_BITS-1:0]       reader_meta;
+  logic                       mark_stale;
+  logic [MISS_ENTRIES-1:0]    mark_entry;
+  logic                       stale_all;
+  logic [MISS_ENTRIES-1:0]    fill_entry;
+  logic                       set_done;
+  logic                       release_entry;
+  logic [1:0]                 read_reader;
+  logic [SET_BITS-1:0]        read_set;
+  logic [WAY_BITS-1:0]        read_way;
+  logic [2:0]                 read_count;
+  logic [SLOT_BITS-1:0]       read_slot;
+  logic [META_BITS-1:0]       read_meta;
+
+  logic                       done_valid;
+  logic [ENTRY_BITS-1:0]      done_entry;
+  logic                       done_error;
+  logic                       done_pop;
+  logic                       buffer_beat;
+  logic [BEAT_BITS-1:0]       buffer_data;
+
+  logic                       ar_push;
+  logic [SLICE_LINE_BITS-1:0] ar_line;
+  logic [ENTRY_BITS-1:0]      ar_entry;
+  logic                       ar_ready;
+
+  logic                       ret_reserve;
+  logic [SLOT_BITS-1:0]       ret_slot;
+  logic [META_BITS-1:0]       ret_meta;
+  logic                       ret_error;
+  logic                       ret_room;
+  logic                       ret_empty;
+
+  logic                       pipe_idle;
+  logic                       idle_q;
+
+  // ---------------------------------------------------------------------------
+  // Resets, registered at the edge
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk) begin
+    core_rst_q <= core_rst;
+  end
+
+  always_ff @(posedge fab_clk) begin
+    fab_rst_q <= fab_rst;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Units
+  // ---------------------------------------------------------------------------
+
+  cmb_slice_inq u_inq (
+    .clk         (core_clk),
+    .rst         (core_rst_q),
+    .req_valid   (sp_req_valid),
+    .req_notify  (sp_req_notify),
+    .req_line    (sp_req_line),
+    .req_slot    (sp_req_slot),
+    .req_meta    (sp_req_meta),
+    .req_credit  (sp_req_credit),
+    .head_valid  (head_valid),
+    .head_notify (head_notify),
+    .head_line   (head_line),
+    .head_slot   (head_slot),
+    .head_meta   (head_meta),
+    .pop         (pop),
+    .empty       (queue_empty)
+  );
+
+  cmb_slice_tags u_tags (
+    .clk               (core_clk),
+    .rst               (core_rst_q),
+    .scan_en           (scan_en),
+    .look_tag          (head_line[SLICE_LINE_BITS-1:SET_BITS]),
+    .look_set          (head_line[SET_BITS-1:0]),
+    .look_hit          (look_hit),
+    .look_pending      (look_pending),
+    .look_victim_start (look_victim_start),
+    .wr_en             (tag_wr_en),
+    .wr_set            (tag_wr_set),
+    .wr_way            (tag_wr_way),
+    .wr_valid          (tag_wr_valid),
+    .wr_pending        (tag_wr_pending),
+    .wr_tag_en         (tag_wr_tag_en),
+    .wr_tag            (tag_wr_tag),
+    .clear_valid       (tag_clear)
+  );
+
+  cmb_slice_miss u_miss (
+    .clk           (core_clk),
+    .rst           (core_rst_q),
+    .scan_en       (scan_en),
+    .look_line     (head_line),
+    .look_match    (look_match),
+    .busy          (entry_busy),
+    .stale         (entry_stale),
+    .done          (entry_done),
+    .full          (entry_full),
+    .free_any      (free_any),
+    .free_index    (free_index),
+    .alloc         (alloc),
+    .alloc_line    (alloc_line),
+    .alloc_way     (alloc_way),
+    .alloc_stale   (alloc_stale),
+    .merge         (merge),
+    .merge_entry   (merge_entry),
+    .reader_slot   (reader_slot),
+    .reader_meta   (reader_meta),
+    .mark_stale    (mark_stale),
+    .mark_entry    (mark_entry),
+    .stale_all     (stale_all),
+    .fill_entry    (fill_entry),
+    .set_done      (set_done),
+    .release_entry (release_entry),
+    .read_reader   (read_reader),
+    .read_set      (read_set),
+    .read_way      (read_way),
+    .read_count    (read_count),
+    .read_slot     (read_slot),
+    .read_meta     (read_meta)
+  );
+
+  cmb_slice_pipe u_pipe (
+    .clk               (core_clk),
+    .rst               (core_rst_q),
+    .scan_en           (scan_en),
+    .cfg_enable        (sp_cfg_enable),
+    .head_valid        (head_valid),
+    .head_notify       (head_notify),
+    .head_line         (head_line),
+    .head_slot         (head_slot),
+    .head_meta         (head_meta),
+    .pop               (pop),
+    .look_hit          (look_hit),
+    .look_pending      (look_pending),
+    .look_victim_start (look_victim_start),
+    .tag_wr_en         (tag_wr_en),
+    .tag_wr_set        (tag_wr_set),
+    .tag_wr_way        (tag_wr_way),
+    .tag_wr_valid      (tag_wr_valid),
+    .tag_wr_pending    (tag_wr_pending),
+    .tag_wr_tag_en     (tag_wr_tag_en),
+    .tag_wr_tag        (tag_wr_tag),
+    .tag_clear         (tag_clear),
+    .look_match        (look_match),
+    .entry_stale       (entry_stale),
+    .entry_done        (entry_done),
+    .entry_full        (entry_full),
+    .free_any          (free_any),
+    .free_index        (free_index),
+    .alloc             (alloc),
+    .alloc_line        (alloc_line),
+    .alloc_way         (alloc_way),
+    .alloc_stale       (alloc_stale),
+    .merge             (merge),
+    .merge_entry       (merge_entry),
+    .reader_slot       (reader_slot),
+    .reader_meta       (reader_meta),
+    .mark_stale        (mark_stale),
+    .mark_entry        (mark_entry),
+    .stale_all         (stale_all),
+    .fill_entry        (fill_entry),
+    .set_done          (set_done),
+    .release_entry     (release_entry),
+    .read_reader       (read_reader),
+    .read_set          (read_set),
+    .read_way          (read_way),
+    .read_count        (read_count),
+    .read_slot         (read_slot),
+    .read_meta         (read_meta),
+    .done_valid        (done_valid),
+    .done_entry        (done_entry),
+    .done_error        (done_error),
+    .done_pop          (done_pop),
+    .buffer_beat       (buffer_beat),
+    .buffer_data       (buffer_data),
+    .ar_push           (ar_push),
+    .ar_line           (ar_line),
+    .ar_entry          (ar_entry),
+    .ar_ready          (ar_ready),
+    .ret_reserve       (ret_reserve),
+    .ret_slot          (ret_slot),
+    .ret_meta          (ret_meta),
+    .ret_error         (ret_error),
+    .ret_room          (ret_room),
+    .mem0_ce           (mem0_ce),
+    .mem0_we           (mem0_we),
+    .mem0_addr         (mem0_addr),
+    .mem0_wdata        (mem0_wdata),
+    .mem1_ce           (mem1_ce),
+    .mem1_we           (mem1_we),
+    .mem1_addr         (mem1_addr),
+    .mem1_wdata        (mem1_wdata),
+    .evt_hit           (sp_evt_hit),
+    .evt_miss          (sp_evt_miss),
+    .evt_merge         (sp_evt_merge),
+    .idle              (pipe_idle)
+  );
+
+  cmb_slice_fill u_fill (
+    .fab_clk     (fab_clk),
+    .fab_rst     (fab_rst_q),
+    .core_clk    (core_clk),
+    .core_rst    (core_rst_q),
+    .scan_en     (scan_en),
+    .fill_valid  (sp_fill_valid),
+    .fill_entry  (sp_fill_entry),
+    .fill_last   (sp_fill_last),
+    .fill_error  (sp_fill_error),
+    .fill_data   (sp_fill_data),
+    .done_valid  (done_valid),
+    .done_entry  (done_entry),
+    .done_error  (done_error),
+    .done_pop    (done_pop),
+    .read_entry  (fill_entry),
+    .read_beat   (buffer_beat),
+    .read_data   (buffer_data)
+  );
+
+  cmb_slice_mreq u_mreq (
+    .core_clk   (core_clk),
+    .core_rst   (core_rst_q),
+    .fab_clk    (fab_clk),
+    .fab_rst    (fab_rst_q),
+    .push       (ar_push),
+    .push_line  (ar_line),
+    .push_entry (ar_entry),
+    .push_ready (ar_ready),
+    .ar_valid   (sp_ar_valid),
+    .ar_ready   (sp_ar_ready),
+    .ar_line    (sp_ar_line),
+    .ar_entry   (sp_ar_entry)
+  );
+
+  cmb_slice_ret u_ret (
+    .clk           (core_clk),
+    .rst           (core_rst_q),
+    .scan_en       (scan_en),
+    .reserve       (ret_reserve),
+    .reserve_slot  (ret_slot),
+    .reserve_meta  (ret_meta),
+    .reserve_error (ret_error),
+    .room          (ret_room),
+    .mem0_rdata    (mem0_rdata),
+    .mem1_rdata    (mem1_rdata),
+    .ret_avail     (sp_ret_avail),
+    .ret_grant     (sp_ret_grant),
+    .ret_valid     (sp_ret_valid),
+    .ret_beat      (sp_ret_beat),
+    .ret_data      (sp_ret_data),
+    .ret_slot      (sp_ret_slot),
+    .ret_meta      (sp_ret_meta),
+    .ret_error     (sp_ret_error),
+    .empty         (ret_empty)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Idle
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_q) begin
+      idle_q <= 1'b1;
+    end else begin
+      idle_q <= queue_empty & pipe_idle & ~|entry_busy & ret_empty;
+    end
+  end
+
+  assign sp_cfg_idle = idle_q;
+
+  // Scan chains are stitched by the flow
+  assign scan_out = '0;
+
 endmodule
