@@ -353,9 +353,10 @@ drives the first beat with ``sp_ret_valid`` in cycle *g+1* and the second, if
 any, in *g+2*, with ``sp_ret_beat``, ``sp_ret_slot``, ``sp_ret_meta`` and
 ``sp_ret_error``. ``sp_ret_avail`` and ``sp_ret_two`` in cycle *g+1* already
 count the granted line. Another slice may be granted so that its first beat
-follows directly. The grant
-input drives the enable of the return register, which is the one input of the
-slice that is not registered first.
+follows directly. Two inputs are not registered first. ``sp_ret_grant``
+drives the enable of the return register, and ``sp_ar_ready`` the AR valid
+register, through one gate each, because a sender cannot wait a cycle for a
+registered ready.
 
 10.3 Miss reads and fills (fabric)
 ----------------------------------
@@ -379,4 +380,4 @@ The slice drives the two data macros through ``mem0_*`` and ``mem1_*`` from
 flops and captures ``mem0_rdata`` and ``mem1_rdata`` in flops in the cycle
 after the read. Beat *b* of way *w*, set *s* is at address {w, s, b}, bytes 0
 to 15 of the beat in ``mem0`` and bytes 16 to 31 in ``mem1``. Chip enables are
-0 while ``scan_en`` is 1.
+0 while ``scan_en`` is 1, through one gate after their flops.
