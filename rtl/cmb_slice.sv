@@ -17,11 +17,13 @@ module cmb_slice
   input  logic                       sp_req_notify,
   input  logic [SLICE_LINE_BITS-1:0] sp_req_line,
   input  logic [SLOT_BITS-1:0]       sp_req_slot,
+  input  logic [1:0]                 sp_req_beats,
   input  logic [META_BITS-1:0]       sp_req_meta,
   output logic                       sp_req_credit,
 
   // Line returns
   output logic                       sp_ret_avail,
+  output logic                       sp_ret_two,
   input  logic                       sp_ret_grant,
   output logic                       sp_ret_valid,
   output logic                       sp_ret_beat,
@@ -77,6 +79,7 @@ module cmb_slice
   logic                       head_notify;
   logic [SLICE_LINE_BITS-1:0] head_line;
   logic [SLOT_BITS-1:0]       head_slot;
+  logic [1:0]                 head_beats;
   logic [META_BITS-1:0]       head_meta;
   logic                       pop;
   logic                       queue_empty;
@@ -107,6 +110,7 @@ module cmb_slice
   logic                       merge;
   logic [MISS_ENTRIES-1:0]    merge_entry;
   logic [SLOT_BITS-1:0]       reader_slot;
+  logic [1:0]                 reader_beats;
   logic [META_BITS-1:0]       reader_meta;
   logic                       mark_stale;
   logic [MISS_ENTRIES-1:0]    mark_entry;
@@ -119,6 +123,7 @@ module cmb_slice
   logic [WAY_BITS-1:0]        read_way;
   logic [2:0]                 read_count;
   logic [SLOT_BITS-1:0]       read_slot;
+  logic [1:0]                 read_beats;
   logic [META_BITS-1:0]       read_meta;
 
   logic                       done_valid;
@@ -135,6 +140,7 @@ module cmb_slice
 
   logic                       ret_reserve;
   logic [SLOT_BITS-1:0]       ret_slot;
+  logic [1:0]                 ret_beats;
   logic [META_BITS-1:0]       ret_meta;
   logic                       ret_error;
   logic                       ret_room;
@@ -166,12 +172,14 @@ module cmb_slice
     .req_notify  (sp_req_notify),
     .req_line    (sp_req_line),
     .req_slot    (sp_req_slot),
+    .req_beats   (sp_req_beats),
     .req_meta    (sp_req_meta),
     .req_credit  (sp_req_credit),
     .head_valid  (head_valid),
     .head_notify (head_notify),
     .head_line   (head_line),
     .head_slot   (head_slot),
+    .head_beats  (head_beats),
     .head_meta   (head_meta),
     .pop         (pop),
     .empty       (queue_empty)
@@ -215,6 +223,7 @@ module cmb_slice
     .merge         (merge),
     .merge_entry   (merge_entry),
     .reader_slot   (reader_slot),
+    .reader_beats  (reader_beats),
     .reader_meta   (reader_meta),
     .mark_stale    (mark_stale),
     .mark_entry    (mark_entry),
@@ -227,6 +236,7 @@ module cmb_slice
     .read_way      (read_way),
     .read_count    (read_count),
     .read_slot     (read_slot),
+    .read_beats    (read_beats),
     .read_meta     (read_meta)
   );
 
@@ -239,6 +249,7 @@ module cmb_slice
     .head_notify       (head_notify),
     .head_line         (head_line),
     .head_slot         (head_slot),
+    .head_beats        (head_beats),
     .head_meta         (head_meta),
     .pop               (pop),
     .look_hit          (look_hit),
@@ -265,6 +276,7 @@ module cmb_slice
     .merge             (merge),
     .merge_entry       (merge_entry),
     .reader_slot       (reader_slot),
+    .reader_beats      (reader_beats),
     .reader_meta       (reader_meta),
     .mark_stale        (mark_stale),
     .mark_entry        (mark_entry),
@@ -277,6 +289,7 @@ module cmb_slice
     .read_way          (read_way),
     .read_count        (read_count),
     .read_slot         (read_slot),
+    .read_beats        (read_beats),
     .read_meta         (read_meta),
     .done_valid        (done_valid),
     .done_entry        (done_entry),
@@ -290,6 +303,7 @@ module cmb_slice
     .ar_ready          (ar_ready),
     .ret_reserve       (ret_reserve),
     .ret_slot          (ret_slot),
+    .ret_beats         (ret_beats),
     .ret_meta          (ret_meta),
     .ret_error         (ret_error),
     .ret_room          (ret_room),
@@ -348,12 +362,14 @@ module cmb_slice
     .scan_en       (scan_en),
     .reserve       (ret_reserve),
     .reserve_slot  (ret_slot),
+    .reserve_beats (ret_beats),
     .reserve_meta  (ret_meta),
     .reserve_error (ret_error),
     .room          (ret_room),
     .mem0_rdata    (mem0_rdata),
     .mem1_rdata    (mem1_rdata),
     .ret_avail     (sp_ret_avail),
+    .ret_two       (sp_ret_two),
     .ret_grant     (sp_ret_grant),
     .ret_valid     (sp_ret_valid),
     .ret_beat      (sp_ret_beat),

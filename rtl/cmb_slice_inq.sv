@@ -14,6 +14,7 @@ module cmb_slice_inq
   input  logic                       req_notify,
   input  logic [SLICE_LINE_BITS-1:0] req_line,
   input  logic [SLOT_BITS-1:0]       req_slot,
+  input  logic [1:0]                 req_beats,
   input  logic [META_BITS-1:0]       req_meta,
   output logic                       req_credit,
 
@@ -22,13 +23,14 @@ module cmb_slice_inq
   output logic                       head_notify,
   output logic [SLICE_LINE_BITS-1:0] head_line,
   output logic [SLOT_BITS-1:0]       head_slot,
+  output logic [1:0]                 head_beats,
   output logic [META_BITS-1:0]       head_meta,
   input  logic                       pop,
   output logic                       empty
 );
 
   localparam int DEPTH   = REQ_QUEUE_DEPTH;
-  localparam int ENTRY_W = 1 + SLICE_LINE_BITS + SLOT_BITS + META_BITS;
+  localparam int ENTRY_W = 1 + SLICE_LINE_BITS + SLOT_BITS + 2 + META_BITS;
 
   logic               in_valid_q;
   logic [ENTRY_W-1:0] in_entry_q;
@@ -53,7 +55,7 @@ module cmb_slice_inq
   end
 
   always_ff @(posedge clk) begin
-    in_entry_q <= {req_notify, req_line, req_slot, req_meta};
+    in_entry_q <= {req_notify, req_line, req_slot, req_beats, req_meta};
   end
 
   // ---------------------------------------------------------------------------
@@ -110,7 +112,7 @@ module cmb_slice_inq
   assign head_entry = used_q[0] ? queue_q[0] : in_entry_q;
   assign head_valid = used_q[0] | in_valid_q;
 
-  assign {head_notify, head_line, head_slot, head_meta} = head_entry;
+  assign {head_notify, head_line, head_slot, head_beats, head_meta} = head_entry;
 
   assign empty = ~used_q[0] & ~in_valid_q;
 
@@ -124,13 +126,15 @@ module cmb_slice_inq
 
   assign req_credit = credit_q;
 
-  // Credit protocol checks
+  // Request protocol checks
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(in_valid_q && used_after_pop[DEPTH-1]))
         else $error("slice request queue overflow");
       assert (!(pop && !used_q[0]))
         else $error("slice request queue pop while empty");
+      assert (!(req_valid && !req_notify && req_beats == 2'b00))
+        else $error("line read with no beat");
     end
   end
 

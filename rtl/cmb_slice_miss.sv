@@ -34,6 +34,7 @@ module cmb_slice_miss
 
   // Reader written by alloc or merge
   input  logic [SLOT_BITS-1:0]        reader_slot,
+  input  logic [1:0]                  reader_beats,
   input  logic [META_BITS-1:0]        reader_meta,
 
   // Stale marking
@@ -52,6 +53,7 @@ module cmb_slice_miss
   output logic [WAY_BITS-1:0]         read_way,
   output logic [2:0]                  read_count,
   output logic [SLOT_BITS-1:0]        read_slot,
+  output logic [1:0]                  read_beats,
   output logic [META_BITS-1:0]        read_meta
 );
 
@@ -64,6 +66,7 @@ module cmb_slice_miss
   logic [SLICE_LINE_BITS-1:0] entry_line [ENTRIES];
   logic [WAY_BITS-1:0]        entry_way [ENTRIES];
   logic [SLOT_BITS-1:0]       entry_slot [ENTRIES][READERS];
+  logic [1:0]                 entry_beats [ENTRIES][READERS];
   logic [META_BITS-1:0]       entry_meta [ENTRIES][READERS];
 
   logic [ENTRIES-1:0]         free_q;
@@ -195,6 +198,7 @@ module cmb_slice_miss
       logic                 reader_clk;
       logic                 reader_write;
       logic [SLOT_BITS-1:0] slot_q;
+      logic [1:0]           beats_q;
       logic [META_BITS-1:0] meta_q;
 
       if (r == 0) begin : g_first
@@ -211,12 +215,14 @@ module cmb_slice_miss
       );
 
       always_ff @(posedge reader_clk) begin
-        slot_q <= reader_slot;
-        meta_q <= reader_meta;
+        slot_q  <= reader_slot;
+        beats_q <= reader_beats;
+        meta_q  <= reader_meta;
       end
 
-      assign entry_slot[e][r] = slot_q;
-      assign entry_meta[e][r] = meta_q;
+      assign entry_slot[e][r]  = slot_q;
+      assign entry_beats[e][r] = beats_q;
+      assign entry_meta[e][r]  = meta_q;
     end
   end
 
@@ -229,6 +235,7 @@ module cmb_slice_miss
     read_way   = '0;
     read_count = '0;
     read_slot  = '0;
+    read_beats = '0;
     read_meta  = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (fill_entry[e]) begin
@@ -236,6 +243,7 @@ module cmb_slice_miss
         read_way   = read_way | entry_way[e];
         read_count = read_count | count_q[e];
         read_slot  = read_slot | entry_slot[e][read_reader];
+        read_beats = read_beats | entry_beats[e][read_reader];
         read_meta  = read_meta | entry_meta[e][read_reader];
       end
     end

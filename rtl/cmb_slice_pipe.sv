@@ -16,6 +16,7 @@ module cmb_slice_pipe
   input  logic                       head_notify,
   input  logic [SLICE_LINE_BITS-1:0] head_line,
   input  logic [SLOT_BITS-1:0]       head_slot,
+  input  logic [1:0]                 head_beats,
   input  logic [META_BITS-1:0]       head_meta,
   output logic                       pop,
 
@@ -46,6 +47,7 @@ module cmb_slice_pipe
   output logic                       merge,
   output logic [MISS_ENTRIES-1:0]    merge_entry,
   output logic [SLOT_BITS-1:0]       reader_slot,
+  output logic [1:0]                 reader_beats,
   output logic [META_BITS-1:0]       reader_meta,
   output logic                       mark_stale,
   output logic [MISS_ENTRIES-1:0]    mark_entry,
@@ -58,6 +60,7 @@ module cmb_slice_pipe
   input  logic [WAY_BITS-1:0]        read_way,
   input  logic [2:0]                 read_count,
   input  logic [SLOT_BITS-1:0]       read_slot,
+  input  logic [1:0]                 read_beats,
   input  logic [META_BITS-1:0]       read_meta,
 
   // Completed fills
@@ -77,6 +80,7 @@ module cmb_slice_pipe
   // Return buffer
   output logic                       ret_reserve,
   output logic [SLOT_BITS-1:0]       ret_slot,
+  output logic [1:0]                 ret_beats,
   output logic [META_BITS-1:0]       ret_meta,
   output logic                       ret_error,
   input  logic                       ret_room,
@@ -131,6 +135,7 @@ module cmb_slice_pipe
   logic [SET_BITS-1:0]        d_set_q;
   logic [WAY_BITS-1:0]        d_way_q;
   logic [SLOT_BITS-1:0]       d_slot_q;
+  logic [1:0]                 d_beats_q;
   logic [META_BITS-1:0]       d_meta_q;
   logic                       d_error_q;
   logic                       d_last_q;
@@ -171,6 +176,8 @@ module cmb_slice_pipe
   // Macro port
   logic                       mem_start;
   logic                       mem_write;
+  logic                       mem_two;
+  logic                       mem_first;
   logic [WAY_BITS-1:0]        mem_way;
   logic                       second_q;
   logic                       second_write_q;
@@ -228,8 +235,9 @@ module cmb_slice_pipe
   // ---------------------------------------------------------------------------
 
   // A completed fill is written into its way once, and then read back for
-  // each merged reader. The way stays pending until the last read, so it is
-  // never chosen as a victim while readers still need it.
+  // each merged reader, with only the beats of that reader's mask. The way
+  // stays pending until the last read, so it is never chosen as a victim
+  // while readers still need it.
   assign done_pop  = (fill_state_q == FILL_IDLE) & done_valid;
   assign fill_last = ({1'b0, fill_reader_q} + 3'd1) == read_count;
 
@@ -293,6 +301,7 @@ module cmb_slice_pipe
       d_set_q    <= read_set;
       d_way_q    <= read_way;
       d_slot_q   <= read_slot;
+      d_beats_q  <= (fill_state_q == FILL_INSTALL) ? 2'b11 : read_beats;
       d_meta_q   <= read_meta;
       d_error_q  <= fill_error_q;
       d_last_q   <= fill_last;
@@ -302,6 +311,7 @@ module cmb_slice_pipe
       d_tag_q          <= head_line[SLICE_LINE_BITS-1:SET_BITS];
       d_set_q          <= head_line[SET_BITS-1:0];
       d_slot_q         <= head_slot;
+      d_beats_q        <= head_beats;
       d_meta_q         <= head_meta;
       d_error_q        <= 1'b0;
       d_last_q         <= 1'b0;
@@ -384,6 +394,7 @@ module cmb_slice_pipe
   assign merge         = do_merge;
   assign merge_entry   = d_match_q;
   assign reader_slot   = d_slot_q;
+  assign reader_beats  = d_beats_q;
   assign reader_meta   = d_meta_q;
   assign mark_stale    = do_stale;
   assign mark_entry    = d_match_q;
@@ -398,6 +409,7 @@ module cmb_slice_pipe
   // Return line
   assign ret_reserve = do_hit | is_reader;
   assign ret_slot    = d_slot_q;
+  assign ret_beats   = d_beats_q;
   assign ret_meta    = d_meta_q;
   assign ret_error   = is_reader & d_error_q;
 
@@ -405,10 +417,13 @@ module cmb_slice_pipe
   // Macro port
   // ---------------------------------------------------------------------------
 
-  // Beat 0 is addressed in the cycle after the decision and beat 1 in the
-  // next. An error fill is not written.
+  // The first needed beat is addressed in the cycle after the decision and
+  // beat 1 of a two-beat access in the next, so a one-beat read of beat 1
+  // returns as early as one of beat 0. An error fill is not written.
   assign mem_start = do_hit | is_reader | (is_install & ~d_error_q);
   assign mem_write = is_install;
+  assign mem_two   = &d_beats_q;
+  assign mem_first = ~d_beats_q[0];
   assign mem_way   = is_lookup ? hit_way : d_way_q;
 
   always_ff @(posedge clk) begin
@@ -420,7 +435,7 @@ module cmb_slice_pipe
       mem0_we_q      <= 1'b0;
       mem1_we_q      <= 1'b0;
     end else begin
-      second_q       <= mem_start;
+      second_q       <= mem_start & mem_two;
       second_write_q <= mem_start & mem_write;
       mem0_ce_q      <= mem_start | second_q;
       mem1_ce_q      <= mem_start | second_q;
@@ -431,8 +446,8 @@ module cmb_slice_pipe
 
   always_ff @(posedge clk) begin
     if (mem_start) begin
-      mem0_addr_q <= {mem_way, d_set_q, 1'b0};
-      mem1_addr_q <= {mem_way, d_set_q, 1'b0};
+      mem0_addr_q <= {mem_way, d_set_q, mem_first};
+      mem1_addr_q <= {mem_way, d_set_q, mem_first};
     end else if (second_q) begin
       mem0_addr_q[0] <= 1'b1;
       mem1_addr_q[0] <= 1'b1;

@@ -13,6 +13,7 @@ module cmb_slice_ret
   // Line read reservation, with the macro read issued in the same cycle
   input  logic                  reserve,
   input  logic [SLOT_BITS-1:0]  reserve_slot,
+  input  logic [1:0]            reserve_beats,
   input  logic [META_BITS-1:0]  reserve_meta,
   input  logic                  reserve_error,
   output logic                  room,
@@ -23,6 +24,7 @@ module cmb_slice_ret
 
   // Line returns
   output logic                  ret_avail,
+  output logic                  ret_two,
   input  logic                  ret_grant,
   output logic                  ret_valid,
   output logic                  ret_beat,
@@ -37,8 +39,9 @@ module cmb_slice_ret
   // Three lines keep one beat a cycle flowing when the grant comes one cycle
   // after avail: a line is held from its reservation until the cycle after
   // its grant, six cycles in all.
-  localparam int LINES = 3;
-  localparam int DESC_W = SLOT_BITS + META_BITS + 1;
+  localparam int LINES     = 3;
+  localparam int DESC_W    = 2 + SLOT_BITS + META_BITS + 1;
+  localparam int BEATS_LSB = DESC_W - 2;
 
   logic [BEAT_BITS-1:0] rdata_q;
   logic [LINES-1:0]     alloc_q;
@@ -49,7 +52,12 @@ module cmb_slice_ret
   logic                 room_q;
   logic [1:0]           ready_q;
   logic [2:0]           ready_sum;
+  logic                 avail_next;
   logic                 avail_q;
+  logic [LINES-1:0]     line_two;
+  logic [LINES-1:0]     after_next;
+  logic                 two_next;
+  logic                 two_q;
   logic                 granted_q;
   logic                 valid_q;
   logic                 beat_q;
@@ -60,9 +68,11 @@ module cmb_slice_ret
   logic [BEAT_BITS-1:0] beat_data;
   logic [DESC_W-1:0]    line_desc [LINES];
   logic [DESC_W-1:0]    head_desc;
+  logic                 head_first;
   logic [BEAT_BITS-1:0] line_beat [LINES][2];
   logic [BEAT_BITS-1:0] data_q;
   logic [DESC_W-1:0]    out_desc_q;
+  logic                 out_two;
   logic                 data_clk;
   logic                 desc_clk;
 
@@ -120,10 +130,11 @@ module cmb_slice_ret
     );
 
     always_ff @(posedge line_desc_clk) begin
-      desc_q <= {reserve_error, reserve_slot, reserve_meta};
+      desc_q <= {reserve_beats, reserve_error, reserve_slot, reserve_meta};
     end
 
     assign line_desc[k] = desc_q;
+    assign line_two[k]  = &desc_q[BEATS_LSB +: 2];
 
     cmb_clock_gate u_first_gate (
       .clk     (clk),
@@ -138,7 +149,7 @@ module cmb_slice_ret
 
     cmb_clock_gate u_second_gate (
       .clk     (clk),
-      .enable  (token_q[4][k]),
+      .enable  (token_q[4][k] & line_two[k]),
       .scan_en (scan_en),
       .gclk    (second_clk)
     );
@@ -155,10 +166,16 @@ module cmb_slice_ret
   // Avail and head
   // ---------------------------------------------------------------------------
 
-  // A line counts as ready from the cycle its beat 0 is in rdata_q. The line
-  // under grant leaves the count in the cycle after the grant.
-  assign ready_sum = 3'(ready_q) + 3'(|token_q[2]) - 3'(granted_q);
-  assign head_next = granted_q ? {head_q[LINES-2:0], head_q[LINES-1]} : head_q;
+  // A line counts as ready from the cycle its first beat is in rdata_q. The
+  // line under grant leaves the count in the cycle after the grant.
+  assign ready_sum  = 3'(ready_q) + 3'(|token_q[2]) - 3'(granted_q);
+  assign head_next  = granted_q ? {head_q[LINES-2:0], head_q[LINES-1]} : head_q;
+  assign after_next = {head_next[LINES-2:0], head_next[LINES-1]};
+  assign avail_next = ret_grant ? (ready_sum >= 3'd2) : (ready_sum != 3'd0);
+
+  // Beat count of the line that the next grant sends, held at 0 without
+  // avail so that the descriptors need no reset
+  assign two_next = ret_grant ? |(after_next & line_two) : |(head_next & line_two);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -168,15 +185,17 @@ module cmb_slice_ret
       valid_q         <= 1'b0;
       beat_q          <= 1'b0;
       avail_q         <= 1'b0;
+      two_q           <= 1'b0;
       bypass_first_q  <= 1'b0;
       bypass_second_q <= 1'b0;
     end else begin
       ready_q         <= ready_sum[1:0];
       head_q          <= head_next;
       granted_q       <= ret_grant;
-      valid_q         <= ret_grant | granted_q;
-      beat_q          <= granted_q;
-      avail_q         <= ret_grant ? (ready_sum >= 3'd2) : (ready_sum != 3'd0);
+      valid_q         <= ret_grant | (granted_q & out_two);
+      beat_q          <= ret_grant ? head_first : granted_q;
+      avail_q         <= avail_next;
+      two_q           <= avail_next & two_next;
       bypass_first_q  <= |(token_q[2] & head_next);
       bypass_second_q <= |(token_q[3] & head_next);
     end
@@ -186,7 +205,7 @@ module cmb_slice_ret
   // Return register
   // ---------------------------------------------------------------------------
 
-  // A line granted in the cycle its beat 0 reaches rdata_q is sent from
+  // A line granted in the cycle its first beat reaches rdata_q is sent from
   // rdata_q for both beats, and from the buffer otherwise.
   assign bypass = granted_q ? bypass_second_q : bypass_first_q;
 
@@ -201,9 +220,12 @@ module cmb_slice_ret
     end
   end
 
+  // A one-beat line of beat 1 sends beat 1 first
+  assign head_first = ~head_desc[BEATS_LSB];
+
   cmb_clock_gate u_data_gate (
     .clk     (clk),
-    .enable  (ret_grant | granted_q),
+    .enable  (ret_grant | (granted_q & out_two)),
     .scan_en (scan_en),
     .gclk    (data_clk)
   );
@@ -223,11 +245,14 @@ module cmb_slice_ret
     out_desc_q <= head_desc;
   end
 
+  assign out_two = &out_desc_q[BEATS_LSB +: 2];
+
   assign ret_avail = avail_q;
+  assign ret_two   = two_q;
   assign ret_valid = valid_q;
   assign ret_beat  = beat_q;
   assign ret_data  = data_q;
-  assign {ret_error, ret_slot, ret_meta} = out_desc_q;
+  assign {ret_error, ret_slot, ret_meta} = out_desc_q[BEATS_LSB-1:0];
 
   assign empty = (reserved_q == 2'd0) & ~granted_q & ~valid_q;
 
