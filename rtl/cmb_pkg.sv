@@ -20,7 +20,7 @@ package cmb_pkg;
   localparam int SRAM_ADDR_BITS  = 8;
 
   // Miss resources
-  localparam int MISS_ENTRIES    = 8;
+  localparam int MISS_ENTRIES    = 4;
   localparam int ENTRY_BITS      = 4;
   localparam int READERS         = 4;
   localparam int REQ_QUEUE_DEPTH = 4;
