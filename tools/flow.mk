@@ -1,0 +1,277 @@
+# ----------------------------------------------------------------------------
+# flow.mk
+# Synthesis, layout and equivalence targets of both levels
+# ----------------------------------------------------------------------------
+
+BUILD   ?= build
+THREADS ?= 4
+
+# ----------------------------------------------------------------------------
+# Tools and kit
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL   ?= gatesyn
+PNR_TOOL     ?= laypnr
+EQUIV_TOOL   ?= eqcheck
+PICTURE_TOOL ?= openroad
+FLOW_HOME    ?= /opt/orfs/flow
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export NUM_CORES    := $(THREADS)
+
+# Constraints may source the sign-off SDC procedures from their folder
+export SDC_DIR      ?= /opt/signoff
+
+# Versions enter every stage hash, so a new tool reruns its stages
+SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1)
+PNR_VERSION   = $(shell $(PNR_TOOL) --version 2>&1 | head -1)
+EQUIV_VERSION = $(shell $(EQUIV_TOOL) --version 2>&1 | head -1)
+
+FLOW_BUILD := $(abspath $(BUILD))
+SLICE_DIR  := $(FLOW_BUILD)/cmb_slice
+TOP_DIR    := $(FLOW_BUILD)/cmb_cache
+FLOW_LIB   := $(wildcard flow/lib/*.tcl)
+FLOW_TIMER  = /usr/bin/time -f %e -o $(@D)/runtime_s
+FLOW_COMMA := ,
+FLOW_SPACE := $(subst ,, )
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+COMMON_RTL := rtl/cmb_pkg.sv rtl/cmb_sync.sv rtl/cmb_async_fifo.sv rtl/cmb_clock_gate.sv
+SLICE_RTL  := $(COMMON_RTL) $(sort $(wildcard rtl/cmb_slice_*.sv)) rtl/cmb_slice.sv
+TOP_RTL    := $(COMMON_RTL) $(sort $(filter-out $(SLICE_RTL),$(wildcard rtl/cmb_*.sv))) \
+              $(sort $(wildcard rtl/cmb_slice_*.sv)) rtl/cmb_slice.sv
+
+# The functional constraints of each level; a bring-up copy in the build
+# folder stands in until the constraints are written.
+SLICE_SDC ?= $(firstword $(wildcard constraints/cmb_slice.func.sdc) $(BUILD)/flow/cmb_slice.sdc)
+TOP_SDC   ?= $(firstword $(wildcard constraints/cmb_cache.func.sdc) $(BUILD)/flow/cmb_cache.sdc)
+
+# ----------------------------------------------------------------------------
+# Stage hashes
+# ----------------------------------------------------------------------------
+
+# A stage depends on the hash of its inputs' content, the tool version and
+# the thread count, never on their dates: a hash file is rewritten only when
+# its content changes, so an unchanged input reruns nothing.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ $(foreach file,$(filter-out FORCE,$^),sha256sum $(file);) echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(@D) changed"; fi
+endef
+
+# Runs a layout script of one stage; $(1) level, $(2) stage, $(3) variables
+define run_layout
+	@echo "flow: $(1) $(2)"
+	@cd $(CURDIR) && $(3) STAGE_DIR=$(@D) $(FLOW_TIMER) $(PNR_TOOL) -exit flow/$(1)/$(2).tcl > $(@D)/$(2).log 2>&1 \
+	  || { tail -20 $(@D)/$(2).log; rm -f $@; exit 1; }
+	@echo "flow: $(1) $(2) done in $$(cat $(@D)/runtime_s) s"
+endef
+
+.PHONY: FORCE synth-slice synth-top floorplan-slice floorplan-top place-slice place-top \
+        abstract-slice eqcheck-slice picture-slice picture-top flow-slice flow-top
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth-slice: $(SLICE_DIR)/synth/cmb_slice.v
+synth-top: $(TOP_DIR)/synth/cmb_cache.v
+
+$(SLICE_DIR)/synth/inputs.sha: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl FORCE
+	$(call hash_inputs,$(SYNTH_VERSION))
+
+$(SLICE_DIR)/synth/cmb_slice.v: $(SLICE_DIR)/synth/inputs.sha
+	@echo "flow: cmb_slice synthesis"
+	@$(FLOW_TIMER) $(SYNTH_TOOL) tools/synth.tcl cmb_slice $(@D) $(SLICE_SDC) $(THREADS) -- $(SLICE_RTL) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+	@echo "flow: cmb_slice synthesis done in $$(cat $(@D)/runtime_s) s"
+
+$(TOP_DIR)/synth/inputs.sha: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl FORCE
+	$(call hash_inputs,$(SYNTH_VERSION))
+
+$(TOP_DIR)/synth/cmb_cache.v: $(TOP_DIR)/synth/inputs.sha
+	@echo "flow: cmb_cache synthesis"
+	@$(FLOW_TIMER) $(SYNTH_TOOL) tools/synth.tcl cmb_cache $(@D) $(TOP_SDC) $(THREADS) cmb_slice -- $(TOP_RTL) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+	@echo "flow: cmb_cache synthesis done in $$(cat $(@D)/runtime_s) s"
+
+# ----------------------------------------------------------------------------
+# Slice layout
+# ----------------------------------------------------------------------------
+
+SLICE_SETUP := flow/cmb_slice/setup.tcl $(FLOW_LIB)
+
+floorplan-slice: $(SLICE_DIR)/floorplan/floorplan.odb
+place-slice: $(SLICE_DIR)/place/place.odb
+flow-slice: place-slice eqcheck-slice
+
+$(SLICE_DIR)/floorplan/inputs.sha: $(SLICE_DIR)/synth/cmb_slice.v $(SLICE_SDC) $(SLICE_SETUP) \
+                                   flow/cmb_slice/floorplan.tcl flow/cmb_slice/pdn.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+
+$(SLICE_DIR)/floorplan/floorplan.odb: $(SLICE_DIR)/floorplan/inputs.sha
+	$(call run_layout,cmb_slice,floorplan,NETLIST=$(SLICE_DIR)/synth/cmb_slice.v SDC_FILE=$(SLICE_SDC))
+
+$(SLICE_DIR)/place/inputs.sha: $(SLICE_DIR)/floorplan/floorplan.odb $(SLICE_SDC) $(SLICE_SETUP) \
+                               flow/cmb_slice/place.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+
+$(SLICE_DIR)/place/place.odb: $(SLICE_DIR)/place/inputs.sha
+	$(call run_layout,cmb_slice,place,FLOORPLAN_DB=$(SLICE_DIR)/floorplan/floorplan.odb SDC_FILE=$(SLICE_SDC))
+	@cat $(@D)/place.slack.rpt
+
+# Views of the placed slice for the top: its LEF abstract and one Liberty
+# view per corner, each in a session of its own
+SLICE_CORNERS := SS
+SLICE_VIEWS   := $(SLICE_DIR)/abstract/cmb_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_DIR)/abstract/cmb_slice_$(corner).lib)
+
+abstract-slice: $(SLICE_VIEWS)
+
+$(SLICE_DIR)/abstract/views.sdc: $(SLICE_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(SLICE_DIR)/abstract/inputs.sha: $(SLICE_DIR)/place/place.odb $(SLICE_DIR)/abstract/views.sdc $(FLOW_LIB) \
+                                  flow/cmb_slice/abstract.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+
+$(SLICE_DIR)/abstract/cmb_slice_%.lib: $(SLICE_DIR)/abstract/inputs.sha
+	$(call run_layout,cmb_slice,abstract,CORNER=$* LAYOUT_DB=$(SLICE_DIR)/place/place.odb VIEW_SDC=$(SLICE_DIR)/abstract/views.sdc)
+	@mv $(@D)/abstract.log $(@D)/abstract_$*.log
+
+$(SLICE_DIR)/abstract/cmb_slice.lef: $(SLICE_DIR)/abstract/cmb_slice_SS.lib
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Slice equivalence
+# ----------------------------------------------------------------------------
+
+# The placed netlist against the RTL, with scan shift held off and the scan
+# outputs taken off both sides. The checker wants its inputs one folder below
+# its working folder, and no symbolic link on the way.
+EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+            $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))
+EQ_SLICE_NETLIST ?= $(SLICE_DIR)/place/place.v
+
+eqcheck-slice: $(SLICE_DIR)/eqcheck/passed
+
+$(SLICE_DIR)/place/place.v: $(SLICE_DIR)/place/place.odb
+	@test -f $@
+
+$(SLICE_DIR)/eqcheck/inputs.sha: $(EQ_SLICE_NETLIST) $(SLICE_DIR)/synth/cmb_slice.v $(SLICE_RTL) \
+                                 tools/eqcheck/job.yaml.in tools/eqcheck/strip_ports.py FORCE
+	$(call hash_inputs,$(EQUIV_VERSION) $(SYNTH_VERSION) $(THREADS))
+
+$(SLICE_DIR)/eqcheck/passed: $(SLICE_DIR)/eqcheck/inputs.sha
+	@echo "flow: cmb_slice equivalence"
+	@rm -rf $(@D)/in $(@D)/passed $(@D)/eqcheck.work.* && mkdir -p $(@D)/in
+	@$(SYNTH_TOOL) ref --top cmb_slice $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(SLICE_RTL) > $(@D)/ref.log 2>&1 \
+	  || { tail -20 $(@D)/ref.log; exit 1; }
+	@python3 tools/eqcheck/strip_ports.py $(EQ_SLICE_NETLIST) $(@D)/in/netlist.v scan_out
+	@cp -r $(SLICE_DIR)/synth/stages $(@D)/in/stages
+	@sed -e "s|@TOP@|cmb_slice|" -e "s|@CLOCKS@|'core_clk', 'fab_clk'|" -e "s|@THREADS@|$(THREADS)|" \
+	  -e "s|@LIBS@|$(subst $(FLOW_SPACE),$(FLOW_COMMA)$(FLOW_SPACE),$(strip $(foreach lib,$(EQ_LIBS),'$(lib)')))|" \
+	  tools/eqcheck/job.yaml.in > $(@D)/job.yaml
+	@cd $(realpath $(@D)) && $(FLOW_TIMER) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h "Verdict" eqcheck.log run.log | tail -1; \
+	  echo "flow: cmb_slice equivalence exit $$status in $$(cat runtime_s) s"; \
+	  test $$status -eq 0 && touch passed
+
+# ----------------------------------------------------------------------------
+# Top layout
+# ----------------------------------------------------------------------------
+
+TOP_SETUP := flow/cmb_cache/setup.tcl $(FLOW_LIB) $(SLICE_DIR)/abstract/cmb_slice.lef $(SLICE_DIR)/abstract/cmb_slice_SS.lib
+TOP_VIEWS := SLICE_LEF=$(SLICE_DIR)/abstract/cmb_slice.lef SLICE_LIB=$(SLICE_DIR)/abstract/cmb_slice_SS.lib
+
+floorplan-top: $(TOP_DIR)/floorplan/floorplan.odb
+place-top: $(TOP_DIR)/place/place.odb
+flow-top: place-top
+
+$(TOP_DIR)/floorplan/inputs.sha: $(TOP_DIR)/synth/cmb_cache.v $(TOP_SDC) $(TOP_SETUP) \
+                                 flow/cmb_cache/floorplan.tcl flow/cmb_cache/pdn.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+
+$(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan/inputs.sha
+	$(call run_layout,cmb_cache,floorplan,$(TOP_VIEWS) NETLIST=$(TOP_DIR)/synth/cmb_cache.v SDC_FILE=$(TOP_SDC))
+
+$(TOP_DIR)/place/inputs.sha: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) $(TOP_SETUP) flow/cmb_cache/place.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+
+$(TOP_DIR)/place/place.odb: $(TOP_DIR)/place/inputs.sha
+	$(call run_layout,cmb_cache,place,$(TOP_VIEWS) FLOORPLAN_DB=$(TOP_DIR)/floorplan/floorplan.odb SDC_FILE=$(TOP_SDC))
+	@cat $(@D)/place.slack.rpt
+
+# ----------------------------------------------------------------------------
+# Constraint coverage
+# ----------------------------------------------------------------------------
+
+# A placed level fails on an unconstrained endpoint, a port without a delay,
+# a register without a clock, or a constraint whose objects are not found
+.PHONY: check-constraints-slice check-constraints-top
+
+define check_constraints
+	@if grep -E "unconstrained endpoints|missing set_(input|output)_delay|no clock|unclocked" $(1)/place.check.rpt; then \
+	  cat $(1)/place.check.rpt; exit 1; fi
+	@if grep -E "STA-(0363|0366|0367|0471)" $(1)/place.log; then exit 1; fi
+	@echo "flow: every endpoint of $(notdir $(patsubst %/,%,$(dir $(1)))) is constrained and every constraint matches"
+endef
+
+check-constraints-slice: $(SLICE_DIR)/place/place.odb
+	$(call check_constraints,$(SLICE_DIR)/place)
+
+check-constraints-top: $(TOP_DIR)/place/place.odb
+	$(call check_constraints,$(TOP_DIR)/place)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                 $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-case
+
+check-floorplan-slice: $(SLICE_DIR)/place/place.odb check-floorplan-case
+	python3 scripts/check_floorplan.py --def $(SLICE_DIR)/place/place.def \
+	  --floorplan $(SLICE_DIR)/floorplan/floorplan.def --settings $(SLICE_DIR)/place/settings.json \
+	  --lef $(FLOORPLAN_LEFS)
+
+check-floorplan-top: $(TOP_DIR)/place/place.odb check-floorplan-case
+	python3 scripts/check_floorplan.py --def $(TOP_DIR)/place/place.def --settings $(TOP_DIR)/place/settings.json \
+	  --lef $(FLOORPLAN_LEFS) $(SLICE_DIR)/abstract/cmb_slice.lef
+
+# The check has to fail on a layout with a turned memory
+check-floorplan-case:
+	@mkdir -p $(FLOW_BUILD)/flow
+	@if python3 scripts/check_floorplan.py --def tests/cases/rotated_macro.def --lef $(FLOORPLAN_LEFS) \
+	    > $(FLOW_BUILD)/flow/rotated_macro.txt 2>&1; then \
+	  echo "check_floorplan passed a turned memory"; exit 1; fi
+	@grep -q "^macro orientation  *FAIL" $(FLOW_BUILD)/flow/rotated_macro.txt \
+	  || { cat $(FLOW_BUILD)/flow/rotated_macro.txt; echo "check_floorplan missed the turned memory"; exit 1; }
+	@echo "check_floorplan: the turned memory in tests/cases/rotated_macro.def fails as it must"
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Placed layouts for the documents, drawn by OpenROAD's GUI off screen
+picture-slice: $(SLICE_DIR)/place/place.odb
+	@mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_DIR)/place/place.def PICTURE_LEFS= \
+	  PICTURE_FILE=$(CURDIR)/doc/figures/cmb_slice_place.png PICTURE_WIDTH=640 \
+	  $(PICTURE_TOOL) -no_init flow/lib/picture.tcl > $(SLICE_DIR)/place/picture.log 2>&1
+
+picture-top: $(TOP_DIR)/place/place.odb
+	@mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/place/place.def \
+	  PICTURE_LEFS="$(SLICE_DIR)/abstract/cmb_slice.lef $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  PICTURE_FILE=$(CURDIR)/doc/figures/cmb_cache_place.png PICTURE_WIDTH=800 \
+	  $(PICTURE_TOOL) -no_init flow/lib/picture.tcl > $(TOP_DIR)/place/picture.log 2>&1
