@@ -1,0 +1,243 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl
+# Top outline, slices, memories, regions, grid, pins and scan flops
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design cmb_cache
+read_sdc $::env(SDC_FILE)
+set_flow_dont_use
+set_flow_rc
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  set names [lsort -dictionary [lmap inst $found {$inst getName}]]
+  return [lmap name $names {[ord::get_db_block] findInst $name}]
+}
+
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# West to east: host region with the reorder and per-tag memories, four
+# columns of slices, NoC region. South to north: the south row's data
+# memories, the south slices (mirrored), the spine band, the north slices
+# and their data memories.
+lassign [master_size cmb_slice]        slice_width slice_height
+lassign [master_size fakeram_256x128]  data_width  data_height
+lassign [master_size fakeram7_256x256] rob_width   rob_height
+lassign [master_size fakeram_256x64]   tag_width   tag_height
+
+set west_width   70.0
+set east_width   35.0
+set spine_height 45.0
+set channel      5.0
+set strip_width  28.0
+set memory_gap   2.16
+set edge         2.16
+
+set die_width  [expr {$west_width + 4 * $slice_width + 3 * $channel + $east_width}]
+set die_height [expr {2 * ($edge + $data_height + $memory_gap + $slice_height) + $spine_height}]
+set die_width  [expr {ceil($die_width / 0.576) * 0.576}]
+set die_height [expr {ceil($die_height / 0.54) * 0.54}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0.108 0.54 [expr {$die_width - 0.108}] [expr {$die_height - 0.54}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+
+set south_y [expr {$edge + $data_height + $memory_gap}]
+set spine_y [expr {$south_y + $slice_height}]
+set north_y [expr {$spine_y + $spine_height}]
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+
+# u_slice0..3 from west to east in the north row, 4..7 in the south row.
+# The south row is mirrored so that every spine edge faces the spine band.
+set slices [instances_of cmb_slice]
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend column_x [expr {$west_width + $column * ($slice_width + $channel)}]
+}
+set index 0
+foreach slice $slices {
+  set x [lindex $column_x [expr {$index % 4}]]
+  if {$index < 4} {
+    place_macro -macro_name [$slice getName] -location [list $x $north_y] -orientation R0
+  } else {
+    place_macro -macro_name [$slice getName] -location [list $x $south_y] -orientation MX
+  }
+  $slice setPlacementStatus FIRM
+  incr index
+}
+
+# ----------------------------------------------------------------------------
+# Data memories
+# ----------------------------------------------------------------------------
+
+# Each slice's pair stands upright beyond its macro edge, pins facing each
+# other across the strip over the slice's macro pins: the bytes 0-15 memory
+# (mem0) west of the strip, the bytes 16-31 one (mem1) east of it.
+foreach memory [instances_of fakeram_256x128] {
+  set slice ""
+  foreach iterm [[[$memory findITerm "rd_out\[0\]"] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "cmb_slice"} {
+      set slice [$iterm getInst]
+      regexp {^mem([01])_} [[$iterm getMTerm] getName] -> half
+    }
+  }
+  if {$slice eq ""} {
+    error "floorplan: [$memory getName] reads no slice port"
+  }
+  set box    [$slice getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set north  [expr {[$slice getOrient] eq "R0"}]
+  set x [expr {$half == 0 ? $centre - $strip_width / 2 - $data_width : $centre + $strip_width / 2}]
+  if {$north} {
+    set y [expr {double([$box yMax]) / $dbu + $memory_gap}]
+    set orient [expr {$half == 0 ? "MY" : "R0"}]
+  } else {
+    set y [expr {double([$box yMin]) / $dbu - $memory_gap - $data_height}]
+    set orient [expr {$half == 0 ? "R180" : "MX"}]
+  }
+  place_macro -macro_name [$memory getName] -location [list $x $y] -orientation $orient
+  $memory setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Host region memories
+# ----------------------------------------------------------------------------
+
+# Reorder buffer halves in the south-west and north-west corners, the per-tag
+# memory above the southern one, all with their pins facing the host logic
+# to the east.
+lassign [instances_of fakeram7_256x256] rob_south rob_north
+place_macro -macro_name [$rob_south getName] -location [list $edge $edge] -orientation MY
+place_macro -macro_name [$rob_north getName] -location [list $edge [expr {$die_height - $edge - $rob_height}]] -orientation MY
+foreach tag [instances_of fakeram_256x64] {
+  place_macro -macro_name [$tag getName] -location [list $edge [expr {$edge + $rob_height + $memory_gap}]] -orientation MY
+}
+foreach memory [concat [instances_of fakeram7_256x256] [instances_of fakeram_256x64]] {
+  $memory setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Regions and keep-outs
+# ----------------------------------------------------------------------------
+
+# Channels between neighbouring slices hold no top cells
+foreach row_y [list $south_y $north_y] {
+  for {set column 0} {$column < 3} {incr column} {
+    set x [expr {[lindex $column_x $column] + $slice_width}]
+    create_blockage -region [list $x $row_y [expr {$x + $channel}] [expr {$row_y + $slice_height}]]
+  }
+}
+
+# Beyond the slices only the strips between each memory pair take cells:
+# an exclusive region each, for the pair's clock buffer and the repair
+# cells of its nets. The rest of the memory bands stays empty.
+set band_west [lindex $column_x 0]
+set band_east [expr {[lindex $column_x 3] + $slice_width}]
+set bands [list [list 0 $south_y] [list [expr {$north_y + $slice_height}] $die_height]]
+set strips {}
+foreach x [lsort -real $column_x] {
+  lappend strips [expr {$x + $slice_width / 2}]
+}
+foreach band $bands {
+  lassign $band low high
+  set from $band_west
+  foreach centre $strips {
+    create_blockage -region [list $from $low [expr {$centre - $strip_width / 2}] $high]
+    set from [expr {$centre + $strip_width / 2}]
+  }
+  create_blockage -region [list $from $low $band_east $high]
+}
+set strip_index 0
+foreach band $bands {
+  lassign $band low high
+  foreach centre $strips {
+    set name strip_$strip_index
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {int(($centre - $strip_width / 2) * $dbu)}] [expr {int($low * $dbu)}] \
+      [expr {int(($centre + $strip_width / 2) * $dbu)}] [expr {int($high * $dbu)}]
+    odb::dbGroup_create $region $name
+    incr strip_index
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Taps and grid
+# ----------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.08 -halo_width_y 1.08
+
+# Rows under the channel and band keep-outs hold no cells, so no taps either
+set cleared 0
+foreach inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach blockage [$block getBlockages] {
+    set keepout [$blockage getBBox]
+    if {[$box xMin] < [$keepout xMax] && [$box xMax] > [$keepout xMin] &&
+        [$box yMin] < [$keepout yMax] && [$box yMax] > [$keepout yMin]} {
+      odb::dbInst_destroy $inst
+      incr cleared
+      break
+    }
+  }
+}
+puts "floorplan: $cleared taps removed from keep-outs"
+source [file join [file dirname [info script]] pdn.tcl]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Host ports, their clocks, resets and the scan inputs on the west edge of the
+# spine band; the NoC, register and scan output ports on the east edge.
+set west {}
+set east {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_name $port]
+  if {[regexp {^(host_|core_clk|core_rst_n|scan_en|scan_in)} $name]} {
+    lappend west $name
+  } else {
+    lappend east $name
+  }
+}
+set west_low  [expr {$spine_y - 20.0}]
+set west_high [expr {$north_y + 20.0}]
+set_io_pin_constraint -pin_names $west -region left:$west_low-$west_high
+set_io_pin_constraint -pin_names $east -region right:*
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+scan_swap_flops scan_en
+
+write_stage floorplan
+report_design_area > $::env(STAGE_DIR)/floorplan.area.rpt

@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# place.tcl
+# Top placement, scan stitching and placement repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(FLOORPLAN_DB)
+read_sdc $::env(SDC_FILE)
+set_flow_dont_use
+set_flow_rc
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# First placement
+# ----------------------------------------------------------------------------
+
+set density 0.60
+global_placement -density $density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each scan input reaches one slice chain; a top segment goes in between.
+# Segments are cut from the top's flops by position, west to east, and go
+# to the chains in the order of their slices' columns.
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set target ""
+  foreach iterm [$start getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "cmb_slice"} {
+      set target $iterm
+    }
+  }
+  if {$target eq ""} {
+    error "place: scan_in\[$chain\] reaches no slice"
+  }
+  lassign [[$target getInst] getLocation] x y
+  lappend chains [list $x $chain $start $target]
+}
+set chains [lsort -integer -index 1 $chains]
+set chains [lsort -integer -index 0 $chains]
+set parts [scan_partition [scan_flops] $scan_chains]
+foreach entry $chains part $parts {
+  lassign $entry x chain start target
+  set order [scan_order $part $scan_trees $scan_band]
+  scan_connect $chain $order $start $target $slice_first_tree DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -incremental -density $density
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -copy_registers off
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+write_stage place
+write_flow_settings $top_signal_layers $top_clock_layers
+report_stage place 1

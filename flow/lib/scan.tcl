@@ -1,0 +1,252 @@
+# ----------------------------------------------------------------------------
+# scan.tcl
+# Scan flop swap and chain stitching by database edits
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Database access
+# ----------------------------------------------------------------------------
+
+proc scan_net_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return "NULL"
+  }
+  return [$iterm getNet]
+}
+
+proc scan_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc scan_new_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc scan_new_inst {master_name name x y} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst   [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The clock port that a register's clock pin hangs from, through clock
+# gates, buffers and inverters
+proc scan_clock_root {inst} {
+  set net [scan_net_of $inst CLK]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [scan_driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set net "NULL"
+    foreach pin {CLK A} {
+      set input [$cell findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+        break
+      }
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
+# Every DFFHQN becomes the SDFH of the same drive and flavour, under the same
+# name and nets. SE goes to the scan enable, SI stays open until stitching.
+proc scan_swap_flops {scan_enable} {
+  set block   [ord::get_db_block]
+  set enable  [[$block findBTerm $scan_enable] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set plain [[$inst getMaster] getName]
+    if {![regexp {^DFFHQN(x[0-9])_(ASAP7_75t_[A-Z]+)$} $plain -> drive flavour]} {
+      continue
+    }
+    set name   [$inst getName]
+    set orient [$inst getOrient]
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [scan_net_of $inst $pin]
+    }
+    odb::dbInst_destroy $inst
+
+    set scan [odb::dbInst_create $block [[ord::get_db] findMaster SDFH${drive}_$flavour] $name]
+    $scan setOrient $orient
+    $scan setLocation $x $y
+    $scan setPlacementStatus $status
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $enable
+    incr swapped
+  }
+  global_connect
+  puts "scan: $swapped flops swapped to scan flops"
+  return $swapped
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Cuts the flops into groups of equal size by position along x
+proc scan_partition {flops groups} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend keyed [list $x $y $inst]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set count [llength $keyed]
+  set parts {}
+  for {set g 0} {$g < $groups} {incr g} {
+    set first [expr {($g * $count) / $groups}]
+    set last  [expr {(($g + 1) * $count) / $groups - 1}]
+    lappend parts [lmap item [lrange $keyed $first $last] {lindex $item 2}]
+  }
+  return $parts
+}
+
+# Serpentine through horizontal bands, so that neighbours in the chain are
+# neighbours on the die
+proc scan_serpentine {flops band} {
+  set height [expr {$band * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $height)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap item $keyed {lindex $item 2}]
+}
+
+# One tree after the other in the given order, each in serpentine order
+proc scan_order {flops trees band} {
+  set order {}
+  foreach tree $trees {
+    set members {}
+    foreach inst $flops {
+      if {[scan_clock_root $inst] eq $tree} {
+        lappend members $inst
+      }
+    }
+    lappend order {*}[scan_serpentine $members $band]
+  }
+  if {[llength $order] != [llength $flops]} {
+    error "scan: [expr {[llength $flops] - [llength $order]}] flops hang from no clock in {$trees}"
+  }
+
+  # A chain that ends on the first stage of a synchronizer would let the
+  # scan output follow an asynchronous capture: move such a flop up front
+  # of its tree instead.
+  set last [expr {[llength $order] - 1}]
+  while {$last > 0 && [regexp {sync_stage\\?\[0\\?\]} [[lindex $order $last] getName]]} {
+    set tail  [lindex $order $last]
+    set order [linsert [lreplace $order $last $last] 0 $tail]
+  }
+  return $order
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+# A transparent-low latch on the launching flop's clock between two trees
+proc scan_lockup {from_inst data_net name lockup} {
+  lassign [$from_inst getLocation] x y
+  set latch [scan_new_inst $lockup $name $x $y]
+  [$latch findITerm D]   connect $data_net
+  [$latch findITerm CLK] connect [scan_net_of $from_inst CLK]
+  set out [scan_new_net ${name}_q]
+  [$latch findITerm Q] connect $out
+  return $out
+}
+
+# Wires one chain: start_net feeds the first SI, each QN feeds the next SI,
+# and the last QN reaches the end, a port (through a buffer) or a pin of a
+# block whose own chain starts on end_tree.
+proc scan_connect {chain order start_net end end_tree lockup buffer} {
+  set feed     $start_net
+  set previous ""
+  set latches  0
+  foreach inst $order {
+    set tree [scan_clock_root $inst]
+    if {$previous ne "" && $tree ne [scan_clock_root $previous]} {
+      set feed [scan_lockup $previous $feed scan_lockup_${chain}_$latches $lockup]
+      incr latches
+    }
+    [$inst findITerm SI] connect $feed
+    set feed [scan_net_of $inst QN]
+    if {$feed eq "NULL"} {
+      set feed [scan_new_net scan_q_[string map {. _ / _ [ _ ] _ $ _} [$inst getName]]]
+      [$inst findITerm QN] connect $feed
+    }
+    set previous $inst
+  }
+  if {$previous ne "" && $end_tree ne "" && [scan_clock_root $previous] ne $end_tree} {
+    set feed [scan_lockup $previous $feed scan_lockup_${chain}_$latches $lockup]
+    incr latches
+  }
+
+  if {[string match *dbBTerm* $end]} {
+    # Output port: moved off its tied net onto a buffer. The tie cell goes
+    # if nothing else reads it.
+    set tied [$end getNet]
+    set out_net [scan_new_net scan_out_net_$chain]
+    $end connect $out_net
+    if {$tied ne "NULL" && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+      set tie [scan_driver_of $tied]
+      if {$tie ne "NULL"} {
+        odb::dbInst_destroy [$tie getInst]
+      }
+      odb::dbNet_destroy $tied
+    }
+    lassign [$previous getLocation] x y
+    set buf [scan_new_inst $buffer scan_out_buffer_$chain $x $y]
+    [$buf findITerm A] connect $feed
+    [$buf findITerm Y] connect $out_net
+  } else {
+    $end disconnect
+    $end connect $feed
+  }
+  puts "scan: chain $chain has [llength $order] flops and $latches lock-up latches"
+  return [list [llength $order] $latches]
+}
