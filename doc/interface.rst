@@ -68,8 +68,9 @@ Requests behind it wait too.
 A write-notify is transferred in a cycle of ``host_clk`` in which
 ``host_wn_valid`` and ``host_wn_ready`` are both 1. ``host_wn_line[57:0]`` is
 bits [63:6] of a host byte address. A notify whose line is in the window
-invalidates that line in the cache (section 7). A notify outside the window, or
-while the cache is disabled, is accepted and has no effect.
+invalidates that line in the cache (section 7). A notify in the window takes
+effect whether or not the cache is enabled. A notify outside the window is
+accepted and has no effect.
 
 A notify and a read transferred in the same cycle are ordered notify first.
 Otherwise they are ordered by the cycle of their transfer.
@@ -133,7 +134,9 @@ When a line of a request returns with an error (section 6.2), the piece that
 holds it, and every later piece of the request, is replaced by one beat with
 status Completer Abort, ``sop``, ``eop`` and ``last`` set, with the lower
 address and byte count of the replaced piece. Pieces before it have already
-left as successful completions.
+left as successful completions. The reorder-buffer slot of a line that is
+still outstanding when its request ends is held until the line returns, and
+the line is then discarded.
 
 4.4 Latency and rate
 --------------------
@@ -227,6 +230,11 @@ Fill error on either beat                   Nothing is installed. Each merged re
                                             ends with a Completer Abort beat.
 Disable with misses outstanding             Every busy miss entry becomes stale. Its readers get
                                             the data. Nothing it returns is installed.
+Notify while disabled                       The line is invalidated, and a pending miss of it
+                                            becomes stale.
+Read of a line with a stale fill            The read never merges into a stale entry, whatever
+                                            made it stale. It waits until the stale fill has
+                                            completed, and then misses.
 Read while disabled                         Unsupported Request.
 Enable                                      Every line is invalidated before the first read.
 Window register write while enabled or      AHB ERROR response, no register changes.
@@ -373,7 +381,12 @@ slice has room for both beats of every miss it has issued.
 ``sp_evt_hit``, ``sp_evt_miss`` and ``sp_evt_merge`` are one-cycle core
 pulses, one for each read line. ``sp_cfg_enable`` is the enable in the core
 domain. Its rise invalidates every line and its fall makes every busy miss
-entry stale. ``sp_cfg_idle`` is 1 while the slice holds no request, miss, fill
+entry stale. The top sends no read under a new enable before the cycle in
+which ``sp_cfg_enable`` rises at the slices, and a slice looks up a read that
+arrives in or after that cycle only once every line is invalid. A fall may
+reach the splitter and the slices in either order. A fill completes in one
+core cycle that reads the entry's stale flag and reader list, writes the tag
+and closes the entry, and the tag stage acts on no request in that cycle. ``sp_cfg_idle`` is 1 while the slice holds no request, miss, fill
 or return.
 
 The slice drives the two data macros through ``mem0_*`` and ``mem1_*`` from
