@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# signoff.mk
+# Sign-off runs of the slice and the top level
+# ----------------------------------------------------------------------------
+
+BUILD   ?= build
+THREADS ?= 4
+
+SIGNOFF_RUN := signoff run
+SIGNOFF_JOB := -j $(THREADS)
+
+# Layout results that a whole run reads, as the configurations name them, by
+# the absolute paths that the flow's rules use
+SIGNOFF_BUILD := $(abspath $(BUILD))
+SLICE_FINAL   ?= $(SIGNOFF_BUILD)/cmb_slice/final/cmb_slice.def $(SIGNOFF_BUILD)/cmb_slice/final/cmb_slice.gds \
+                 $(SIGNOFF_BUILD)/cmb_slice/abstract/cmb_slice.lef \
+                 $(foreach corner,SS TT FF,$(SIGNOFF_BUILD)/cmb_slice/abstract/cmb_slice_$(corner).lib)
+TOP_FINAL     ?= $(SIGNOFF_BUILD)/cmb_cache/final/cmb_cache.def $(SIGNOFF_BUILD)/cmb_cache/final/cmb_cache.gds
+
+.PHONY: early-slice early-top signoff-slice signoff-top signoff
+
+# ----------------------------------------------------------------------------
+# Early runs: constraints and taps before routing
+# ----------------------------------------------------------------------------
+
+early-slice: place-slice
+	$(SIGNOFF_RUN) signoff/cmb_slice.toml --early $(BUILD)/cmb_slice/place/place.def \
+	  --out $(BUILD)/signoff-slice-early $(SIGNOFF_JOB)
+
+early-top: synth-top
+	$(SIGNOFF_RUN) signoff/cmb_cache.toml --early $(BUILD)/cmb_cache/synth/cmb_cache.v \
+	  --out $(BUILD)/signoff-top-early $(SIGNOFF_JOB)
+
+# ----------------------------------------------------------------------------
+# Whole runs
+# ----------------------------------------------------------------------------
+
+signoff-slice: $(SLICE_FINAL) synth-slice
+	$(SIGNOFF_RUN) signoff/cmb_slice.toml --out $(BUILD)/signoff-slice $(SIGNOFF_JOB)
+
+# The top's levels check reads the slice's report from signoff-slice
+signoff-top: $(TOP_FINAL) synth-top
+	$(SIGNOFF_RUN) signoff/cmb_cache.toml --out $(BUILD)/signoff-top $(SIGNOFF_JOB)
+
+# One level at a time, since a whole run takes most of the machine's memory.
+# The top runs even when the slice fails, so that every miss is listed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	exit $$status
