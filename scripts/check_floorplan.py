@@ -27,6 +27,10 @@ SLICE_CHAINS = 2
 TOP_CHAINS = 16
 CHANNEL_MAX = 10.0
 MACRO_KEEPOUT = 1.0
+STRIP_MIN = 26.0
+STRIP_MAX = SLICE_STRIP_MAX + 2 * MACRO_KEEPOUT
+STRIP_GAP = 5.0
+SPINE_UTILIZATION_MAX = 0.50
 TOP_LAYER = {"cmb_slice": "M6", "cmb_cache": "M7"}
 LEGAL_ORIENTS = {"N", "S", "FN", "FS"}
 VERTICAL_PIN_LAYERS = {"M3", "M5"}
@@ -65,13 +69,34 @@ def read_lefs(paths):
     return macros
 
 
+def read_pin_span(paths, macro, prefix):
+    """x range in um of the pins of one macro whose names start with prefix."""
+    xs = []
+    inside = pin = None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    inside = words[1] == macro
+                elif inside and words[0] == "PIN":
+                    pin = words[1]
+                elif inside and words[0] == "RECT" and pin and pin.startswith(prefix):
+                    xs += [float(words[1]), float(words[3])]
+                elif inside and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return (min(xs), max(xs)) if xs else None
+
+
 def unescape(name):
     return name.replace("\\", "")
 
 
 def read_def(path):
     """Die, rows, components, pins, blockages, regions and nets of a DEF."""
-    design = {"components": {}, "pins": {}, "blockages": [], "regions": {}, "nets": {}, "rows": []}
+    design = {"components": {}, "pins": {}, "blockages": [], "partial": [], "regions": {}, "nets": {}, "rows": []}
     section = None
     statement = ""
     with open(path) as source:
@@ -134,7 +159,11 @@ def parse_statement(design, section, text):
     elif section == "BLOCKAGES":
         if "PLACEMENT" in text:
             numbers = [int(value) / dbu for value in re.findall(r"\( (-?\d+) (-?\d+) \)", text) for value in value]
-            design["blockages"].append(numbers[:4])
+            partial = re.search(r"\+ PARTIAL (\S+)", text)
+            if partial:
+                design["partial"].append((float(partial.group(1)), numbers[:4]))
+            else:
+                design["blockages"].append(numbers[:4])
     elif section == "REGIONS":
         match = re.match(r"- (\S+)", text)
         numbers = [int(value) / dbu for value in re.findall(r"-?\d+", text.split(" ", 2)[2])][:4]
@@ -441,7 +470,7 @@ def check_slice(design, macros, checks, floorplan):
                f"{span:.1f} um wide, centre {centre - middle:+.2f} um off the middle")
 
 
-def check_top(design, macros, checks):
+def check_top(design, macros, checks, slice_pins):
     die = [value / design["dbu"] for value in design["die"]]
     components = design["components"]
     slices = sorted((entry["x"], entry["y"], name, entry) for name, entry in components.items()
@@ -472,6 +501,7 @@ def check_top(design, macros, checks):
     # Memory pairs face each other across their strip: west one MY (north row)
     # or R180 (south row), east one R0 or MX
     facing = []
+    strips = []
     data = [(entry["x"], name, entry) for name, entry in components.items() if entry["master"] == "fakeram_256x128"]
     for x, name, entry in data:
         partner = min((other for other in data if other[1] != name and abs(other[2]["y"] - entry["y"]) < 1.0),
@@ -482,20 +512,74 @@ def check_top(design, macros, checks):
         west = x < partner[0]
         if (west and entry["orient"] not in ("FN", "S")) or (not west and entry["orient"] not in ("N", "FS")):
             facing.append(f"{name} {entry['orient']}")
+        if west:
+            box = cell_box(entry, macros)
+            strips.append([box[2], box[1], partner[0], box[3]])
     checks.add("memory pins face the strip", len(data) == 16 and not facing,
                f"{len(data)} data memories, wrong: {', '.join(facing[:4]) or 'none'}")
 
+    # Each strip spans its slice's macro-edge pins and the memories' halos
+    covered = []
+    widths = [strip[2] - strip[0] for strip in strips]
+    for x, y, name, entry in slices:
+        box = cell_box(entry, macros)
+        above = [strip for strip in strips if strip[0] > box[0] and strip[2] < box[2]
+                 and (abs(strip[1] - box[3]) < STRIP_GAP or abs(strip[3] - box[1]) < STRIP_GAP)]
+        if slice_pins is None or len(above) != 1:
+            covered.append(f"{name} has {len(above)} strips")
+            continue
+        low, high = box[0] + slice_pins[0], box[0] + slice_pins[1]
+        if low < above[0][0] or high > above[0][2]:
+            covered.append(f"{name} pins {low:.1f}-{high:.1f}")
+    checks.add("strips over macro pins", len(strips) == 8 and not covered
+               and all(STRIP_MIN <= width <= STRIP_MAX for width in widths),
+               f"{len(strips)} strips of {min(widths, default=0):.1f} to {max(widths, default=0):.1f} um, "
+               f"wrong: {', '.join(covered[:4]) or 'none'}")
+
+    # Beyond the slice rows, top cells stand only in the strips
+    rows_low = min((entry["y"] for _, _, _, entry in slices), default=0.0)
+    rows_high = max((cell_box(entry, macros)[3] for _, _, _, entry in slices), default=0.0)
+    columns_low = min((entry["x"] for _, _, _, entry in slices), default=0.0)
+    columns_high = max((cell_box(entry, macros)[2] for _, _, _, entry in slices), default=0.0)
     stray = 0
-    strips = list(design["regions"].values())
-    bands = [blockage for blockage in design["blockages"]]
+    outside = 0
     for name, entry in components.items():
         if is_macro(entry, macros) or "x" not in entry or entry["master"] not in macros:
             continue
         box = cell_box(entry, macros)
-        if any(overlap(box, band) for band in bands):
+        if any(overlap(box, blockage) for blockage in design["blockages"]):
             stray += 1
-    checks.add("keep-outs hold no cells", stray == 0 and len(strips) == 8,
-               f"{stray} cells under blockages, {len(strips)} strip regions")
+        beyond = box[1] >= rows_high or box[3] <= rows_low
+        if beyond and box[0] >= columns_low and box[2] <= columns_high and \
+                not any(box[0] >= strip[0] and box[2] <= strip[2] for strip in strips):
+            outside += 1
+    checks.add("keep-outs hold no cells", stray == 0 and outside == 0,
+               f"{stray} cells under blockages, {outside} in the macro rows outside the strips")
+
+    # The spine band between the slice rows keeps room for its through wires
+    north = [cell_box(entry, macros) for _, _, _, entry in slices if entry["orient"] == "N"]
+    south = [cell_box(entry, macros) for _, _, _, entry in slices if entry["orient"] == "FS"]
+    band = [columns_low, max((box[3] for box in south), default=0), columns_high, min((box[1] for box in north), default=0)]
+    cells = 0.0
+    for name, entry in components.items():
+        if is_macro(entry, macros) or "x" not in entry or entry["master"] not in macros:
+            continue
+        box = cell_box(entry, macros)
+        if overlap(box, band):
+            cells += (box[2] - box[0]) * (box[3] - box[1])
+    band_area = max(band[2] - band[0], 0) * max(band[3] - band[1], 0)
+    share = cells / band_area if band_area else 1.0
+    checks.add("spine band utilization", len(north) == 4 and len(south) == 4 and share <= SPINE_UTILIZATION_MAX,
+               f"{100 * share:.1f} % of {band[2] - band[0]:.1f} x {band[3] - band[1]:.1f} um, "
+               f"limit {100 * SPINE_UTILIZATION_MAX:.0f} %")
+
+    # Reorder and per-tag memories west of the slices with their pins east
+    west_memories = [(name, entry) for name, entry in components.items()
+                     if entry["master"] in ("fakeram7_256x256", "fakeram_256x64")]
+    turned = [f"{name} {entry['orient']}" for name, entry in west_memories
+              if entry["orient"] not in ("FN", "S") or cell_box(entry, macros)[2] > columns_low]
+    checks.add("west memories face east", len(west_memories) == 3 and not turned,
+               f"{len(west_memories)} memories, wrong: {', '.join(turned[:4]) or 'none'}")
 
     pins = design["pins"]
     wrong = []
@@ -541,7 +625,7 @@ def main():
     if level == "cmb_slice":
         check_slice(design, macros, checks, floorplan)
     else:
-        check_top(design, macros, checks)
+        check_top(design, macros, checks, read_pin_span(args.lef, "cmb_slice", "mem"))
     check_chains(design, checks, level)
     print(f"check_floorplan: {level} from {args.def_file}")
     sys.exit(0 if checks.report() else 1)

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # floorplan.tcl
-# Top outline, slices, memories, regions, grid, pins and scan flops
+# Top outline, slices, memories, keep-outs, grid, pins and scan flops
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -12,6 +12,7 @@ set_flow_dont_use
 set_flow_rc
 
 set db    [ord::get_db]
+set tech  [$db getTech]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -32,6 +33,82 @@ proc master_size {master_name} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+lassign [master_size cmb_slice]        slice_width slice_height
+lassign [master_size fakeram_256x128]  data_width  data_height
+lassign [master_size fakeram7_256x256] rob_width   rob_height
+lassign [master_size fakeram_256x64]   tag_width   tag_height
+# Sizes of the floorplan, one line each in floorplan.rpt
+set report [open $::env(STAGE_DIR)/floorplan.rpt w]
+proc record {name value} {
+  if {![string is integer $value]} {
+    set value [format %.2f $value]
+  }
+  puts $::report [format "%-26s %10s" $name $value]
+}
+
+set slices [instances_of cmb_slice]
+
+# ----------------------------------------------------------------------------
+# Spine band height
+# ----------------------------------------------------------------------------
+
+# Spine ports of one slice, by the nets that they share with other slices
+set shared 0
+set own    0
+set word   0
+set ar     0
+foreach iterm [[lindex $slices 0] getITerms] {
+  set name [[$iterm getMTerm] getName]
+  set net  [$iterm getNet]
+  if {[string match mem* $name] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set reach 0
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] getName] eq "cmb_slice"} {
+      incr reach
+    }
+  }
+  if {$reach > 1} {
+    incr shared
+    continue
+  }
+  incr own
+  if {[regexp {^sp_ret_(data|slot|meta|beat|error)} $name]} {
+    incr word
+  }
+  if {[string match sp_ar_* $name]} {
+    incr ar
+  }
+}
+
+# The worst cut lies between the first and second columns. The shared buses
+# cross it once. Both column-1 slices cross it with every spine port, since
+# the return net merges columns 0 and 1 only at the landing register in the
+# west. The east columns send one merged return word from the middle
+# register and their other ports, and column 0 sends its miss reads east.
+set band_wires [expr {$shared + 2 * $own + $word + 4 * ($own - $word - $ar) + 2 * $ar}]
+
+# These wires run on M4 and M6 at 70 % of their tracks. M2 is left to the
+# band's own cells, and the vertical layers carry the drops to the pins.
+set tracks_per_um 0.0
+foreach layer {M4 M6} {
+  set pitch [expr {double([[$tech findLayer $layer] getPitch]) / $dbu}]
+  set tracks_per_um [expr {$tracks_per_um + 1.0 / $pitch}]
+}
+set track_share  0.70
+set spine_height [snap_up [expr {$band_wires / ($tracks_per_um * $track_share)}] 0.27]
+record spine_shared_wires $shared
+record spine_wires_per_slice $own
+record spine_return_word $word
+record spine_worst_cut_wires $band_wires
+record spine_m4_m6_tracks_per_um $tracks_per_um
+record spine_height_um $spine_height
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
@@ -40,23 +117,14 @@ proc master_size {master_name} {
 # columns of slices, NoC region. South to north: the south row's data
 # memories, the south slices (mirrored), the spine band, the north slices
 # and their data memories.
-lassign [master_size cmb_slice]        slice_width slice_height
-lassign [master_size fakeram_256x128]  data_width  data_height
-lassign [master_size fakeram7_256x256] rob_width   rob_height
-lassign [master_size fakeram_256x64]   tag_width   tag_height
+set west_width  70.0
+set east_width  35.0
+set channel     5.0
+set memory_gap  2.16
+set edge        2.16
 
-set west_width   70.0
-set east_width   35.0
-set spine_height 45.0
-set channel      5.0
-set strip_width  28.0
-set memory_gap   2.16
-set edge         2.16
-
-set die_width  [expr {$west_width + 4 * $slice_width + 3 * $channel + $east_width}]
-set die_height [expr {2 * ($edge + $data_height + $memory_gap + $slice_height) + $spine_height}]
-set die_width  [expr {ceil($die_width / 0.576) * 0.576}]
-set die_height [expr {ceil($die_height / 0.54) * 0.54}]
+set die_width  [snap_up [expr {$west_width + 4 * $slice_width + 3 * $channel + $east_width}] 0.054]
+set die_height [snap_up [expr {2 * ($edge + $data_height + $memory_gap + $slice_height) + $spine_height}] 0.27]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0.108 0.54 [expr {$die_width - 0.108}] [expr {$die_height - 0.54}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -65,6 +133,11 @@ set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 set south_y [expr {$edge + $data_height + $memory_gap}]
 set spine_y [expr {$south_y + $slice_height}]
 set north_y [expr {$spine_y + $spine_height}]
+record die_width_um $die_width
+record die_height_um $die_height
+record slice_width_um $slice_width
+record slice_height_um $slice_height
+record channel_um $channel
 
 # ----------------------------------------------------------------------------
 # Slices
@@ -72,7 +145,6 @@ set north_y [expr {$spine_y + $spine_height}]
 
 # u_slice0..3 from west to east in the north row, 4..7 in the south row.
 # The south row is mirrored so that every spine edge faces the spine band.
-set slices [instances_of cmb_slice]
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
   lappend column_x [expr {$west_width + $column * ($slice_width + $channel)}]
@@ -89,13 +161,34 @@ foreach slice $slices {
   incr index
 }
 
+# The columns as placed, on the site grid
+set column_x [lsort -real -unique [lmap slice $slices {expr {double([[$slice getBBox] xMin]) / $dbu}}]]
+
 # ----------------------------------------------------------------------------
 # Data memories
 # ----------------------------------------------------------------------------
 
+# The strip between a pair spans the slice's macro pins and the memories' 1 um
+# halo on both sides, so that the macro wires drop straight onto the pins.
+set pin_low  1e9
+set pin_high -1e9
+foreach mterm [[$db findMaster cmb_slice] getMTerms] {
+  if {[string match mem* [$mterm getName]]} {
+    set box [$mterm getBBox]
+    set pin_low  [expr {min($pin_low, double([$box xMin]) / $dbu)}]
+    set pin_high [expr {max($pin_high, double([$box xMax]) / $dbu)}]
+  }
+}
+set memory_halo 1.0
+set pin_centre  [expr {($pin_low + $pin_high) / 2}]
+set strip_width [snap_up [expr {$pin_high - $pin_low + 2 * $memory_halo}] 0.108]
+record macro_pin_span_um [expr {$pin_high - $pin_low}]
+record strip_width_um $strip_width
+close $report
+
 # Each slice's pair stands upright beyond its macro edge, pins facing each
-# other across the strip over the slice's macro pins: the bytes 0-15 memory
-# (mem0) west of the strip, the bytes 16-31 one (mem1) east of it.
+# other across the strip: the bytes 0-15 memory (mem0) west of the strip,
+# the bytes 16-31 one (mem1) east of it.
 foreach memory [instances_of fakeram_256x128] {
   set slice ""
   foreach iterm [[[$memory findITerm "rd_out\[0\]"] getNet] getITerms] {
@@ -108,7 +201,7 @@ foreach memory [instances_of fakeram_256x128] {
     error "floorplan: [$memory getName] reads no slice port"
   }
   set box    [$slice getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set centre [expr {double([$box xMin]) / $dbu + $pin_centre}]
   set north  [expr {[$slice getOrient] eq "R0"}]
   set x [expr {$half == 0 ? $centre - $strip_width / 2 - $data_width : $centre + $strip_width / 2}]
   if {$north} {
@@ -127,20 +220,21 @@ foreach memory [instances_of fakeram_256x128] {
 # ----------------------------------------------------------------------------
 
 # Reorder buffer halves in the south-west and north-west corners, the per-tag
-# memory above the southern one, all with their pins facing the host logic
-# to the east.
-lassign [instances_of fakeram7_256x256] rob_south rob_north
+# memory below the northern one, all with their pins facing the host logic
+# to the east. The west edge of the spine band stays free for the host pins.
+lassign [instances_of fakeram7_256x256] rob_north rob_south
 place_macro -macro_name [$rob_south getName] -location [list $edge $edge] -orientation MY
 place_macro -macro_name [$rob_north getName] -location [list $edge [expr {$die_height - $edge - $rob_height}]] -orientation MY
 foreach tag [instances_of fakeram_256x64] {
-  place_macro -macro_name [$tag getName] -location [list $edge [expr {$edge + $rob_height + $memory_gap}]] -orientation MY
+  set y [expr {$die_height - $edge - $rob_height - $memory_gap - $tag_height}]
+  place_macro -macro_name [$tag getName] -location [list $edge $y] -orientation MY
 }
 foreach memory [concat [instances_of fakeram7_256x256] [instances_of fakeram_256x64]] {
   $memory setPlacementStatus FIRM
 }
 
 # ----------------------------------------------------------------------------
-# Regions and keep-outs
+# Keep-outs
 # ----------------------------------------------------------------------------
 
 # Channels between neighbouring slices hold no top cells
@@ -151,37 +245,22 @@ foreach row_y [list $south_y $north_y] {
   }
 }
 
-# Beyond the slices only the strips between each memory pair take cells:
-# an exclusive region each, for the pair's clock buffer and the repair
-# cells of its nets. The rest of the memory bands stays empty.
+# Beyond the slices only the strips between each memory pair take cells: the
+# pair's clock buffer and the repair cells of its nets. The strips are left
+# open rather than fenced, because repair buffers join no region and a fence
+# would push them into the spine band, across the slice.
 set band_west [lindex $column_x 0]
 set band_east [expr {[lindex $column_x 3] + $slice_width}]
 set bands [list [list 0 $south_y] [list [expr {$north_y + $slice_height}] $die_height]]
-set strips {}
-foreach x [lsort -real $column_x] {
-  lappend strips [expr {$x + $slice_width / 2}]
-}
 foreach band $bands {
   lassign $band low high
   set from $band_west
-  foreach centre $strips {
+  foreach x [lsort -real $column_x] {
+    set centre [expr {$x + $pin_centre}]
     create_blockage -region [list $from $low [expr {$centre - $strip_width / 2}] $high]
     set from [expr {$centre + $strip_width / 2}]
   }
   create_blockage -region [list $from $low $band_east $high]
-}
-set strip_index 0
-foreach band $bands {
-  lassign $band low high
-  foreach centre $strips {
-    set name strip_$strip_index
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [expr {int(($centre - $strip_width / 2) * $dbu)}] [expr {int($low * $dbu)}] \
-      [expr {int(($centre + $strip_width / 2) * $dbu)}] [expr {int($high * $dbu)}]
-    odb::dbGroup_create $region $name
-    incr strip_index
-  }
 }
 
 # ----------------------------------------------------------------------------
@@ -191,7 +270,8 @@ foreach band $bands {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.08 -halo_width_y 1.08
 
-# Rows under the channel and band keep-outs hold no cells, so no taps either
+# Rows under the channel and macro-row keep-outs hold no cells, so no taps
+# either
 set cleared 0
 foreach inst [$block getInsts] {
   if {![string match TAPCELL* [[$inst getMaster] getName]]} {

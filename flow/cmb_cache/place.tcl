@@ -52,6 +52,39 @@ foreach entry $chains part $parts {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Spine band
+# ----------------------------------------------------------------------------
+
+# Cells in the spine band keep a free site on each side. Most of them are
+# repeaters and merge gates of the through wires, whose pins reach M4 and M6
+# by via stacks that need room on M2 and M3 beside the cell.
+set spine_low  -1
+set spine_high -1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cmb_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set spine_low [expr {max($spine_low, [$box yMax])}]
+  } elseif {$spine_high < 0 || [$box yMin] < $spine_high} {
+    set spine_high [$box yMin]
+  }
+}
+set band_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y >= $spine_low && $y < $spine_high} {
+    lappend band_cells [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $band_cells] -left 1 -right 1
+puts "place: [llength $band_cells] cells in the spine band padded"
+
+# ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
@@ -73,4 +106,11 @@ check_placement
 estimate_parasitics -placement
 write_stage place
 write_flow_settings $top_signal_layers $top_clock_layers
-report_stage place 1
+report_stage place
+
+# ----------------------------------------------------------------------------
+# Congestion
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] route.tcl]
+global_route -congestion_report_file $::env(STAGE_DIR)/place.congestion.rpt -allow_congestion -verbose

@@ -16,8 +16,9 @@ read_macros {fakeram_256x128 fakeram7_256x256 fakeram_256x64}
 read_lef $::env(SLICE_LEF)
 read_liberty $::env(SLICE_LIB)
 
-# The top routes up to M7, which alone crosses the slices
-set top_signal_layers M2-M7
+# The top routes on M1 to M7, and only M7 crosses the slices. M1 holds the
+# cells' pins and rails, so the global-route settings leave it little room.
+set top_signal_layers M1-M7
 set top_clock_layers  M4-M7
 
 # Scan: sixteen chains, scan_in[2k+j] into a top segment and then into chain
