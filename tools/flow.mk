@@ -14,6 +14,8 @@ SYNTH_TOOL   ?= gatesyn
 PNR_TOOL     ?= laypnr
 EQUIV_TOOL   ?= eqcheck
 PICTURE_TOOL ?= openroad
+IMAGE_TOOL   ?= magick
+STREAM_TOOL  ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -49,6 +51,9 @@ TOP_RTL    := $(COMMON_RTL) $(sort $(filter-out $(SLICE_RTL),$(wildcard rtl/cmb_
 SLICE_SDC ?= $(firstword $(wildcard constraints/cmb_slice.func.sdc) $(BUILD)/flow/cmb_slice.sdc)
 TOP_SDC   ?= $(firstword $(wildcard constraints/cmb_cache.func.sdc) $(BUILD)/flow/cmb_cache.sdc)
 
+# Scan shift, timed beside the functional mode from the clock trees on
+SLICE_SHIFT_SDC ?= constraints/cmb_slice.shift.sdc
+
 # ----------------------------------------------------------------------------
 # Stage hashes
 # ----------------------------------------------------------------------------
@@ -71,7 +76,8 @@ define run_layout
 endef
 
 .PHONY: FORCE synth-slice synth-top floorplan-slice floorplan-top place-slice place-top \
-        abstract-slice eqcheck-slice picture-slice picture-top flow-slice flow-top
+        abstract-slice eqcheck-slice picture-slice picture-top flow-slice flow-top clock-slice grt-slice route-slice \
+        final-slice gds-slice
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -109,7 +115,7 @@ SLICE_SETUP := flow/cmb_slice/setup.tcl $(FLOW_LIB)
 
 floorplan-slice: $(SLICE_DIR)/floorplan/floorplan.odb
 place-slice: $(SLICE_DIR)/place/place.odb
-flow-slice: place-slice eqcheck-slice
+flow-slice: place-slice clock-slice grt-slice route-slice final-slice gds-slice abstract-slice eqcheck-slice
 
 $(SLICE_DIR)/floorplan/inputs.sha: $(SLICE_DIR)/synth/cmb_slice.v $(SLICE_SDC) $(SLICE_SETUP) \
                                    flow/cmb_slice/floorplan.tcl flow/cmb_slice/pdn.tcl FORCE
@@ -126,9 +132,80 @@ $(SLICE_DIR)/place/place.odb: $(SLICE_DIR)/place/inputs.sha
 	$(call run_layout,cmb_slice,place,FLOORPLAN_DB=$(SLICE_DIR)/floorplan/floorplan.odb SDC_FILE=$(SLICE_SDC))
 	@cat $(@D)/place.slack.rpt
 
-# Views of the placed slice for the top: its LEF abstract and one Liberty
-# view per corner, each in a session of its own
-SLICE_CORNERS := SS
+SLICE_STAGE = $(SLICE_SETUP) flow/cmb_slice/corners.tcl
+
+clock-slice: $(SLICE_DIR)/clock/clock.odb
+
+$(SLICE_DIR)/clock/inputs.sha: $(SLICE_DIR)/place/place.odb $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_STAGE) flow/cmb_slice/clock.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+
+$(SLICE_DIR)/clock/clock.odb: $(SLICE_DIR)/clock/inputs.sha
+	$(call run_layout,cmb_slice,clock,PLACE_DB=$(SLICE_DIR)/place/place.odb SDC_FILE=$(SLICE_SDC) SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC))
+	@cat $(@D)/clock.corners.rpt $(@D)/clock.tree.rpt
+
+grt-slice: $(SLICE_DIR)/grt/grt.odb
+
+$(SLICE_DIR)/grt/inputs.sha: $(SLICE_DIR)/clock/clock.odb $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_STAGE) flow/cmb_slice/grt.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+
+$(SLICE_DIR)/grt/grt.odb: $(SLICE_DIR)/grt/inputs.sha
+	$(call run_layout,cmb_slice,grt,CLOCK_DB=$(SLICE_DIR)/clock/clock.odb SDC_FILE=$(SLICE_SDC) SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC))
+	@grep -h "GRT-9011\|GRT-0018" $(@D)/grt.log | tail -2
+	@cat $(@D)/grt.corners.rpt
+
+# The detailed router alone runs on ROUTE_THREADS
+ROUTE_THREADS ?= 8
+
+route-slice: $(SLICE_DIR)/route/route.odb
+
+$(SLICE_DIR)/route/inputs.sha: $(SLICE_DIR)/grt/grt.odb $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_STAGE) flow/cmb_slice/route.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS) $(ROUTE_THREADS))
+
+$(SLICE_DIR)/route/route.odb: $(SLICE_DIR)/route/inputs.sha
+	$(call run_layout,cmb_slice,route,GRT_DB=$(SLICE_DIR)/grt/grt.odb SDC_FILE=$(SLICE_SDC) SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC) ROUTE_CORES=$(ROUTE_THREADS))
+	@echo "flow: cmb_slice route left $$(grep -c 'violation type' $(@D)/route.drc.rpt) violations"
+	@cat $(@D)/route.corners.rpt
+
+final-slice: $(SLICE_DIR)/final/cmb_slice.odb
+
+$(SLICE_DIR)/final/inputs.sha: $(SLICE_DIR)/route/route.odb $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_STAGE) flow/cmb_slice/final.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+
+$(SLICE_DIR)/final/cmb_slice.odb: $(SLICE_DIR)/final/inputs.sha
+	$(call run_layout,cmb_slice,final,ROUTE_DB=$(SLICE_DIR)/route/route.odb SDC_FILE=$(SLICE_SDC) SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC))
+	@echo "flow: cmb_slice final check found $$(grep -c 'violation type' $(@D)/final.drc.rpt) violations"
+	@cat $(@D)/final.corners.rpt $(@D)/final.tree.rpt $(@D)/final.cells.rpt
+
+$(SLICE_DIR)/final/cmb_slice.def $(SLICE_DIR)/final/cmb_slice.v: $(SLICE_DIR)/final/cmb_slice.odb
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Slice GDS
+# ----------------------------------------------------------------------------
+
+# KLayout streams the DEF with the platform's layer map and places the
+# kit's cells as instances
+STREAM_TECH  = $(PLATFORM_DIR)/KLayout/asap7.lyt
+STREAM_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+STREAM_CELLS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+gds-slice: $(SLICE_DIR)/final/cmb_slice.gds
+
+$(SLICE_DIR)/final/cmb_slice.gds: $(SLICE_DIR)/final/cmb_slice.def flow/lib/stream.py
+	@echo "flow: cmb_slice GDS"
+	@$(STREAM_TOOL) flow/lib/stream.py --def $< --tech $(STREAM_TECH) --lef $(STREAM_LEFS) \
+	  --cells $(STREAM_CELLS) --top cmb_slice -o $@ > $(@D)/stream.log 2>&1 \
+	  || { cat $(@D)/stream.log; rm -f $@; exit 1; }
+	@grep "^stream:" $(@D)/stream.log
+
+# ----------------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------------
+
+# The routed slice's LEF abstract and one Liberty view per corner, each
+# written in a session of its own from the constraints without driving cells
+SLICE_CORNERS := SS TT FF
 SLICE_VIEWS   := $(SLICE_DIR)/abstract/cmb_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_DIR)/abstract/cmb_slice_$(corner).lib)
 
 abstract-slice: $(SLICE_VIEWS)
@@ -137,13 +214,16 @@ $(SLICE_DIR)/abstract/views.sdc: $(SLICE_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(SLICE_DIR)/abstract/inputs.sha: $(SLICE_DIR)/place/place.odb $(SLICE_DIR)/abstract/views.sdc $(FLOW_LIB) \
+$(SLICE_DIR)/abstract/inputs.sha: $(SLICE_DIR)/final/cmb_slice.odb $(SLICE_DIR)/abstract/views.sdc $(FLOW_LIB) \
                                   flow/cmb_slice/abstract.tcl FORCE
 	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
 
 $(SLICE_DIR)/abstract/cmb_slice_%.lib: $(SLICE_DIR)/abstract/inputs.sha
-	$(call run_layout,cmb_slice,abstract,CORNER=$* LAYOUT_DB=$(SLICE_DIR)/place/place.odb VIEW_SDC=$(SLICE_DIR)/abstract/views.sdc)
-	@mv $(@D)/abstract.log $(@D)/abstract_$*.log
+	@echo "flow: cmb_slice view $*"
+	@cd $(CURDIR) && CORNER=$* LAYOUT_DB=$(SLICE_DIR)/final/cmb_slice.odb VIEW_SDC=$(SLICE_DIR)/abstract/views.sdc \
+	  STAGE_DIR=$(@D) /usr/bin/time -f %e -o $(@D)/runtime_$*_s $(PNR_TOOL) -exit flow/cmb_slice/abstract.tcl \
+	  > $(@D)/abstract_$*.log 2>&1 || { tail -20 $(@D)/abstract_$*.log; rm -f $@; exit 1; }
+	@echo "flow: cmb_slice view $* done in $$(cat $(@D)/runtime_$*_s) s"
 
 $(SLICE_DIR)/abstract/cmb_slice.lef: $(SLICE_DIR)/abstract/cmb_slice_SS.lib
 	@test -f $@
@@ -152,16 +232,19 @@ $(SLICE_DIR)/abstract/cmb_slice.lef: $(SLICE_DIR)/abstract/cmb_slice_SS.lib
 # Slice equivalence
 # ----------------------------------------------------------------------------
 
-# The placed netlist against the RTL, with scan shift held off and the scan
+# The routed netlist against the RTL, with scan shift held off and the scan
 # outputs taken off both sides. The checker wants its inputs one folder below
 # its working folder, and no symbolic link on the way.
 EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
             $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))
-EQ_SLICE_NETLIST ?= $(SLICE_DIR)/place/place.v
+EQ_SLICE_NETLIST ?= $(SLICE_DIR)/route/route.v
 
 eqcheck-slice: $(SLICE_DIR)/eqcheck/passed
 
 $(SLICE_DIR)/place/place.v: $(SLICE_DIR)/place/place.odb
+	@test -f $@
+
+$(SLICE_DIR)/route/route.v: $(SLICE_DIR)/route/route.odb
 	@test -f $@
 
 $(SLICE_DIR)/eqcheck/inputs.sha: $(EQ_SLICE_NETLIST) $(SLICE_DIR)/synth/cmb_slice.v $(SLICE_RTL) \
@@ -202,7 +285,8 @@ $(TOP_DIR)/floorplan/inputs.sha: $(TOP_DIR)/synth/cmb_cache.v $(TOP_SDC) $(TOP_S
 $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan/inputs.sha
 	$(call run_layout,cmb_cache,floorplan,$(TOP_VIEWS) NETLIST=$(TOP_DIR)/synth/cmb_cache.v SDC_FILE=$(TOP_SDC))
 
-$(TOP_DIR)/place/inputs.sha: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) $(TOP_SETUP) flow/cmb_cache/place.tcl FORCE
+$(TOP_DIR)/place/inputs.sha: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) $(TOP_SETUP) flow/cmb_cache/place.tcl \
+                             flow/cmb_cache/route.tcl FORCE
 	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
 
 $(TOP_DIR)/place/place.odb: $(TOP_DIR)/place/inputs.sha
@@ -269,9 +353,12 @@ picture-slice: $(SLICE_DIR)/place/place.odb
 	  PICTURE_FILE=$(CURDIR)/doc/figures/cmb_slice_place.png PICTURE_WIDTH=640 \
 	  $(PICTURE_TOOL) -no_init flow/lib/picture.tcl > $(SLICE_DIR)/place/picture.log 2>&1
 
+# The GUI leaves out cells smaller than a pixel, so the top is drawn at about
+# 0.25 um a pixel, units in colour, and scaled down for the documents
 picture-top: $(TOP_DIR)/place/place.odb
 	@mkdir -p doc/figures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/place/place.def \
 	  PICTURE_LEFS="$(SLICE_DIR)/abstract/cmb_slice.lef $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)" \
-	  PICTURE_FILE=$(CURDIR)/doc/figures/cmb_cache_place.png PICTURE_WIDTH=800 \
-	  $(PICTURE_TOOL) -no_init flow/lib/picture.tcl > $(TOP_DIR)/place/picture.log 2>&1
+	  PICTURE_FILE=$(TOP_DIR)/place/picture.png PICTURE_WIDTH=2400 \
+	  $(PICTURE_TOOL) -no_init flow/cmb_cache/picture.tcl > $(TOP_DIR)/place/picture.log 2>&1
+	$(IMAGE_TOOL) $(TOP_DIR)/place/picture.png -resize 900x -colors 64 doc/figures/cmb_cache_place.png
