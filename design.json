@@ -118,6 +118,9 @@
       "model": [
         "tb/models/fakeram_256x64.sv"
       ]
+    },
+    {
+      "name": "cmb_slice"
     }
   ],
   "platform": "asap7",
