@@ -30,9 +30,11 @@ Clock         Frequency  Source
 
 ``host_rst_n``, ``core_rst_n`` and ``fab_rst_n`` are active low and may
 assert and release at any time, asynchronously to every clock and in any
-order. Each pulse must last at least two cycles of its own clock and at least
-1.5 ns, which is 2.0 ns for ``host_rst_n``, 1.78 ns for ``core_rst_n`` and
-2.5 ns for ``fab_rst_n``. Any one reset clears the cache and the traffic of
+order. Each pulse must last at least four cycles of its own clock and at
+least 1.5 ns, which is 4.0 ns for ``host_rst_n``, 3.56 ns for ``core_rst_n``
+and 5.0 ns for ``fab_rst_n``. The flops have synchronous resets only, so a
+port's valid outputs fall within four cycles of its own reset's assertion,
+and the partner must ignore them during those cycles. Any one reset clears the cache and the traffic of
 all three domains. Reads that were accepted and had not started their
 completion get none, and the transaction layer sees them as completion
 timeouts. The NoC must share ``fab_rst_n``, because the block's outstanding-ID

@@ -27,8 +27,10 @@ Clock          Frequency   Ports timed
 
 Each domain has an active-low reset input (``host_rst_n``, ``core_rst_n``,
 ``fab_rst_n``) that may assert and release at any time, asynchronously to every
-clock. A reset pulse must be at least two cycles of its own domain's clock long
-and at least 1.5 ns.
+clock. A reset pulse must be at least four cycles of its own domain's clock
+long and at least 1.5 ns. The block's flops have synchronous resets only, so
+a port's outputs reach their reset values within four cycles of its own
+reset's assertion, while the reset is still low.
 A longer pulse may end at any time. The effects of a reset are given in
 section 9.
 

@@ -151,11 +151,16 @@ copy of that reset.
 2.4 Minimum pulse width
 -----------------------
 
-A reset pulse must last at least two cycles of its own clock and at least
+A reset pulse must last at least four cycles of its own clock and at least
 1.5 ns. The 1.5 ns bound exceeds the slowest period (``fab_clk``, 1.25 ns) by
 250 ps, so the first synchronizer stage of every domain samples the pulse at
-least once with room for its setup and hold. Two cycles of each clock are
-longer than 1.5 ns, so the two-cycle rule sets the width in every domain.
+least once with room for its setup and hold. The four-cycle rule comes from
+the port handshake reset, which is the pulse through two synchronizer stages
+and one register. With a pulse of two cycles the port reset arrived after the
+pulse had ended, so the partner, already out of reset, saw a valid output
+fall without a transfer (testbench runs ``reset_host`` and ``reset_fab``).
+Four cycles of each clock are longer than 1.5 ns, so the four-cycle rule sets
+the width in every domain.
 
 ==============  ===============
 Reset           Minimum pulse
