@@ -20,7 +20,12 @@ module cmb_async_fifo #(
   input  logic             rd_rst,
   output logic             rd_valid,
   input  logic             rd_ready,
-  output logic [WIDTH-1:0] rd_data
+  output logic [WIDTH-1:0] rd_data,
+
+  // Test, unused where the entries are narrow
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             scan_en
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam int ADDR_BITS = $clog2(DEPTH);
@@ -28,6 +33,10 @@ module cmb_async_fifo #(
 
   // Gray code of a pointer one lap away differs in its two top bits
   localparam logic [PTR_BITS-1:0] LAP_GRAY = PTR_BITS'(3) << (PTR_BITS - 2);
+
+  // A clock gate costs about as much as two load muxes, so narrower entries
+  // keep their muxes
+  localparam bit GATED = (WIDTH > 2);
 
   logic [WIDTH-1:0]    storage [DEPTH];
 
@@ -64,10 +73,33 @@ module cmb_async_fifo #(
     end
   end
 
-  // Storage
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      storage[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+  // Storage, one clock gate an entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             load;
+    logic [WIDTH-1:0] entry_q;
+
+    assign load       = wr_push & (wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(i));
+    assign storage[i] = entry_q;
+
+    if (GATED) begin : g_gated
+      logic entry_clk;
+
+      cmb_clock_gate u_gate (
+        .clk     (wr_clk),
+        .enable  (load),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= wr_data;
+      end
+    end else begin : g_plain
+      always_ff @(posedge wr_clk) begin
+        if (load) begin
+          entry_q <= wr_data;
+        end
+      end
     end
   end
 

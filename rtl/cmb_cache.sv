@@ -160,6 +160,7 @@ module cmb_cache
   logic [6:0]                          ur_lower;
   logic [BCOUNT_BITS-1:0]              ur_bcount;
   logic                                splitter_idle;
+  logic                                splitter_lines_idle;
   logic                                state_idle;
 
   // Slice boundary
@@ -201,11 +202,8 @@ module cmb_cache
   logic [SLICES-1:0][1:0][HALF_BITS-1:0]       mem_rdata;
 
   // Return chain and reorder buffer
-  logic                                west_ok;
-  logic                                east_ok;
-  logic [1:0]                          grant_room;
-  logic                                west_grant;
-  logic                                east_grant;
+  logic                                land_ok;
+  logic                                line_grant;
   logic                                arrive_valid;
   logic                                arrive_beat;
   logic                                arrive_two;
@@ -450,7 +448,8 @@ module cmb_cache
     .rd_crosses   (cmd_crosses),
     .rd_extra     (cmd_extra),
     .rd_end_high  (cmd_end_high),
-    .rd_malformed (cmd_malformed)
+    .rd_malformed (cmd_malformed),
+    .scan_en      (scan_en)
   );
 
   cmb_cpl_fifo #(
@@ -484,7 +483,8 @@ module cmb_cache
     .rd_bcount (cpl_bcount),
     .rd_sop    (cpl_sop),
     .rd_eop    (cpl_eop),
-    .rd_last   (cpl_last)
+    .rd_last   (cpl_last),
+    .scan_en   (scan_en)
   );
 
   // ===========================================================================
@@ -540,7 +540,8 @@ module cmb_cache
     .ur_tc         (ur_tc),
     .ur_lower      (ur_lower),
     .ur_bcount     (ur_bcount),
-    .idle          (splitter_idle)
+    .idle          (splitter_idle),
+    .lines_idle    (splitter_lines_idle)
   );
 
   cmb_tag_state u_tag_state (
@@ -593,11 +594,8 @@ module cmb_cache
     .ret_slot     (sp_ret_slot),
     .ret_meta     (sp_ret_meta),
     .ret_error    (sp_ret_error),
-    .west_ok      (west_ok),
-    .east_ok      (east_ok),
-    .grant_room   (grant_room),
-    .west_grant   (west_grant),
-    .east_grant   (east_grant),
+    .land_ok      (land_ok),
+    .line_grant   (line_grant),
     .arrive_valid (arrive_valid),
     .arrive_beat  (arrive_beat),
     .arrive_two   (arrive_two),
@@ -616,11 +614,8 @@ module cmb_cache
     .clk           (core_clk),
     .rst           (core_trst),
     .ring_active   (ring_active),
-    .west_ok       (west_ok),
-    .east_ok       (east_ok),
-    .grant_room    (grant_room),
-    .west_grant    (west_grant),
-    .east_grant    (east_grant),
+    .land_ok       (land_ok),
+    .line_grant    (line_grant),
     .arrive_valid  (arrive_valid),
     .arrive_beat   (arrive_beat),
     .arrive_two    (arrive_two),
@@ -677,14 +672,15 @@ module cmb_cache
     .idle          (rob_idle)
   );
 
-  // Idle once the core has seen the disable and everything has drained; a
-  // core held in reset has nothing in flight
+  // Idle once the core has seen the disable and no line that may still use
+  // the window or the NoC base is in flight. Reads that meet the disable in
+  // the splitter complete Unsupported Request without either, so they do not
+  // hold IDLE low, and software can move the window while the host reads.
   always_ff @(posedge core_clk) begin
     if (core_trst) begin
       core_idle_q <= 1'b1;
     end else begin
-      core_idle_q <= ~core_enabled & ~cmd_valid & splitter_idle & state_idle & return_idle &
-                     rob_idle & cpl_empty & (&sp_cfg_idle);
+      core_idle_q <= ~core_enabled & splitter_lines_idle & (&sp_cfg_idle);
     end
   end
 

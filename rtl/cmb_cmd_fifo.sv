@@ -36,7 +36,10 @@ module cmb_cmd_fifo
   output logic                 rd_crosses,
   output logic [3:0]           rd_extra,
   output logic                 rd_end_high,
-  output logic                 rd_malformed
+  output logic                 rd_malformed,
+
+  // Test
+  input  logic                 scan_en
 );
 
   localparam int DEPTH = 8;
@@ -62,7 +65,8 @@ module cmb_cmd_fifo
     .rd_rst   (core_trst),
     .rd_valid (rd_valid),
     .rd_ready (rd_ready),
-    .rd_data  (rd_word)
+    .rd_data  (rd_word),
+    .scan_en  (scan_en)
   );
 
   assign {rd_malformed, rd_end_high, rd_extra, rd_crosses,

@@ -39,7 +39,10 @@ module cmb_cpl_fifo
   output logic [BCOUNT_BITS-1:0] rd_bcount,
   output logic                   rd_sop,
   output logic                   rd_eop,
-  output logic                   rd_last
+  output logic                   rd_last,
+
+  // Test
+  input  logic                   scan_en
 );
 
   localparam int WIDTH = BEAT_BITS + HTAG_BITS + 3 + 3 + 3 + 7 + BCOUNT_BITS + 3;
@@ -73,7 +76,8 @@ module cmb_cpl_fifo
     .rd_rst   (host_trst),
     .rd_valid (beat_valid),
     .rd_ready (rd_ready & token_ready),
-    .rd_data  (rd_word)
+    .rd_data  (rd_word),
+    .scan_en  (scan_en)
   );
 
   assign rd_valid = beat_valid & token_ready;
@@ -99,7 +103,8 @@ module cmb_cpl_fifo
     .rd_rst   (core_trst),
     .rd_valid (wr_credit),
     .rd_ready (1'b1),
-    .rd_data  ()
+    .rd_data  (),
+    .scan_en  (scan_en)
   );
 
   // Write checks

@@ -36,6 +36,15 @@ package cmb_pkg;
   localparam int LEN_BITS        = 10;
   localparam int BCOUNT_BITS     = 10;
 
+  // Line request meta: completion fields of a one-line read, the tag alone
+  // for a line of a longer read
+  localparam int META_TAG_LSB    = 0;
+  localparam int META_ATTR_LSB   = 8;
+  localparam int META_TC_LSB     = 11;
+  localparam int META_LOWER_LSB  = 14;
+  localparam int META_BCOUNT_LSB = 21;
+  localparam int META_SINGLE     = 31;
+
   // Request header fields
   localparam int HDR_ADDR_LSB    = 0;
   localparam int HDR_LEN_LSB     = 64;

@@ -98,14 +98,15 @@ module cmb_reset_ctrl (
       hold           <= request | other_entered | (hold & ~release_now);
     end
 
-    // Entry delay
+    // Entry delay. The line shifts in every cycle but the release, so an
+    // unknown start stays unknown until the reset request fills it, and
+    // traffic reset never reads 0 before that. Outside a hold it shifts in
+    // zeros behind a release, which has cleared it.
     always_ff @(posedge domain_clk[d]) begin
       if (release_now) begin
         entry_line <= '0;
-      end else if (hold | request | other_entered) begin
-        entry_line <= {entry_line[ENTRY_WAIT-2:0], 1'b1};
       end else begin
-        entry_line <= '0;
+        entry_line <= {entry_line[ENTRY_WAIT-2:0], hold | request | other_entered};
       end
     end
 

@@ -20,13 +20,10 @@ module cmb_return_net
   input  logic [SLICES-1:0][META_BITS-1:0] ret_meta,
   input  logic [SLICES-1:0]                ret_error,
 
-  // Landing slots offered by the reorder buffer: a west grant lands three
-  // cycles after the decision, an east grant four
-  input  logic                             west_ok,
-  input  logic                             east_ok,
-  input  logic [1:0]                       grant_room,
-  output logic                             west_grant,
-  output logic                             east_grant,
+  // Landing slot offered by the reorder buffer: a grant lands four cycles
+  // after the decision
+  input  logic                             land_ok,
+  output logic                             line_grant,
 
   // First beat of a line entering the landing register
   output logic                             arrive_valid,
@@ -44,43 +41,25 @@ module cmb_return_net
   output logic                             idle
 );
 
-  // Columns 0 and 1 reach the landing register directly, columns 2 and 3
-  // through a register in the middle of the spine
-  localparam logic [SLICES-1:0] EAST = 8'b1100_1100;
-  localparam int                LOOK = 5;
+  // Slices k and k + 4 face each other across the spine in column k
+  localparam int COLUMNS = SLICES / 2;
+  localparam int LOOK    = 4;
+
+  typedef struct packed {
+    logic                 beat;
+    logic [BEAT_BITS-1:0] data;
+    logic [SLOT_BITS-1:0] slot;
+    logic [META_BITS-1:0] meta;
+    logic                 error;
+  } word_t;
 
   // ---------------------------------------------------------------------------
-  // Merge
+  // Beats driven by the grant history
   // ---------------------------------------------------------------------------
 
-  logic                 west_valid;
-  logic                 west_beat;
-  logic [BEAT_BITS-1:0] west_data;
-  logic [SLOT_BITS-1:0] west_slot;
-  logic [META_BITS-1:0] west_meta;
-  logic                 west_error;
-  logic                 east_valid;
-  logic                 east_beat;
-  logic [BEAT_BITS-1:0] east_data;
-  logic [SLOT_BITS-1:0] east_slot;
-  logic [META_BITS-1:0] east_meta;
-  logic                 east_error;
-
-  logic                 mid_valid_q;
-  logic                 mid_beat_q;
-  logic [BEAT_BITS-1:0] mid_data_q;
-  logic [SLOT_BITS-1:0] mid_slot_q;
-  logic [META_BITS-1:0] mid_meta_q;
-  logic                 mid_error_q;
-
-  logic                 in_valid;
-  logic [BEAT_BITS-1:0] in_data;
-  logic                 land_valid_q;
-  logic [BEAT_BITS-1:0] land_data_q;
-  logic [BEAT_BITS-1:0] land_prev_q;
-
-  // The merges select by the grant history, kept in local flops: a slice
-  // granted in cycle g drives a beat in g+1 and, for a line of two, in g+2
+  // A slice granted in cycle g drives a beat in g+1 and, for a line of two,
+  // in g+2. The merges select by these local flops rather than by the
+  // slices' valid outputs.
   logic [SLICES-1:0] grant_q;
   logic [SLICES-1:0] granted_two_q;
   logic [SLICES-1:0] drive1_q;
@@ -102,76 +81,72 @@ module cmb_return_net
 
   assign drive = drive1_q | drive2_q;
 
-  // At most one slice of each half drives a beat in any cycle
+  // ---------------------------------------------------------------------------
+  // Column registers and chain
+  // ---------------------------------------------------------------------------
+
+  // Each column merges its two slices into one register beside them, which
+  // holds zero while neither drives. The chain is then a plain OR of the
+  // column words, and every cut of the spine carries one return word.
+  logic [COLUMNS-1:0] column_valid_q;
+  word_t              column_word_q [COLUMNS];
+  word_t              chain_word;
+  logic               chain_valid;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    localparam int NORTH = c;
+    localparam int SOUTH = c + COLUMNS;
+
+    word_t north_word;
+    word_t south_word;
+
+    assign north_word = {ret_beat[NORTH], ret_data[NORTH], ret_slot[NORTH], ret_meta[NORTH],
+                         ret_error[NORTH]};
+    assign south_word = {ret_beat[SOUTH], ret_data[SOUTH], ret_slot[SOUTH], ret_meta[SOUTH],
+                         ret_error[SOUTH]};
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        column_valid_q[c] <= 1'b0;
+      end else begin
+        column_valid_q[c] <= drive[NORTH] | drive[SOUTH];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      column_word_q[c] <= (drive[NORTH] ? north_word : '0) | (drive[SOUTH] ? south_word : '0);
+    end
+  end
+
   always_comb begin
-    west_valid = 1'b0;
-    west_beat  = 1'b0;
-    west_data  = '0;
-    west_slot  = '0;
-    west_meta  = '0;
-    west_error = 1'b0;
-    east_valid = 1'b0;
-    east_beat  = 1'b0;
-    east_data  = '0;
-    east_slot  = '0;
-    east_meta  = '0;
-    east_error = 1'b0;
-    for (int k = 0; k < SLICES; k++) begin
-      if (!EAST[k] && drive[k]) begin
-        west_valid = 1'b1;
-        west_beat  = west_beat | ret_beat[k];
-        west_data  = west_data | ret_data[k];
-        west_slot  = west_slot | ret_slot[k];
-        west_meta  = west_meta | ret_meta[k];
-        west_error = west_error | ret_error[k];
-      end
-      if (EAST[k] && drive[k]) begin
-        east_valid = 1'b1;
-        east_beat  = east_beat | ret_beat[k];
-        east_data  = east_data | ret_data[k];
-        east_slot  = east_slot | ret_slot[k];
-        east_meta  = east_meta | ret_meta[k];
-        east_error = east_error | ret_error[k];
-      end
+    chain_word = '0;
+    for (int c = COLUMNS - 1; c >= 0; c--) begin
+      chain_word = chain_word | column_word_q[c];
     end
   end
 
-  // Middle register of the east columns
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      mid_valid_q <= 1'b0;
-    end else begin
-      mid_valid_q <= east_valid;
-    end
-  end
+  assign chain_valid = |column_valid_q;
 
-  always_ff @(posedge clk) begin
-    if (east_valid) begin
-      mid_beat_q  <= east_beat;
-      mid_data_q  <= east_data;
-      mid_slot_q  <= east_slot;
-      mid_meta_q  <= east_meta;
-      mid_error_q <= east_error;
-    end
-  end
+  // ---------------------------------------------------------------------------
+  // Landing register
+  // ---------------------------------------------------------------------------
 
-  // Landing register; grants keep the middle register and the west columns
-  // from driving it in one cycle
-  assign in_valid = west_valid | mid_valid_q;
-  assign in_data  = mid_valid_q ? mid_data_q : west_data;
+  // The data loads in every cycle: the reorder buffer reads it only in a
+  // cycle with a beat, and its copy only in the cycle after one
+  logic                 land_valid_q;
+  logic [BEAT_BITS-1:0] land_data_q;
+  logic [BEAT_BITS-1:0] land_prev_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       land_valid_q <= 1'b0;
     end else begin
-      land_valid_q <= in_valid;
+      land_valid_q <= chain_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      land_data_q <= in_data;
-    end
+    land_data_q <= chain_word.data;
     land_prev_q <= land_data_q;
   end
 
@@ -183,22 +158,18 @@ module cmb_return_net
   // Grants
   // ---------------------------------------------------------------------------
 
-  logic [SLICES-1:0]     avail_q;
-  logic [SLICES-1:0]     granted_q;
-  logic [SLICES-1:0]     waiting;
-  logic [SLICES-1:0]     fresh;
-  logic [SLICES-1:0]     older_q [SLICES];
-  logic [SLICES-1:0]     older [SLICES];
-  logic [SLICES-1:0]     want;
-  logic [SLICES-1:0]     west_pick;
-  logic [SLICES-1:0]     east_pick;
-  logic                  west_two;
-  logic                  east_two;
-  logic                  east_first;
-  logic [SLICES-1:0]     oldest;
-  logic [LOOK:1]         busy_q;
-  logic [LOOK:1]         start_q;
-  logic [LOOK:1]         two_q;
+  logic [SLICES-1:0] avail_q;
+  logic [SLICES-1:0] granted_q;
+  logic [SLICES-1:0] waiting;
+  logic [SLICES-1:0] fresh;
+  logic [SLICES-1:0] older_q [SLICES];
+  logic [SLICES-1:0] older [SLICES];
+  logic [SLICES-1:0] want;
+  logic [SLICES-1:0] pick;
+  logic              pick_two;
+  logic [LOOK:1]     busy_q;
+  logic [LOOK:1]     start_q;
+  logic [LOOK:1]     two_q;
 
   // Lines wait in the order they became ready: a slice whose avail rises, or
   // stays up after a grant, goes behind every slice already waiting
@@ -239,45 +210,23 @@ module cmb_return_net
   // A slice may take the landing register when it is free for all its beats
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
-      if (EAST[k]) begin
-        want[k] = east_ok & ~busy_q[4] & (~ret_two[k] | ~busy_q[5]);
-      end else begin
-        want[k] = west_ok & ~busy_q[3] & (~ret_two[k] | ~busy_q[4]);
-      end
-      want[k] = want[k] & waiting[k] & (grant_room != 2'd0);
+      want[k] = land_ok & waiting[k] & ~busy_q[4];
     end
   end
 
-  // Oldest eligible line of each half
-  always_comb begin
-    west_pick = '0;
-    east_pick = '0;
-    for (int i = 0; i < SLICES; i++) begin
-      if (want[i] && !EAST[i] && ((older[i] | ~(want & ~EAST)) | (SLICES'(1) << i)) == '1) begin
-        west_pick[i] = 1'b1;
-      end
-      if (want[i] && EAST[i] && ((older[i] | ~(want & EAST)) | (SLICES'(1) << i)) == '1) begin
-        east_pick[i] = 1'b1;
-      end
-    end
-    west_two = |(west_pick & ret_two);
-    east_two = |(east_pick & ret_two);
-  end
-
-  // An east grant takes the landing cycle that a west grant in the next
-  // cycle would take, so it gives way when the oldest waiting line is a west
-  // line not granted now
+  // Oldest eligible line
   always_comb begin
     for (int i = 0; i < SLICES; i++) begin
-      oldest[i] = waiting[i] & ((older[i] | ~waiting | (SLICES'(1) << i)) == '1);
+      pick[i] = want[i] & ((older[i] | ~want | (SLICES'(1) << i)) == '1);
     end
-    east_first = ~|(oldest & ~EAST & ~west_pick);
+    pick_two = |(pick & ret_two);
   end
 
-  assign west_grant = |west_pick;
-  assign east_grant = |east_pick & east_first & ~(west_grant & (west_two | (grant_room == 2'd1)));
+  assign line_grant = |pick;
 
-  // Grants and the landing register schedule, one bit a cycle ahead
+  // Grants and the landing register schedule, one bit a cycle ahead. A line
+  // of two beats holds the landing register for the cycle after its first
+  // beat, which the next decision sees in busy_q[4].
   always_ff @(posedge clk) begin
     if (rst) begin
       grant_q       <= '0;
@@ -286,15 +235,11 @@ module cmb_return_net
       start_q       <= '0;
       two_q         <= '0;
     end else begin
-      grant_q       <= (west_grant ? west_pick : '0) | (east_grant ? east_pick : '0);
-      granted_two_q <= ((west_grant & west_two) ? west_pick : '0) |
-                       ((east_grant & east_two) ? east_pick : '0);
-      busy_q        <= {1'b0, busy_q[LOOK:2]} |
-                       {1'b0, east_grant & east_two, east_grant | (west_grant & west_two),
-                        west_grant, 1'b0};
-      start_q       <= {1'b0, start_q[LOOK:2]} | {2'b0, east_grant, west_grant, 1'b0};
-      two_q         <= {1'b0, two_q[LOOK:2]} |
-                       {2'b0, east_grant & east_two, west_grant & west_two, 1'b0};
+      grant_q       <= pick;
+      granted_two_q <= pick_two ? pick : '0;
+      busy_q        <= {1'b0, busy_q[LOOK:2]} | {line_grant & pick_two, line_grant, 2'b00};
+      start_q       <= {1'b0, start_q[LOOK:2]} | {1'b0, line_grant, 2'b00};
+      two_q         <= {1'b0, two_q[LOOK:2]} | {1'b0, line_grant & pick_two, 2'b00};
     end
   end
 
@@ -303,23 +248,21 @@ module cmb_return_net
   // Line arrivals
   assign arrive_valid = start_q[1];
   assign arrive_two   = two_q[1];
-  assign arrive_beat  = mid_valid_q ? mid_beat_q : west_beat;
-  assign arrive_slot  = mid_valid_q ? mid_slot_q : west_slot;
-  assign arrive_meta  = mid_valid_q ? mid_meta_q : west_meta;
-  assign arrive_error = mid_valid_q ? mid_error_q : west_error;
+  assign arrive_beat  = chain_word.beat;
+  assign arrive_slot  = chain_word.slot;
+  assign arrive_meta  = chain_word.meta;
+  assign arrive_error = chain_word.error;
 
-  assign idle = ~|grant_q & ~|busy_q & ~|ret_valid & ~mid_valid_q & ~land_valid_q;
+  assign idle = ~|grant_q & ~|busy_q & ~|ret_valid & ~|column_valid_q & ~land_valid_q;
 
   // Chain checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert ($countones(ret_valid & ~EAST) <= 1)
-        else $error("two west slices return in one cycle");
-      assert ($countones(ret_valid & EAST) <= 1)
-        else $error("two east slices return in one cycle");
-      assert (!(west_valid && mid_valid_q))
-        else $error("two beats reach the landing register in one cycle");
-      assert (!(start_q[1] && !in_valid))
+      assert ($countones(ret_valid) <= 1)
+        else $error("two slices return in one cycle");
+      assert ($countones(column_valid_q) <= 1)
+        else $error("two columns drive the chain in one cycle");
+      assert (!(start_q[1] && !chain_valid))
         else $error("line start without a beat");
       assert (drive == ret_valid)
         else $error("slice return out of its granted cycles");

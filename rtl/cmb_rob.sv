@@ -15,11 +15,8 @@ module cmb_rob
   input  logic                     ring_active,
 
   // Return chain
-  output logic                     west_ok,
-  output logic                     east_ok,
-  output logic [1:0]               grant_room,
-  input  logic                     west_grant,
-  input  logic                     east_grant,
+  output logic                     land_ok,
+  input  logic                     line_grant,
   input  logic                     arrive_valid,
   input  logic                     arrive_beat,
   input  logic                     arrive_two,
@@ -94,14 +91,6 @@ module cmb_rob
   // Reads start on odd phases while the ring is in use; lines land on even
   localparam logic READ_PHASE = 1'b1;
 
-  // Line request meta of a read
-  localparam int META_TAG_LSB    = 0;
-  localparam int META_ATTR_LSB   = 8;
-  localparam int META_TC_LSB     = 11;
-  localparam int META_LOWER_LSB  = 14;
-  localparam int META_BCOUNT_LSB = 21;
-  localparam int META_SINGLE     = 31;
-
   localparam int ENTRIES = 4;
 
   // Completion fields shared by every beat of a piece
@@ -173,7 +162,8 @@ module cmb_rob
   logic [4:3]        op_set;
   logic [5:2]        out_set;
   logic [CPL_DEPTH:0] credit_q;
-  logic [CPL_DEPTH:0] credit_land;
+  logic [CPL_DEPTH+6:0] credit_ret;
+  logic [2:0]         land_sel;
   logic [CPL_DEPTH:0] credit_next;
   logic [2:0]         spend_land;
   logic [4:0]         spend_read;
@@ -719,8 +709,7 @@ module cmb_rob
       out_set[2] = out_set[2] | defer_head.has0;
       out_set[3] = defer_head.has1;
     end
-    op_set[4] = east_grant;
-    op_set[3] = op_set[3] | west_grant;
+    op_set[4] = line_grant;
   end
 
   // ===========================================================================
@@ -728,23 +717,29 @@ module cmb_rob
   // ===========================================================================
 
   // Spending k credits moves the thermometer down by k and a returned credit
-  // moves it up by one. The landing spend and the return are taken first;
-  // the read spend, known last, picks one of five shifted copies.
+  // moves it up by one. The return is taken first. The read spend and the
+  // landing spend both come late, the landing spend from the slot compare of
+  // a line that crossed the spine in this cycle, so each pair of them picks
+  // one shifted copy in a single AND-OR.
+  assign land_sel = {spend_land == 3'd2, spend_land == 3'd1, spend_land == 3'd0};
+
   always_comb begin
-    for (int k = 0; k <= CPL_DEPTH; k++) begin
-      if (k == 0) begin
-        credit_land[k] = 1'b1;
-      end else if (k + 32'(spend_land) - 32'(cpl_credit) <= CPL_DEPTH) begin
-        credit_land[k] = credit_q[k + 32'(spend_land) - 32'(cpl_credit)];
+    for (int i = 0; i <= CPL_DEPTH + 6; i++) begin
+      if (i == 0) begin
+        credit_ret[i] = 1'b1;
+      end else if (cpl_credit) begin
+        credit_ret[i] = (i - 1 <= CPL_DEPTH) ? credit_q[i - 1] : 1'b0;
       end else begin
-        credit_land[k] = 1'b0;
+        credit_ret[i] = (i <= CPL_DEPTH) ? credit_q[i] : 1'b0;
       end
     end
     for (int k = 0; k <= CPL_DEPTH; k++) begin
       credit_next[k] = (k == 0);
-      for (int n = 0; n <= 4; n++) begin
-        if (spend_read[n] && k + n <= CPL_DEPTH) begin
-          credit_next[k] = credit_next[k] | credit_land[k + n];
+      for (int s = 0; s < 3; s++) begin
+        for (int n = 0; n <= 4; n++) begin
+          if (k + n <= CPL_DEPTH) begin
+            credit_next[k] = credit_next[k] | (land_sel[s] & spend_read[n] & credit_ret[k + n + s]);
+          end
         end
       end
     end
@@ -766,7 +761,7 @@ module cmb_rob
       out_busy_q    <= {out_set[5], out_busy_q[4] | out_set[4], out_busy_q[3] | out_set[3],
                         out_busy_q[2] | out_set[2]};
       credit_q      <= credit_next;
-      flight_q      <= flight_q + 3'(west_grant) + 3'(east_grant) - 3'(arrive_valid);
+      flight_q      <= flight_q + 3'(line_grant) - 3'(arrive_valid);
       defer_wr_q    <= defer_wr_q + DB'(defer);
       defer_rd_q    <= defer_rd_q + DB'(choose[LINE]);
       defer_count_q <= defer_count_q + (DB+1)'(defer) - (DB+1)'(choose[LINE]);
@@ -776,23 +771,14 @@ module cmb_rob
   // Grants: every line in flight may still need a deferred slot, and lines
   // are let in no faster than completion credits come back
   logic [DB+1:0] defer_used;
+  logic          room;
 
   assign defer_used = (DB+2)'(defer_count_q) + (DB+2)'(flight_q);
+  assign room       = (defer_used < (DB+2)'(DEFER)) & credit_q[32'(flight_q) + 1];
 
-  always_comb begin
-    grant_room = 2'd0;
-    if (defer_used < (DB+2)'(DEFER) && credit_q[32'(flight_q) + 1]) begin
-      grant_room = 2'd1;
-    end
-    if (defer_used + (DB+2)'(2) <= (DB+2)'(DEFER) && credit_q[32'(flight_q) + 2]) begin
-      grant_room = 2'd2;
-    end
-  end
-
-  // A west grant lands in three cycles, an east grant in four. Landings keep
-  // off the read phase while the ring is in use.
-  assign west_ok = ~op_busy_q[3] & ~(ring_active & ((phase_q ^ 1'b1) == READ_PHASE));
-  assign east_ok = ~(ring_active & (phase_q == READ_PHASE));
+  // A grant lands in four cycles, so it keeps off the read phase while the
+  // ring is in use
+  assign land_ok = room & ~(ring_active & (phase_q == READ_PHASE));
 
   // ===========================================================================
   // Macro operations
@@ -977,8 +963,6 @@ module cmb_rob
         else $error("two completion beats in one cycle");
       assert (!(op_q.valid && op_q.write && !land_valid))
         else $error("reorder write without a landing beat");
-      assert (!(west_grant && choose[PIECE] && sel_two && !sel_error))
-        else $error("landing on the second read of a piece");
       assert ($countones(piece_sel) <= 1)
         else $error("two pieces chosen");
       assert (!(cpl_credit && credit_q[CPL_DEPTH] && spend_land == '0 && spend_read[0]))

@@ -346,6 +346,7 @@ module cmb_slice
     .core_rst   (core_rst_q),
     .fab_clk    (fab_clk),
     .fab_rst    (fab_rst_q),
+    .scan_en    (scan_en),
     .push       (ar_push),
     .push_line  (ar_line),
     .push_entry (ar_entry),

@@ -130,7 +130,8 @@ module cmb_slice_fill
     .rd_rst   (core_rst),
     .rd_valid (done_valid),
     .rd_ready (done_pop),
-    .rd_data  ({done_error, done_entry})
+    .rd_data  ({done_error, done_entry}),
+    .scan_en  (scan_en)
   );
 
   // ---------------------------------------------------------------------------

@@ -10,6 +10,7 @@ module cmb_slice_mreq
   input  logic                       core_rst,
   input  logic                       fab_clk,
   input  logic                       fab_rst,
+  input  logic                       scan_en,
 
   // Miss requests (core)
   input  logic                       push,
@@ -48,7 +49,8 @@ module cmb_slice_mreq
     .rd_rst   (fab_rst),
     .rd_valid (pop_valid),
     .rd_ready (pop),
-    .rd_data  ({pop_line, pop_entry})
+    .rd_data  ({pop_line, pop_entry}),
+    .scan_en  (scan_en)
   );
 
   // ---------------------------------------------------------------------------

@@ -69,19 +69,12 @@ module cmb_splitter
   output logic [6:0]                 ur_lower,
   output logic [BCOUNT_BITS-1:0]     ur_bcount,
 
-  output logic                       idle
+  output logic                       idle,
+  output logic                       lines_idle
 );
 
   localparam int RING_SLOTS = 248;
   localparam int HOLDOFF    = 4;
-
-  // Line request meta of a read
-  localparam int META_TAG_LSB    = 0;
-  localparam int META_ATTR_LSB   = 8;
-  localparam int META_TC_LSB     = 11;
-  localparam int META_LOWER_LSB  = 14;
-  localparam int META_BCOUNT_LSB = 21;
-  localparam int META_SINGLE     = 31;
 
   typedef struct packed {
     logic                 notify;
@@ -205,6 +198,7 @@ module cmb_splitter
   // ===========================================================================
 
   logic                       page_ok;
+  logic                       window_hit;
   logic                       in_window;
   logic                       is_read;
   logic                       is_notify;
@@ -237,8 +231,6 @@ module cmb_splitter
   logic                       reclaim_q;
   logic [3:0]                 reclaim_lines_q;
   logic                       ready;
-  logic [1:0]                 enable_q;
-  logic                       enabled;
 
   logic [SLICES-1:0]          req_valid_q;
   logic                       req_notify_q;
@@ -247,26 +239,19 @@ module cmb_splitter
   logic [1:0]                 req_beats_q;
   logic [META_BITS-1:0]       req_meta_q;
 
-  // A rise of the enable counts only once the slices, which register it at
-  // their edge, have invalidated their lines; a fall counts at once
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      enable_q <= '0;
-    end else begin
-      enable_q <= {enable_q[0], enable};
-    end
-  end
-
-  assign enabled = enable & (&enable_q);
-
-  // Window: the last page touched lies below WIN_SIZE
-  assign page_ok   = main_q.crosses ?
-                     ((size_q != '0) & ({1'b0, main_q.page} < size_less_q)) :
-                     ({1'b0, main_q.page} < size_q);
-  assign in_window = enabled & main_q.in_high & page_ok & ~main_q.malformed;
+  // Window: the last page touched lies below WIN_SIZE. A notify needs only
+  // the window, a read also the enable. The slices register the same enable
+  // at their edge and clear their lines in the cycle after its rise. A read
+  // issued in the first cycle of the enable is at the slice port a cycle
+  // later and is looked up a cycle after that, with every line clear.
+  assign page_ok    = main_q.crosses ?
+                      ((size_q != '0) & ({1'b0, main_q.page} < size_less_q)) :
+                      ({1'b0, main_q.page} < size_q);
+  assign window_hit = main_q.in_high & page_ok;
+  assign in_window  = enable & window_hit & ~main_q.malformed;
 
   assign is_read    = ~main_q.notify;
-  assign is_notify  = main_q.notify & in_window;
+  assign is_notify  = main_q.notify & window_hit;
   assign is_ur      = is_read & ~in_window;
   assign is_multi   = is_read & in_window & (main_q.extra_lines != 4'd0);
   assign sends_line = is_notify | (is_read & in_window);
@@ -459,5 +444,29 @@ module cmb_splitter
   assign ur_bcount   = main_q.len;
 
   assign idle = ~|entry_valid_q & ~cut_valid_q & ~|req_valid_q;
+
+  // No line on its way to a slice
+  assign lines_idle = ~cut_valid_q & ~|req_valid_q;
+
+  // Enable order. The slices take this enable unregistered as sp_cfg_enable,
+  // so a read line issued while it is 1 reaches them after they saw its rise.
+  // Cut lines carry the enable under which their head was issued, since a
+  // fall may stop the head but not the lines already cut.
+  logic cut_enabled_q;
+  logic req_enabled_q;
+
+  always_ff @(posedge clk) begin
+    if (go && is_multi) begin
+      cut_enabled_q <= enable;
+    end
+    req_enabled_q <= cut_valid_q ? cut_enabled_q : enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!((|req_valid_q) && !req_notify_q && !req_enabled_q))
+        else $error("read line issued before the slices saw the enable");
+    end
+  end
 
 endmodule
