@@ -255,7 +255,7 @@ the two-cycle ERROR response and changes nothing. ``ahb_haddr`` is 12 bits.
 Offset      Name           Access  Reset    Fields
 ==========  =============  ======  =======  =================================================
 0x000       CTRL           RW      0        [0] ENABLE
-0x004       STATUS         RO      0x1      [0] IDLE, [1] ENABLED
+0x004       STATUS         RO      0        [0] IDLE, [1] ENABLED
 0x008       WIN_BASE_LO    RW*     0        [31:12] window base [31:12]; [11:0] read as 0
 0x00C       WIN_BASE_HI    RW*     0        [31:0] window base [63:32]
 0x010       WIN_SIZE       RW*     0        [20:0] window size in 4 KiB pages, at most 0x100000
@@ -273,7 +273,13 @@ STATUS.IDLE is 1. A write at any other time gets the ERROR response and
 changes nothing. WIN_SIZE values above 0x100000 are written as 0x100000.
 
 STATUS.IDLE is 1 only when the cache is disabled, the core has seen the
-disable, and no request, miss or fill is in flight. A write of CTRL clears
+disable, and no read line, miss or fill that may still use the window or the
+NoC base is in flight. Reads that arrive while the cache is disabled complete
+with Unsupported Request and do not clear IDLE, so the window can be moved
+while the host keeps reading. Once set, IDLE stays 1 until the next CTRL
+write. After ``fab_rst_n``
+rises it reads 0 until the core's report has crossed again, within 16
+fabric cycles. A write of CTRL clears
 STATUS.IDLE at once, and IDLE is set no earlier than eight fabric cycles after
 the last CTRL write. STATUS.ENABLED is the enable as the core last saw it.
 A write to STATUS, HITS, MISSES or MERGES gets the ERROR response. A SNAPSHOT

@@ -211,7 +211,7 @@ module cmb_regs
   );
 
   cmb_sync #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_idle_sync (
     .clk (fab_clk),
     .rst (fab_port_rst),
@@ -223,7 +223,7 @@ module cmb_regs
   // after the enable has had time to reach the core and the reply to return.
   always_ff @(posedge fab_clk) begin
     if (fab_port_rst) begin
-      quiet_count <= 4'(QUIET_CYCLES);
+      quiet_count <= '0;
     end else if (ctrl_write) begin
       quiet_count <= '0;
     end else if (quiet_count != 4'(QUIET_CYCLES)) begin
@@ -231,11 +231,16 @@ module cmb_regs
     end
   end
 
+  // Once set, IDLE holds until the next CTRL write. While the cache is
+  // disabled and drained no new line can take the window or the NoC base, so
+  // a notify that passes meanwhile cannot make a register write unsafe.
   always_ff @(posedge fab_clk) begin
     if (fab_port_rst) begin
+      idle <= 1'b0;
+    end else if (ctrl_write) begin
+      idle <= 1'b0;
+    end else if (~ctrl_enable & core_idle_seen & (quiet_count == 4'(QUIET_CYCLES))) begin
       idle <= 1'b1;
-    end else begin
-      idle <= ~ctrl_write & ~ctrl_enable & core_idle_seen & (quiet_count == 4'(QUIET_CYCLES));
     end
   end
 
