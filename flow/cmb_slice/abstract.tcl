@@ -14,10 +14,13 @@ read_platform $corner
 read_db $::env(LAYOUT_DB)
 
 # The views' SDC has no driving cells: the top's own cells drive the ports,
-# and a driving cell here would be counted into every arc.
+# and a driving cell here would be counted into every arc. The trees are
+# built, so the clocks are propagated and the arcs hold their insertion.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-set_flow_rc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 
 write_timing_model -library_name cmb_slice_$corner $::env(STAGE_DIR)/cmb_slice_$corner.lib
 if {$corner eq "SS"} {

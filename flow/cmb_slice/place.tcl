@@ -43,7 +43,10 @@ global_connect
 
 global_placement -timing_driven -incremental -density $density
 
+# Every switching port gets a buffer of its own, so that the top sees one
+# known load and drive at each pin
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 
