@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, test and sign-off targets of the CMB read cache
+# ----------------------------------------------------------------------------
+
+BUILD   ?= build
+THREADS ?= 4
+
+.PHONY: all test test-ref
+all: test
+
+# Fragments by area
+include tools/sim.mk
+include tools/unit.mk
+include tools/flow.mk
+include tools/checks.mk
+include model/model.mk
+include signoff/signoff.mk
+
+# ----------------------------------------------------------------------------
+# Tests of every landing
+# ----------------------------------------------------------------------------
+
+test: sim unit-slice check-selftest test-ref
+
+test-ref:
+	python3 -m pytest -q tests/test_ref.py
