@@ -147,9 +147,19 @@ module cmb_slice_fill
     end
   end
 
+  // Checks run from the first reset cycle on. The flag is two-state, so it
+  // starts at 0 in every simulator, also with a random start.
+  bit reset_seen_q;
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Every issued miss has room in the queue
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst) begin
+    if (reset_seen_q && !fab_rst) begin
       assert (!(valid_q && last_q && !push_ready))
         else $error("completed fill queue overflow");
     end

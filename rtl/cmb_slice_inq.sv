@@ -126,9 +126,19 @@ module cmb_slice_inq
 
   assign req_credit = credit_q;
 
+  // Checks run from the first reset cycle on. The flag is two-state, so it
+  // starts at 0 in every simulator, also with a random start.
+  bit reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Request protocol checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen_q && !rst) begin
       assert (!(in_valid_q && used_after_pop[DEPTH-1]))
         else $error("slice request queue overflow");
       assert (!(pop && !used_q[0]))

@@ -249,9 +249,19 @@ module cmb_slice_miss
     end
   end
 
+  // Checks run from the first reset cycle on. The flag is two-state, so it
+  // starts at 0 in every simulator, also with a random start.
+  bit reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Merge and allocation checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen_q && !rst) begin
       assert (!(alloc && !free_any_q))
         else $error("miss entry allocated with none free");
       assert (!(merge && |(merge_entry & done_q)))

@@ -502,9 +502,19 @@ module cmb_slice_pipe
 
   assign idle = ~d_valid_q & (fill_state_q == FILL_IDLE) & ~done_valid & ~second_q;
 
+  // Checks run from the first reset cycle on. The flag is two-state, so it
+  // starts at 0 in every simulator, also with a random start.
+  bit reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Pipeline checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen_q && !rst) begin
       assert (!(d_valid_q && (start_fill || start_lookup)))
         else $error("decision stage loaded in consecutive cycles");
       assert (!(ar_push && !ar_ready))

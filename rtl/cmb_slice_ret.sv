@@ -256,9 +256,19 @@ module cmb_slice_ret
 
   assign empty = (reserved_q == 2'd0) & ~granted_q & ~valid_q;
 
+  // Checks run from the first reset cycle on. The flag is two-state, so it
+  // starts at 0 in every simulator, also with a random start.
+  bit reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Grant protocol checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen_q && !rst) begin
       assert (!(ret_grant && !avail_q))
         else $error("return grant without avail");
       assert (!(ret_grant && granted_q))

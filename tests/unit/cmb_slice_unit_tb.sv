@@ -230,8 +230,14 @@ module cmb_slice_unit_tb;
   // Line requests with credits
   // ===========================================================================
 
-  int credits;
-  int out_of_reset;
+  int       credits;
+  int       out_of_reset;
+  bit       hold_requests;
+  request_t port_order [$];
+
+  initial begin
+    hold_requests = 0;
+  end
 
   // No request in the first four cycles after the reset
   always @(posedge core_clk) begin
@@ -254,8 +260,9 @@ module cmb_slice_unit_tb;
       if (credits > REQ_QUEUE_DEPTH) begin
         fail("credit returned beyond the queue depth");
       end
-      if (out_of_reset == 4 && credits > 0 && requests.size() > 0) begin
+      if (out_of_reset == 4 && credits > 0 && requests.size() > 0 && !hold_requests) begin
         request = requests.pop_front();
+        port_order.push_back(request);
         sp_req_valid  <= 1'b1;
         sp_req_notify <= request.notify;
         sp_req_line   <= request.line;
@@ -539,6 +546,51 @@ module cmb_slice_unit_tb;
     end
   end
 
+  // Every request leaves the input queue in port order, so nothing behind a
+  // waiting request is acted on
+  int finish_met_notify;
+  int finish_met_read;
+  int notify_invalidates;
+
+  initial begin
+    finish_met_notify  = 0;
+    finish_met_read    = 0;
+    notify_invalidates = 0;
+  end
+
+  always @(negedge core_clk) begin
+    request_t oldest;
+    if (core_rst) begin
+      port_order.delete();
+    end else begin
+      if (dut.u_pipe.pop) begin
+        if (port_order.size() == 0) begin
+          fail("request taken that was never sent");
+        end else begin
+          oldest = port_order.pop_front();
+          if (dut.u_pipe.d_notify_q !== oldest.notify ||
+              {dut.u_pipe.d_tag_q, dut.u_pipe.d_set_q} !== oldest.line ||
+              (!oldest.notify && dut.u_pipe.d_meta_q !== oldest.meta)) begin
+            fail($sformatf("request for line %h taken ahead of the oldest, line %h",
+                           {dut.u_pipe.d_tag_q, dut.u_pipe.d_set_q}, oldest.line));
+          end
+        end
+      end
+
+      // Requests waiting while a fill completes
+      if (dut.u_pipe.do_finish && dut.u_pipe.head_valid) begin
+        if (dut.u_pipe.head_notify) begin
+          finish_met_notify++;
+        end else begin
+          finish_met_read++;
+        end
+      end
+      if (dut.u_pipe.do_invalidate) begin
+        notify_invalidates++;
+      end
+    end
+  end
+
   // ===========================================================================
   // Fabric: miss reads and fills
   // ===========================================================================
@@ -682,6 +734,13 @@ module cmb_slice_unit_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
+  // Changes made here reach the slice at the next rising edge, together with
+  // a request that the driver sends at the falling edge between
+  task automatic after_rise();
+    @(posedge core_clk);
+    #100ps;
+  endtask
+
   task automatic wait_done(string what);
     int waited;
     waited = 0;
@@ -772,6 +831,13 @@ module cmb_slice_unit_tb;
     int                         ids [$];
     int                         count_before;
     int                         merges_before;
+    int                         hits_before;
+    int                         events_before;
+    int                         stale_before;
+    int                         invalidates_before;
+    int                         met_before;
+    int                         wait_before;
+    int                         ars_before;
     longint                     reads_before;
     longint                     writes_before;
     logic [SLICE_LINE_BITS-1:0] line;
@@ -1000,6 +1066,174 @@ module cmb_slice_unit_tb;
     wait_done("after enable");
     expect_eq("read after the enable misses", misses - count_before, 1);
     end_test("disable_pending");
+
+    // -------------------------------------------------------------------------
+    // Behind a waiting fifth reader, a notify and a cold read wait too
+    begin_test("fifth_reader_holds_queue");
+    send_read(make_line(810, 21), 2'b11, id_a);
+    wait_done("preload");
+    hold_fills    = 1;
+    count_before  = misses;
+    merges_before = merges;
+    hits_before   = hits;
+    ars_before    = miss_reads;
+    ids.delete();
+    for (int i = 0; i < 5; i++) begin
+      send_read(make_line(811, 22), 2'(1 + (i % 3)), id_a);
+      ids.push_back(id_a);
+    end
+    send_notify(make_line(810, 21));
+    send_read(make_line(812, 23), 2'b11, id_b);
+    send_read(make_line(810, 21), 2'b11, id_c);
+    cycles(80);
+    expect_eq("miss reads behind the fifth reader", miss_reads - ars_before, 1);
+    expect_eq("merges before the fill", merges - merges_before, 3);
+    expect_eq("hits before the fill", hits - hits_before, 0);
+    expect_eq("line still valid behind the fifth reader", line_valid(make_line(810, 21)), 1);
+    hold_fills = 0;
+    wait_done("fifth reader");
+    expect_eq("fifth reader version", reads[ids[4]].got_version, 0);
+    expect_eq("read after the held notify misses", misses - count_before, 3);
+    expect_eq("read after the held notify version", reads[id_c].got_version, 1);
+    if (!(reads[id_b].return_cycle > reads[ids[4]].return_cycle)) begin
+      fail("cold read behind the fifth reader returned first");
+    end
+    end_test("fifth_reader_holds_queue");
+
+    // -------------------------------------------------------------------------
+    // A notify swept across the completion of its line's fill
+    begin_test("notify_at_fill_completion");
+    met_before         = finish_met_notify;
+    stale_before       = notify_to_pending;
+    invalidates_before = notify_invalidates;
+    for (int k = 0; k < 24; k++) begin
+      line          = make_line(700 + k, 24 + (k % 8));
+      hold_fills    = 1;
+      count_before  = misses;
+      send_read(line, 2'b11, id_a);
+      wait (fills.size() == 1);
+      cycles(4);
+      hold_requests = 1;
+      send_notify(line);
+      send_read(line, 2'b11, id_c);
+      hold_fills = 0;
+      cycles(k);
+      after_rise();
+      hold_requests = 0;
+      wait_done("notify sweep");
+      expect_eq($sformatf("offset %0d reader before the notify", k), reads[id_a].got_version, 0);
+      expect_eq($sformatf("offset %0d read after the notify", k), reads[id_c].got_version, 1);
+      expect_eq($sformatf("offset %0d misses", k), misses - count_before, 2);
+    end
+    $display("  notify waited on a fill completion %0d times, made %0d fills stale, invalidated %0d lines",
+             finish_met_notify - met_before, notify_to_pending - stale_before,
+             notify_invalidates - invalidates_before);
+    if (finish_met_notify == met_before || notify_to_pending == stale_before ||
+        notify_invalidates == invalidates_before) begin
+      fail("sweep did not reach both sides of the fill completion");
+    end
+    end_test("notify_at_fill_completion");
+
+    // -------------------------------------------------------------------------
+    // A read of the line swept across the completion of its fill
+    begin_test("merge_at_fill_completion");
+    met_before    = finish_met_read;
+    merges_before = merges;
+    hits_before   = hits;
+    wait_before   = retry_completing;
+    for (int k = 0; k < 24; k++) begin
+      line          = make_line(730 + k, 24 + (k % 8));
+      hold_fills    = 1;
+      count_before  = misses;
+      events_before = hits + merges;
+      send_read(line, 2'b01, id_a);
+      wait (fills.size() == 1);
+      cycles(4);
+      hold_requests = 1;
+      send_read(line, 2'b10, id_b);
+      hold_fills = 0;
+      cycles(k);
+      after_rise();
+      hold_requests = 0;
+      wait_done("merge sweep");
+      expect_eq($sformatf("offset %0d first reader", k), reads[id_a].got_version, 0);
+      expect_eq($sformatf("offset %0d second reader", k), reads[id_b].got_version, 0);
+      expect_eq($sformatf("offset %0d misses", k), misses - count_before, 1);
+      expect_eq($sformatf("offset %0d merge or hit", k), hits + merges - events_before, 1);
+    end
+    $display("  read waited on a fill completion %0d times, merged %0d, hit %0d, waited for the close %0d cycles",
+             finish_met_read - met_before, merges - merges_before, hits - hits_before,
+             retry_completing - wait_before);
+    if (finish_met_read == met_before || merges == merges_before || hits == hits_before) begin
+      fail("sweep did not reach both sides of the fill completion");
+    end
+    end_test("merge_at_fill_completion");
+
+    // -------------------------------------------------------------------------
+    // Notifies act while the cache is disabled, and no read merges into an
+    // entry made stale by the disable or by a notify
+    begin_test("notify_while_disabled");
+    send_read(make_line(820, 26), 2'b11, id_a);
+    wait_done("preload");
+    hold_fills = 1;
+    send_read(make_line(821, 27), 2'b11, id_a);
+    send_read(make_line(822, 28), 2'b10, id_b);
+    wait (fills.size() == 2);
+    cycles(4);
+    sp_cfg_enable = 1'b0;
+    cycles(4);
+    count_before  = misses;
+    merges_before = merges;
+    send_notify(make_line(820, 26));
+    send_notify(make_line(821, 27));
+    send_read(make_line(821, 27), 2'b11, id_c);
+    send_read(make_line(822, 28), 2'b01, id_d);
+    cycles(80);
+    expect_eq("valid line after the notify while disabled", line_valid(make_line(820, 26)), 0);
+    expect_eq("merges into stale entries", merges - merges_before, 0);
+    expect_eq("reads behind stale fills", int'(reads[id_c].done) + int'(reads[id_d].done), 0);
+    hold_fills = 0;
+    wait_done("disabled stale");
+    expect_eq("reader before the notify", reads[id_a].got_version, 0);
+    expect_eq("reader before the disable", reads[id_b].got_version, 0);
+    expect_eq("read after the notify while disabled", reads[id_c].got_version, 1);
+    expect_eq("read after the disable", reads[id_d].got_version, 0);
+    expect_eq("reads after the stale fills miss", misses - count_before, 2);
+    expect_eq("lines installed while disabled", int'(line_valid(make_line(821, 27))) +
+              int'(line_valid(make_line(822, 28))), 0);
+    count_before = misses;
+    send_read(make_line(820, 26), 2'b11, id_a);
+    wait_done("disabled read");
+    expect_eq("read of the invalidated line misses", misses - count_before, 1);
+    expect_eq("read of the invalidated line version", reads[id_a].got_version, 1);
+    sp_cfg_enable = 1'b1;
+    cycles(4);
+    end_test("notify_while_disabled");
+
+    // -------------------------------------------------------------------------
+    // A read in or after the cycle of the enable rise misses
+    begin_test("read_at_enable_rise");
+    for (int d = 0; d < 3; d++) begin
+      line = make_line(840 + d, 29);
+      send_read(line, 2'b11, id_a);
+      wait_done("preload");
+      sp_cfg_enable = 1'b0;
+      cycles(4);
+      wait_done("disable");
+      hold_requests = 1;
+      count_before  = misses;
+      send_read(line, 2'b11, id_b);
+      cycles(2);
+      after_rise();
+      sp_cfg_enable = 1'b1;
+      for (int i = 0; i < d; i++) begin
+        after_rise();
+      end
+      hold_requests = 0;
+      wait_done("enable rise");
+      expect_eq($sformatf("read %0d cycles after the rise misses", d), misses - count_before, 1);
+    end
+    end_test("read_at_enable_rise");
 
     // -------------------------------------------------------------------------
     sustained("sustained_two_beat_hits_at_once", 2'b11, 2'b11, GRANT_AT_ONCE, 100, 50);
