@@ -107,9 +107,19 @@ module cmb_cpl_fifo
     .scan_en  (scan_en)
   );
 
+  // Checks run from the first reset cycle on. The flag is two-state, so it
+  // starts at 0 in every simulator, also with a random start.
+  bit reset_seen_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_trst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Write checks
   always_ff @(posedge core_clk) begin
-    if (!core_trst) begin
+    if (reset_seen_q && !core_trst) begin
       assert (!(wr_valid && !wr_ready))
         else $error("completion beat written without room");
     end

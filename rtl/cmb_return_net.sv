@@ -255,9 +255,19 @@ module cmb_return_net
 
   assign idle = ~|grant_q & ~|busy_q & ~|ret_valid & ~|column_valid_q & ~land_valid_q;
 
+  // Checks run from the first reset cycle on. The flag is two-state, so it
+  // starts at 0 in every simulator, also with a random start.
+  bit reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Chain checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen_q && !rst) begin
       assert ($countones(ret_valid) <= 1)
         else $error("two slices return in one cycle");
       assert ($countones(column_valid_q) <= 1)

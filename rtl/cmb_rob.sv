@@ -955,8 +955,18 @@ module cmb_rob
   // Checks
   // ===========================================================================
 
+  // Checks run from the first reset cycle on. The flag is two-state, so it
+  // starts at 0 in every simulator, also with a random start.
+  bit reset_seen_q;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen_q && !rst) begin
       assert ($countones({land_op.valid, read_op.valid, second_q2.valid}) <= 1)
         else $error("two reorder macro operations in one cycle");
       assert ($countones({emit_land0, emit_land1, status_q.valid, emit_read0, emit_read1}) <= 1)

@@ -70,9 +70,19 @@ module cmb_rob_slots
 
   assign empty = ~|present_q;
 
+  // Checks run from the first reset cycle on. The flag is two-state, so it
+  // starts at 0 in every simulator, also with a random start.
+  bit reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Slot checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen_q && !rst) begin
       assert (!(set_valid && (set_slot >= SLOT_BITS'(RING_SLOTS))))
         else $error("line landed outside the ring");
       assert (!(set_valid && present_q[set_slot]))

@@ -462,8 +462,18 @@ module cmb_splitter
     req_enabled_q <= cut_valid_q ? cut_enabled_q : enable;
   end
 
+  // Checks run from the first reset cycle on. The flag is two-state, so it
+  // starts at 0 in every simulator, also with a random start.
+  bit reset_seen_q;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen_q && !rst) begin
       assert (!((|req_valid_q) && !req_notify_q && !req_enabled_q))
         else $error("read line issued before the slices saw the enable");
     end

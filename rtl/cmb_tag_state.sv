@@ -156,9 +156,19 @@ module cmb_tag_state
 
   assign idle = idle_q;
 
+  // Checks run from the first reset cycle on. The flag is two-state, so it
+  // starts at 0 in every simulator, also with a random start.
+  bit reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Port checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen_q && !rst) begin
       assert (!(set_q && busy_q[set_tag_q]))
         else $error("busy tag set again");
       assert (!(wr_valid && wr_q))
