@@ -140,7 +140,7 @@ reason   = "Gray pointer bits and single-bit levels (reset sequencing, enable, i
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*.storage*"]
+from   = ["*.u_fifo.g_entry*.entry_q*", "*.u_beats.g_entry*.entry_q*", "*.u_tokens.g_entry*.entry_q*"]
 reason = "FIFO words are read only at entries that the synchronised write pointer has passed"
 
 [[crossing]]

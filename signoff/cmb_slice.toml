@@ -105,7 +105,7 @@ reason   = "Gray pointers of the miss request and completed-fill queues, each bi
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_mreq.u_fifo.storage*", "u_fill.u_done_fifo.storage*"]
+from   = ["u_mreq.u_fifo.g_entry*.entry_q*", "u_fill.u_done_fifo.g_entry*.entry_q*"]
 reason = "FIFO words are read only at entries that the synchronised write pointer has passed"
 
 [[crossing]]
