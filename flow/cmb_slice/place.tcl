@@ -55,6 +55,12 @@ repair_timing -setup -copy_registers off
 detailed_placement
 check_placement
 
+# Supplies of every cell, repair buffers included
+global_connect
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------

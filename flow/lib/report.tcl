@@ -70,3 +70,20 @@ proc write_flow_settings {signal_layers clock_layers} {
   puts $out "{\"signal_layers\": \"$signal_layers\", \"clock_layers\": \"$clock_layers\"}"
   close $out
 }
+
+# Stops the stage on a cell whose supply or ground pin has no net
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] supply pins without a net, such as [lrange $open 0 4]"
+  }
+  puts "check_supplies: every supply and ground pin is connected"
+}
