@@ -342,6 +342,17 @@ check-floorplan-case:
 	  || { cat $(FLOW_BUILD)/flow/rotated_macro.txt; echo "check_floorplan missed the turned memory"; exit 1; }
 	@echo "check_floorplan: the turned memory in tests/cases/rotated_macro.def fails as it must"
 
+# The supply check of the placement stage has to stop on a cut supply pin
+.PHONY: check-supplies-case
+
+check-supplies-case: $(SLICE_DIR)/place/place.odb
+	@mkdir -p $(FLOW_BUILD)/flow
+	@if PLACE_DB=$< $(PNR_TOOL) -exit tests/cases/unconnected_supply.tcl > $(FLOW_BUILD)/flow/unconnected_supply.txt 2>&1; then \
+	  echo "check_supplies passed a cut supply pin"; exit 1; fi
+	@grep -q "supply pins without a net" $(FLOW_BUILD)/flow/unconnected_supply.txt \
+	  || { tail -5 $(FLOW_BUILD)/flow/unconnected_supply.txt; echo "the case stopped for another reason"; exit 1; }
+	@echo "check_supplies: the cut supply pin in tests/cases/unconnected_supply.tcl stops the stage as it must"
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
