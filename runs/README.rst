@@ -17,6 +17,8 @@ Y1      both     y1_sizing        synthesis       --      --     --      --     
 S1      slice    s1_s3_slice      placement       +120.4  0      --      0         --    3,794
 S2      slice    s1_s3_slice      GDS, views      +49.4   0      +6.4    0         0     4,850
 S3      slice    s1_s3_slice      GDS, views      +44.2   0      +6.5    0         0     4,976
+S4      slice    s4_so1_slice     GDS, views      +44.9   0      +6.5    0         0     4,938
+SO1     slice    s4_so1_slice     sign-off        +42.6   0      +5.9    --        0     4,938
 T1      top      t1_t5_top_place  placement       -10.8   -39.8  --      11,112    --    --
 T2      top      t1_t5_top_place  floorplan       --      --     --      --        --    --
 T3      top      t1_t5_top_place  placement       +42.9   0      --      3,658     --    --
