@@ -31,12 +31,13 @@ Clock         Frequency  Source
 ``host_rst_n``, ``core_rst_n`` and ``fab_rst_n`` are active low and may
 assert and release at any time, asynchronously to every clock and in any
 order. Each pulse must last at least four cycles of its own clock and at
-least 1.5 ns, which is 4.0 ns for ``host_rst_n``, 3.56 ns for ``core_rst_n``
-and 5.0 ns for ``fab_rst_n``. The flops have synchronous resets only, so a
-port's valid outputs fall within four cycles of its own reset's assertion,
-and the partner must ignore them during those cycles. Any one reset clears the cache and the traffic of
-all three domains. Reads that were accepted and had not started their
-completion get none, and the transaction layer sees them as completion
+least 1.5 ns, which is 4.00 ns for ``host_rst_n``, 3.56 ns for
+``core_rst_n`` and 5.00 ns for ``fab_rst_n``. The flops have synchronous
+resets only, so a port's outputs reach their reset values within four cycles
+of its own reset's assertion, while that reset is still low, and the partner
+must ignore them during those cycles. Any one reset clears the cache and the
+traffic of all three domains. Reads that were accepted and had not started
+their completion get none, and the transaction layer sees them as completion
 timeouts. The NoC must share ``fab_rst_n``, because the block's outstanding-ID
 table resets only with it.
 
@@ -131,9 +132,9 @@ changes nothing. The window is moved in these steps.
 =======
 
 The block has sixteen chains, from ``scan_in[i]`` on the west edge to
-``scan_out[i]`` on the east edge, each about 5,500 flops long (est.). Chains
-shift at up to 100 MHz with ``scan_en`` at 1 and every clock port driven from
-the shift clock. ``scan_en`` is 0 in functional operation. While ``scan_en`` is
+``scan_out[i]`` on the east edge, with the lengths that the specification
+gives in section 9.4. Chains shift at up to 100 MHz with ``scan_en`` at 1 and
+every clock port driven from the shift clock. ``scan_en`` is 0 in functional operation. While ``scan_en`` is
 1 the SRAM chip enables are held low, so shifting leaves the macro contents
 unchanged. Constraints are delivered for the functional and shift modes.
 

@@ -1,6 +1,6 @@
-======================================
+=======================================
 CMB read cache: interface specification
-======================================
+=======================================
 
 The CMB read cache (``cmb_cache``) answers host reads of the Controller Memory
 Buffer window from eight address-interleaved slices of cached 64-byte lines and

@@ -11,10 +11,11 @@ are for the slow corner (SS, 0.63 V, 100 C) unless stated otherwise. Ports,
 fields, registers and the outcome of colliding requests are given in the
 interface specification and are not repeated here.
 
-Figures marked (est.) are estimates. They rest on hand counts, on the first
-floorplan, or on the SRAM abstracts, which give one set of timing and power
-figures for all corners. Cell counts and areas are replaced by those of the
-first synthesis with scan flops.
+Figures marked (est.) are estimates. They rest on hand counts or on the SRAM
+abstracts and models, which give one set of timing and power figures for all
+corners. A measured figure names its run in the project's runs table (for
+example S4), and a figure of the routed top that no run has given yet is
+marked as not measured yet.
 
 1. Levels, clocks and modes
 ===========================
@@ -23,18 +24,19 @@ first synthesis with scan flops.
 ----------
 
 The design is signed off at two levels, named after their modules. The slice
-is hardened once and placed eight times.
+is hardened once and placed eight times. The cell counts are those of
+synthesis with scan flops (section 12).
 
-=====  ===============  ============================================  ==================
-Level  Module           Contents                                      Cells (est.)
-=====  ===============  ============================================  ==================
-Top    ``cmb_cache``    Host interface, splitter, per-tag state,      18,000 of its own
+=====  ===============  ============================================  ======================
+Level  Module           Contents                                      Cells after synthesis
+=====  ===============  ============================================  ======================
+Top    ``cmb_cache``    Host interface, splitter, per-tag state,      41,906 of its own (Y1)
                         reorder buffer, return net, AXI4 read
                         master, AHB-Lite registers, reset control,
                         19 SRAM macros
-Slice  ``cmb_slice``    Tag array, hit pipeline, miss entries, fill   22,000 each
+Slice  ``cmb_slice``    Tag array, hit pipeline, miss entries, fill   19,301 each (S4)
                         engine, return stage
-=====  ===============  ============================================  ==================
+=====  ===============  ============================================  ======================
 
 Instance names at the top are plain. The slices are ``u_slice0`` to
 ``u_slice7``, the data macros of slice *k* are ``u_sdata<k>_0`` and
@@ -160,14 +162,14 @@ and one register. With a pulse of two cycles the port reset arrived after the
 pulse had ended, so the partner, already out of reset, saw a valid output
 fall without a transfer (testbench runs ``reset_host`` and ``reset_fab``).
 Four cycles of each clock are longer than 1.5 ns, so the four-cycle rule sets
-the width in every domain.
+the width in every domain. The minimum pulses are these.
 
 ==============  ===============
 Reset           Minimum pulse
 ==============  ===============
-``host_rst_n``  2.00 ns
-``core_rst_n``  1.78 ns
-``fab_rst_n``   2.50 ns
+``host_rst_n``  4.00 ns
+``core_rst_n``  3.56 ns
+``fab_rst_n``   5.00 ns
 ==============  ===============
 
 2.5 State kept across a reset
@@ -241,8 +243,9 @@ Unit                       Level  Clock          Function
                                                  in flops
 ``cmb_slice``              Slice  core, fabric   Request queue, tag array, hit pipeline, miss
                                                  entries, fill engine, return stage
-``cmb_return_net``         Top    core           Grants slices and carries the beats that each read
-                                                 needs to the reorder buffer
+``cmb_return_net``         Top    core           Grants slices, merges each column of two slices
+                                                 into one register, and carries the beats that each
+                                                 read needs to the landing register
 ``cmb_rob``                Top    core           Slots in ``u_rob_ram0`` and ``u_rob_ram1``, present
                                                  and status bits, piece scheduler, bypass
 ``cmb_cpl_fifo``           Top    core to host   Asynchronous FIFO of completion beats
@@ -259,6 +262,12 @@ Unit                       Level  Clock          Function
 ``cmb_sram_256x256``       Both   core           Wrapper of ``fakeram7_256x256``, likewise
 ``cmb_sram_256x64``        Both   core           Wrapper of ``fakeram_256x64``, likewise
 =========================  =====  =============  ===================================================
+
+The slice is built of submodules named after its parts (``cmb_slice_inq``,
+``cmb_slice_tags``, ``cmb_slice_pipe``, ``cmb_slice_miss``,
+``cmb_slice_mreq``, ``cmb_slice_fill`` and ``cmb_slice_ret``), and the
+reorder buffer keeps its slot bits in ``cmb_rob_slots`` and its oldest
+requests in ``cmb_rob_window``.
 
 3.3 Address mapping
 -------------------
@@ -342,18 +351,29 @@ older than a write that preceded it.
 
 The slice applies these rules to each line.
 
+* A notify in the window acts whether or not the cache is enabled.
 * A notify to a valid line clears it.
 * A notify to a line with a fill outstanding makes that miss entry stale.
   Readers merged before the notify receive the fill data, the line is not
   installed, and a later read of the line waits until the stale fill has
   completed and then misses.
 * A read of a pending line merges into its miss entry, up to four readers an
-  entry.
+  entry. A read never merges into a stale entry, whether a notify or a
+  disable made it stale, and waits until the stale fill has completed.
 * A victim is chosen round robin within the set, and a way with a fill
   outstanding is not chosen until that fill completes.
 * A fill is forwarded and installed only once both of its beats have
   returned. An error response on either beat installs nothing and returns the
   line to every merged reader with error status.
+* A fill completes in one core cycle, in which it reads its entry's stale flag
+  and reader list, writes the tag and closes the entry. The tag stage acts on
+  no request in that cycle, so a notify or read of the line is seen wholly
+  before or wholly after the fill.
+* A fill's data is returned to its readers from the fill buffer. The data
+  port carries one line every two core cycles, and a fill's macro writes take
+  it before a hit's reads. A miss entry, with its AXI ID and fill buffer, is
+  released only when its last reader's return has left and its line has been
+  written to the macros.
 * A read that finds a pending line with four readers, no free miss entry, or a
   set whose four ways all have fills outstanding waits at the slice input and
   stalls the requests behind it.
@@ -393,17 +413,67 @@ cannot land in a slot that has been allocated again.
 4.5 Model checking
 ------------------
 
-The rules of this section are model-checked with two Murphi models, run by
-``make model``. The message model (``model/cmb_messages.m``) holds two reads
-and one notify to one line, two slices, fills returned in either order, and
-one disable with a window move. The pipeline model
-(``model/cmb_slice_pipe.m``) steps the slice cycle by cycle with its tag
-array, miss entries, merge slots and the stalls of section 4.2. Both check
-data (no stale line after a notify or a window move), order (pieces of a
-request in address order, no read passing an earlier notify) and deadlock.
-Three rules came out of writing the message model. They are the stale misses
-while disabled and the enable reaching the slices before the splitter
-(section 4.3), and the slots held after an error end (section 4.4).
+The rules of this section were model-checked with two Murphi models before
+the slice RTL was written. ``make model`` runs them outside CI. The message
+model (``model/cmb_messages.m``) holds two reads of lines in two slices, one
+host write with its notify, fills of either response returned in any ID
+order, and one disable, window move and enable, which the splitter and each
+slice see at independent times. A message that its receiver's state does not
+expect is an error. The pipeline model (``model/cmb_slice_pipe.m``) steps the
+slice one core cycle per rule with its tag array, miss entries, reader lists,
+fill buffer, macro contents and return queue, and only the stalls of section
+4.2. Both check data (every line is its own, from the NoC mapping of its
+split and no older than a notify sent before the read), ownership (one live
+miss entry per line, no line installed twice, no AXI ID issued while
+outstanding), order (pieces of a request in address order, each read
+returned exactly once) and deadlock.
+
+Each model failed on the plan as first written, and each fault added a rule
+to this section. A constant at the head of the model restores the plan as
+written, and the counterexample of each fault is a directed case that the
+testbench runs with ``+test=model_cases``. The faults are these.
+
+========================================  ==========================================  ==========================================
+Fault and model                           Rule added                                  Directed case
+========================================  ==========================================  ==========================================
+After a window move, a read split just    The enable reaches every slice and every    ``protocol_enable_after_window_move``
+after the enable hit a line of the old    line is invalid before the splitter passes
+NoC base in a slice that had not yet      a read under it (section 4.3)
+seen the enable (message model)
+A notify that arrived while the cache     A notify in the window acts whether or not  ``protocol_notify_while_disabled``
+was disabled was dropped, and a fill      the cache is enabled (section 4.2)
+read before the write was installed
+after the enable (message model)
+A request ended with Completer Abort on   A slot is reclaimed only after its line     ``protocol_error_slot_held``
+its first line while its second line was  has returned, and the line is then
+outstanding, and the late line reached a  discarded (section 4.4)
+slot that a later request could own
+(message model)
+A notify reached the tag stage in the     A fill completes in one cycle in which the  ``protocol_fill_meets_notify``,
+cycle in which the fill of its line       tag stage acts on no request (section 4.2)  ``protocol_fill_meets_merge``
+completed, and the stale line was
+installed. A read merged in that cycle
+was never returned (pipeline model)
+========================================  ==========================================  ==========================================
+
+Writing the models also forced these decisions, which the plan left open.
+A read never merges into a stale entry, whatever made it stale. Every enable
+change is seen by every slice, because the enable is a level held for at
+least one core cycle. A fill's data is returned from the fill buffer, and its
+entry is released only after its last return and its macro writes, with the
+fill's writes taking the data port before a hit's reads. A read that is not
+ordered after a write may return a line whose two beats lie on either side
+of that write.
+
+The models leave out resets, reuse of a host tag, the per-tag macro, the
+reorder-buffer bypass and the beat timing of the completion port. The message
+model has one line per slice, so victim choice and the reader limit are
+exercised only in the pipeline model. The pipeline model is cut to one set of
+two ways and two miss entries of two readers, so its third reader stands for
+the fifth. It has no splitter or reorder buffer, sends both beats of a return
+in one step, and lets a clock crossing take any number of core cycles,
+including none. It stops at three reads, because four ran past 40 million
+states without finishing in five minutes.
 
 5. Completions
 ==============
@@ -461,21 +531,26 @@ FIFO read and decode, splitter                                 2
 Spine to slice input register                                  1
 Tag compare and way select                                     1
 Macro address register, macro read data register               2
-Slice return register, return net                              2
+Slice return register, column register, landing register       3
 Second line of a two-line piece                                1
 Reorder buffer write and read                                  2
 Completion FIFO write                                          1
 Completion FIFO synchronizer and phase, read, output register               5
-Total, first piece of two lines                                15           7
-Total, first piece of one line (bypass)                        12           7
+Total, first piece of two lines                                16           7
+Total, first piece of one line (bypass)                        13           7
 =============================================================  ===========  ===========
 
 The second line of a two-line piece leaves the splitter one cycle after the
 first. It lies in another slice, and the return net grants that slice so that
 its first beat follows the first line's last beat directly, so the piece is
-complete one cycle after a single line would be. A one-line piece bypasses the reorder buffer and saves two cycles.
-The spare core cycle is kept for a second return-net stage in case the east
-columns need one.
+complete one cycle after a single line would be. A one-line piece bypasses
+the reorder buffer and saves two cycles.
+
+The return net registers the beats of each slice column once beside the
+column, which takes the core cycle that the first budget kept spare, so a
+first piece of two lines meets the limit with no cycle to spare. The
+testbench's workload run in SO1 measured a worst uncontended hit latency of
+21.000 ns over 8 probes, against the limit of 21.222 ns.
 
 6.2 Throughput
 --------------
@@ -594,9 +669,9 @@ The floorplan follows the data flow from the host on the west to the NoC on
 the east. Slices stand in two rows of four. The north row is placed R0, with
 its spine ports on its south edge and its macro ports on its north edge, and
 the south row is placed MX, so both rows face the spine band between them.
-Channels between neighbouring slices are at most 10 um wide and hold no top
-cells. The spine band is the top's placement region for the request bus, the
-return net, the fill bus and the AR paths. The west region holds the host
+Channels between neighbouring slices are 5 um wide (T3 to T5), against the
+10 um limit, and hold no top cells. The spine band is the top's placement
+region for the request bus, the return net, the fill bus and the AR paths. The west region holds the host
 interface, the FIFOs, the splitter and the reorder buffer with their three
 macros, and the east region the AXI4 read master and the AHB-Lite registers.
 
@@ -617,23 +692,39 @@ macros of a slice.
 8.2 Slice outline
 -----------------
 
-The slice outline is derived from its cell area at 58% utilization and an
-aspect ratio of 2:1.
+The slice outline is derived from the cell area of its synthesis, with every
+flop grown to its scan flop. That area at 58% utilization gives the core
+area, and an aspect ratio of 2:1 gives the sides, rounded to the rows of
+0.27 um and the site grid. The die adds two rows of margin on the pin edges
+and two sites on the sides. The slice flow on commit 8bd3158 (S4) gives this
+outline.
 
-========================  ==============================================
-Quantity                  Value
-========================  ==============================================
-Cells                     22,000 (est.)
-Mean cell area            0.155 um2 (est.)
-Cell area                 3,400 um2 (est.)
-Core area at 58%          5,860 um2 (est.)
-Outline at 2:1            about 110 x 55 um, 204 rows of 0.27 um (est.)
-========================  ==============================================
+=====================================  ====================
+Quantity                               S4
+=====================================  ====================
+Cell area with the scan growth         4,425 um2
+Core area (rows)                       7,629 um2
+Utilization at the floorplan           58.0%
+Outline (die)                          123.606 x 62.91 um
+Die area                               7,776 um2
+Aspect ratio of the die                1.965:1
+=====================================  ====================
 
-The mean cell area is a placeholder. The flop count of section 12.2 puts the
-cell area nearer 4,600 um2, which would give an outline of about 126 x 63 um
-and a die of about 640 x 345 um (est.). The first synthesis with scan flops
-decides.
+Clock trees, hold and port buffers and timing repair raise the utilization
+to 64.7% after routing. The routed slice has these figures.
+
+==============================  =====================================  =========
+Quantity                        S4                                     Limit
+==============================  =====================================  =========
+Placed cells                    24,779
+Standard-cell area              4,937.8 um2
+Utilization after routing       64.7%
+Hold buffers                    2,578 cells, 192.2 um2, 3.9% of cell   8%
+                                area
+SLVT cells                      16, 0.06%                              35%
+Global-route overflow           0
+Router DRC violations           0
+==============================  =====================================  =========
 
 8.3 Macros
 ----------
@@ -652,9 +743,8 @@ Macro                   Size             Instances  Placed
 
 Macros are not turned by 90 degrees, because ASAP7 is a FinFET process in
 which only R0, R180, MX and MY can be built. A slice's two data macros stand
-upright beyond its macro edge, centred on the slice's width, with their pin
-edges facing each other across a strip of about 26 um. Their orientations are
-these.
+upright beyond its macro edge, centred on the slice's macro pins, with their
+pin edges facing each other across a strip. Their orientations are these.
 
 =========  ===========  ===========
 Row        West macro   East macro
@@ -667,12 +757,14 @@ In these orientations the read data pins lie at the end next to the slice, and
 the address, control and clock pins about 84 um away. The strip is a top
 placement region. It holds the pair's clock buffer and the repair cells of the
 macro nets, and the macro wires run from the strip straight onto the slice's
-macro-edge pins. The strip's width is set by those 532 pins. Half of them on
-M5 at two tracks (0.096 um) take 25.5 um, and the other half on M3 at two
-tracks (0.072 um) take 19.2 um of the same span. The vertical tracks of M3, M5
-and M7 in 26 um (about 1,660) carry the 532 wires at about a third of their
-capacity. The rest of each macro row, about 50 um beside each pair, is blocked
-for placement except for decoupling and fill cells.
+macro-edge pins. The strip spans those 532 pins and the 1 um halo of each
+macro, 30.02 um in T3 to T5. Half of the pins on M5 at two tracks (0.096 um)
+take 25.5 um, and the other half on M3 at two tracks (0.072 um) take 19.2 um
+of the same span. The vertical tracks of M3, M5 and M7 in the strip (about
+1,900) carry the 532 wires at under a third of their capacity. The rest of
+each macro row, about 60 um beside each pair, is blocked for placement. The
+strip is left open rather than fenced, because repair buffers join no region
+and a fence pushed them into the spine band (T1).
 
 The reorder-buffer macros and the per-tag macro lie against the west edge of
 the die, placed MY so that their pins face east toward the host logic.
@@ -684,36 +776,47 @@ spine band free for the host pins.
 -------
 
 The die follows from the slice outline, the macro rows, the spine band and the
-two end regions.
+two end regions. The placed top of T3 to T5 used the slice outline of S1
+(124.15 x 62.91 um) and has this die.
 
-=========  ===================================================  ==========================
-Direction  Parts                                                Size (est.)
-=========  ===================================================  ==========================
-Width      West region 70, four slices of 110, three channels   575 um
-           of 10, east region 35
-Height     Two macro rows of 84, two slices of 55, spine        328 um, die about 330 um
-           band 50
-=========  ===================================================  ==========================
+=========  ===================================================  ===========
+Direction  Parts (um)                                           T3 to T5
+=========  ===================================================  ===========
+Width      West region 70, four slices of 124.15, three         616.63 um
+           channels of 5, east region 35
+Height     Two macro rows of 84, each with 2.16 to the die      359.10 um
+           edge and 2.16 to its slices, two slices of 62.91,
+           spine band 56.43
+Area                                                            221,435 um2
+=========  ===================================================  ===========
 
 The west region is one reorder macro (33.25 um) wide plus about 37 um for the
 host logic. The east region holds the AXI4 and AHB-Lite logic and their pins.
+The floorplan reads the slice outline from its abstract, so the S4 slice,
+which is 0.54 um narrower, narrows the die to match. The routed top's die is
+not measured yet.
 
-The spine band's height is set by the wires at its west end. The design review
-counted about 930 there against about 1,130 usable M4 and M6 tracks in 45 um.
-The band is taken to about 50 um, which gives about 1,250 usable tracks
-(est.), to leave room for repair and clock wiring. Its final height comes from the global-route congestion of the
-first placement.
+The spine band's height is set by the wires across its worst cut between two
+slice columns, which run on M4 and M6 at 70% of their tracks. In T2 to T5 the
+return net merged the two west columns only at the landing register, and the
+worst cut carried 1,434 wires, which gave a band of 56.43 um. T5 left a
+global-route overflow of 1,665 tracks, with the worst gcell at 95%, at that
+merge point. The return net is now registered once per column (column *k*
+holds slices *k* and *k* + 4), with three core cycles from a slice's return
+port to the landing register, so every cut carries one return word. The band
+height of the routed top is not measured yet.
 
 8.5 Pins and layers
 -------------------
 
 Top pins use M4 and M6, the horizontal layers, on the west and east edges of
-the spine band. At two tracks on each layer a 50 um edge has about 900 sites,
-for 507 signals on the west edge and 421 on the east edge. The slice's pins use
-the vertical layers M5 and M3. Its 673 spine signals are spread along the
-spine edge, where M5 at three tracks (0.144 um) gives 764 sites in 110 um, and
-its macro pins lie within the strip's span (section 8.3). The slices route on
-M1 to M6 and the top on M1 to M7. The top's wires cross the slices on M7 only.
+the spine band. At two tracks on each layer the band's 56.43 um edge has
+about 1,000 sites, for 507 signals on the west edge and 421 on the east edge.
+The slice's pins use the vertical layers M5 and M3. Its 673 spine signals are
+spread along the spine edge, where M5 at three tracks (0.144 um) gives about
+850 sites in 123.6 um, and its macro pins lie within the strip's span
+(section 8.3). The slices route on M1 to M6 and the top on M1 to M7. The
+top's wires cross the slices on M7 only.
 
 9. Clock trees and scan
 =======================
@@ -725,10 +828,24 @@ The top builds ``core_clk`` as a trunk along the spine band from the clock pin
 on the west edge, with a tap for each slice column and one branch to each
 slice's clock port and to each macro pair. The slice's tree is built inside
 the slice, and the top's branch to each slice is balanced to the slice view's
-insertion delay. The trunk to the east column is about 480 um long and takes
-about 200 ps at about 40 ps per 100 um, and a slice tree of four or five
-buffer levels over about 10,000 flops takes about 200 ps (est.). About 200 ps
-of the 600 ps insertion budget is then left.
+insertion delay. The slice's trees in S4 have these insertion delays, from
+the slice's clock port to its registers.
+
+============  ======  ==================  =======
+Clock         Corner  Insertion           Skew
+============  ======  ==================  =======
+``core_clk``  SS      214.7 to 249.6 ps   34.9 ps
+``core_clk``  FF      111.7 to 129.6 ps   17.9 ps
+``fab_clk``   SS      196.1 to 211.4 ps   15.3 ps
+============  ======  ==================  =======
+
+The sign-off run of the routed slice (SO1) reports a clock skew of 55.4 ps
+against the slice's limit of 80 ps, and a clock slew of 25.8 ps against 60 ps.
+The slowest slice register leaves about 350 ps of the 600 ps insertion budget
+at SS for the top's trunk and branch. The trunk to the east column is about
+520 um long and takes about 210 ps at about 40 ps per 100 um (est.). The
+top's insertion delays, the balance of its branches and the skew through the
+hierarchy come from the top's clock-tree run, and are not measured yet.
 
 Each macro pair's clock comes from a buffer in its strip, placed at the far
 end next to both clock pins and reached from the trunk over the slice on M7.
@@ -766,6 +883,23 @@ The lower bound takes no credit for wire, although the nearest write-data pins
 lie about 40 um from the slice. It assumes RVT flops at the macro edge, and an
 LVT or SLVT flop there (about 29 or 25 ps at FF) raises it by 4 or 8 ps.
 
+The slice's macro-edge registers have these mean insertion delays in S4. The
+window that they give the macro clock pins is measured, like them, from the
+slice's clock port.
+
+==============================================  ==================  ================
+Registers                                       SS                  FF
+==============================================  ==================  ================
+Launch, driving the macro inputs                232.4 ps            122.4 ps
+Capture, taking the read data                   225.9 ps            118.3 ps
+Macro clock pins                                at least 132.4 ps   at most 93.3 ps
+==============================================  ==================  ================
+
+The SS bound is the later mean less 100 ps, and the FF bound the earlier mean
+less 25 ps. ``make check-clocks`` measures the lead and the macro clock slew
+on the routed top at every corner, and the top's figures are not measured
+yet.
+
 9.3 Host and fabric clocks
 --------------------------
 
@@ -788,9 +922,11 @@ ends on the first stage of a synchronizer. Macro chip enables are forced low
 while ``scan_en`` is 1, clock gates take ``scan_en`` as their test enable, and
 ``scan_en`` is distributed by a buffer tree.
 
-A chain holds about 5,500 flops, 5,100 from its slice and 400 from the top
-(est.), so one load takes about 55 us at 100 MHz. Shift has 10 ns for setup,
-and hold across a change of tree is covered by the lock-up latch.
+A slice chain holds about 4,460 flops, half of the slice's 8,916 registers
+(S4). With its top segment a chain holds about 5,000 flops (est.), so one load
+takes about 50 us at 100 MHz. Shift has 10 ns for setup, and hold across a
+change of tree is covered by the lock-up latch. The routed slice meets shift
+setup by +4,483 ps at SS (SO1).
 
 10. Power grid
 ==============
@@ -814,9 +950,12 @@ top takes the larger share because its current crosses the die from discrete
 sources, while each slice is fed over its whole area from the M7 straps above
 it. The design review estimated about 150 to 170 mW in all, a drop of about
 2.0 to 2.2% across the top on a die of 0.127 mm2, and about 0.2% in the slice
-(finding R11). The present die of about 0.19 mm2 has about 76 sources per rail
-instead of about 51, so each carries two thirds of the current, and the top's
-drop is expected near 1.4% (est.).
+(finding R11). The die of T3 to T5 (0.221 mm2) has about 88 sources per rail
+instead of about 51, so each carries about 58% of the current, and the top's
+drop is expected near 1.2% (est.).
+
+The slice's drop is 0.52% (3.66 mV) at the power of the workload run in SO1,
+against its 1.0% share. The top's drop is not measured yet.
 
 10.3 Sources and macro power
 ----------------------------
@@ -824,6 +963,10 @@ drop is expected near 1.4% (est.).
 The top's sources are points on the M9 straps at the 50 um bump pitch, one set
 per rail, as the integration notes state. IR analysis adds the macro power
 below to the cell power from the activity of the testbench's workload run.
+The slice draws 4.26 mW at TT in that run (SO1), so the eight slices draw
+about 34 mW. The top's power is not measured yet. The macro figures below
+are fixed for the analysis rather than taken from the SRAM models, and are
+estimates.
 
 ======================  ==========  =========  =======
 Macro                   Each        Instances  Total
@@ -865,51 +1008,73 @@ alone.
 11.2 Slice
 ----------
 
-A slice port delay is the part of its path that lies in the top, the spine
-wire and the top's register at the far end. Delays are measured from the clock
-edge as it reaches the slice's flops, because the top's branch to each slice
-is balanced to the slice's insertion delay. The table gives them as shares of
-the clock period.
+A slice port delay is the part of its path that lies outside the slice,
+which is the spine wire and the top's register at the far end, or the wire to
+a data macro and the macro itself. Delays count from the mean clock arrival
+at the slice's registers, because the top's branch to each slice is balanced
+to the slice's insertion delay. Every port is driven by a
+``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. In shift the scan clock drives
+the same trees, so the functional budgets also hold in that mode. The
+constraints set the delays in the table, which gives each as a share of the
+period of its clock.
 
-================  ===========  ====================  ====================  ==========================================
-Ports             Clock        Input max, min        Output max, min       Signals
-================  ===========  ====================  ====================  ==========================================
-Spine, core       core_clk     40% (356 ps), 0 ps    40% (356 ps), -20 ps  ``sp_req_``, ``sp_ret_``, ``sp_evt_``,
-                                                                           ``sp_cfg_``, ``core_rst``
-Spine, fabric     fab_clk      40% (500 ps), 0 ps    40% (500 ps), -20 ps  ``sp_ar_``, ``sp_fill_``, ``fab_rst``
-Macro read data   core_clk     25% (222 ps), 90 ps                         ``mem0_rdata``, ``mem1_rdata``
-Macro inputs      core_clk                           30% (267 ps), -25 ps  ce, we, addr and wdata of ``mem0_`` and
-                                                                           ``mem1_``
-Scan              scan_clk     40% (4 ns), 0 ps      40% (4 ns), 0 ps      ``scan_in``, ``scan_out``
-================  ===========  ====================  ====================  ==========================================
+================  ============  ====================  ====================  ==========================================
+Ports             Clock         Input max, min        Output max, min       Signals
+================  ============  ====================  ====================  ==========================================
+Spine, core       ``core_clk``  533 ps (60%), 20 ps   533 ps (60%), 0 ps    ``sp_req_``, ``sp_ret_``, ``sp_evt_``,
+                                                                            ``sp_cfg_``, ``core_rst``
+Spine, fabric     ``fab_clk``   750 ps (60%), 20 ps   750 ps (60%), 0 ps    ``sp_ar_``, ``sp_fill_``, ``fab_rst``
+Macro read data   ``core_clk``  250 ps (28%), 90 ps                         ``mem0_rdata``, ``mem1_rdata``
+Macro inputs      ``core_clk``                        175 ps (20%), -25 ps  ce, we, addr and wdata of ``mem0_`` and
+                                                                            ``mem1_``
+Scan, func        ``core_clk``  533 ps (60%), 20 ps   533 ps (60%), 0 ps    ``scan_in``, ``scan_out`` (outputs also
+                                                                            against ``fab_clk``)
+Scan, shift       ``scan_clk``  5 ns (50%), 0 ps      5 ns (50%), 0 ps      ``scan_in``, ``scan_out``
+================  ============  ====================  ====================  ==========================================
 
-The core spine budget adds up the top's part of a path (est.): the top
-register's clock-to-output of about 70 ps, up to about 450 um of repeated
-spine wire from the west region to the far slice at about 40 ps per 100 um
-(180 ps), about 20 ps of the 100 ps hierarchy skew that the slice's own 80 ps
-leaves, and about 80 ps for detours in the congested band. That is about
-350 ps, 40% of the core period, and leaves the slice 533 ps less uncertainty.
-The longest input path in the slice is ``sp_ret_grant``, which drives the
-enable of the return register, about 300 flops, through three buffer levels.
-The output budget has the same wire and skew, with about 60 ps for the return
-net's merge or the grant arbiter and about 20 ps of setup. The fabric ports
-cross the same distance from the east region and take the same 40%, which
-leaves both sides slack at 1.25 ns.
+The spine budget gives the top 60% of the period and the slice 40%, because
+the top's part of a spine path holds the long wire. For a line request from
+the splitter in the west region to a slice of the east column, the top's part
+is its register's clock-to-output of about 70 ps, about 520 um of repeated
+spine wire at about 40 ps per 100 um (210 ps), about 20 ps of the 100 ps
+hierarchy skew that the slice's own 80 ps leaves, and about 80 ps for detours
+in the congested band. That is about 380 ps (est.), and the 533 ps budget
+leaves the top about 150 ps more for its repair buffers. The slice's part is
+an edge flop and the wire to its pin, or a pin wire and the setup of an edge
+flop, which fits in 356 ps less the setup uncertainty. Two inputs are not
+registered first. ``sp_ret_grant`` drives the enable of the return register,
+about 300 flops, through three buffer levels, and ``sp_ar_ready`` drives the
+AR valid register. The fabric ports cross the same distance from the east
+region and take the same 60%, which leaves both sides slack at 1.25 ns. With
+these budgets the routed slice closes setup by +42.6 ps at SS and hold by
++5.9 ps at FF (SO1).
 
-The minimum input delay of 0 ps gives the slice no credit for the top's
-clock-to-output (about 33 ps at FF), which covers the 20 ps balancing error
-between the top's branch and the slice. The minimum output delay of -20 ps
-asks the slice to hold its outputs 20 ps past its edge for the same error at
-the top's capture flops, which the edge flops do without buffers.
+The minimum input delay of 20 ps takes credit for part of the top's
+clock-to-output, which is about 33 ps at FF (est.). The minimum output delay
+of 0 ps asks the slice to hold its outputs only up to its own clock edge. Of
+the balancing error between the top's branch and the slice, up to 20 ps of
+the hierarchy skew, the budgets therefore cover about 13 ps on inputs and none
+on outputs. Hold on the spine paths is closed by flat timing across the
+hierarchy (``make check-flat-timing``), which has not run yet.
 
 The macro budgets follow from the lead window of section 9.2 and the
 abstracts, and are estimates. Read data arrives at most 218 ps after a macro
-clock that leads by at least 25 ps, plus about 20 ps of wire (213 ps), and at
-least 196 ps after a clock that leads by at most 100 ps (96 ps). Macro inputs
-must arrive 50 ps before a clock that may lead by 100 ps, over up to about
-95 um of wire to the address pins (about 90 ps), which is 240 ps. They must
-hold 50 ps past a clock that leads by at least 25 ps, which is the -25 ps
-minimum. Flat timing across the hierarchy checks the real paths.
+clock that leads by at least 25 ps, plus about 20 ps of wire, which is
+213 ps. The 250 ps budget also covers the 10% late derate of the macros'
+typical-only timing view (about 22 ps). Read data arrives at least 196 ps
+after a clock that leads by at most 100 ps, which is 96 ps, and the budget
+takes 90 ps of it. Macro inputs must arrive 50 ps before a clock that may lead
+by 100 ps, which is 150 ps, so the 175 ps budget leaves about 25 ps for the
+wire outside the slice. The wire to the address pins, up to about 95 um, is
+nearer 90 ps (est.), which the slice's side covers, because its part of the
+path is one flop and the wire to its pin. Macro inputs must hold 50 ps past a
+clock that leads by at least 25 ps, which is the -25 ps minimum. Flat timing
+across the hierarchy checks the real paths.
+
+In the functional mode the scan ports take the core spine budget, because the
+chain ends meet top flops beside the spine ports. ``scan_out`` is timed
+against both clocks, because a chain may end on a flop of either tree. In
+shift, scan data takes half of the 10 ns period on each side of the slice.
 
 12. Sizing
 ==========
@@ -917,38 +1082,68 @@ minimum. Flat timing across the hierarchy checks the real paths.
 12.1 Miss entries
 -----------------
 
-The size parameter is ``MISS_ENTRIES``, the miss entries per slice (default 8,
-range 4 to 12). It is a localparam of ``cmb_pkg``, because a hardened block is
-instantiated without parameter overrides. The miss request queue and the
+The size parameter is ``MISS_ENTRIES``, the miss entries per slice, with a
+range of 4 to 12. It is a localparam of ``cmb_pkg``, because a hardened block
+is instantiated without parameter overrides. The miss request queue and the
 completed-fill queue have ``MISS_ENTRIES`` entries, rounded up to a power of
 two for ``cmb_async_fifo``. The 4-bit entry field of the AXI ID covers the
-whole range. After the first synthesis with scan flops, ``MISS_ENTRIES`` is set
-within its range to bring the total nearest 194,000 cells. If the count is
-still off, the estimates here are corrected, and no logic is added or removed
-to reach them.
+whole range.
 
-12.2 Cell and flop estimates
-----------------------------
+``MISS_ENTRIES`` is 4. It was set after the first synthesis with scan flops
+(Y1) to the value within its range that brings the total nearest the planned
+194,000 cells. No logic was added or removed to reach the total.
 
-The cell targets are 22,000 per slice and 18,000 for the top's own logic,
-194,000 in all. The slice's flops at ``MISS_ENTRIES`` = 8 are estimated below.
+12.2 Cell counts
+----------------
 
-======================================================================  ============
-Group                                                                   Flops (est.)
-======================================================================  ============
-Tag array (128 lines of 18-bit tag and valid bit), replacement state    2,500
-Request queue and input register                                        320
-Hit pipeline registers                                                  140
-Miss entries (8 of about 195 bits)                                      1,560
-Fill buffer (8 entries of two 256-bit beats)                            4,120
-Fill input register, miss request and completed-fill queues             600
-Macro-edge registers (address, control, write and read data)            530
-Return stage                                                            470
-Total                                                                   10,240
-======================================================================  ============
+Y1 synthesized both levels at four sizes, with every flop of a type that has a
+scan twin. The counts are these.
 
-Each miss entry adds about 700 flops, mostly fill buffer, and about 1,100
-cells per slice, so one step of ``MISS_ENTRIES`` moves the total by about
-9,000 cells (est.). With about 10,200 scan flops of 0.36 um2 (``SDFHx1``) and
-about 12,000 other cells of about 0.075 um2, the slice's cell area comes to
-about 4,600 um2 (est.), above the placeholder of section 8.2.
+============  ===========  ==========  ====================
+Miss entries  Slice cells  Top cells   Eight slices and top
+============  ===========  ==========  ====================
+4             19,519       41,906      198,058
+5             21,256       41,906      211,954
+6             22,091       41,906      218,634
+8             24,441       41,529      237,057
+============  ===========  ==========  ====================
+
+Four entries give 198,058 cells, the total nearest 194,000. One step of
+``MISS_ENTRIES`` moves the total by 6,680 to 13,896 cells. The plan had
+estimated 22,000 cells per slice and 18,000 for the top's own logic. The slice
+comes out below its estimate because its fill buffer of two 256-bit beats per
+entry falls from 4,096 flops at eight entries to 2,048 at four. The top comes
+out above, mostly through storage in flops that the estimate did not count,
+namely the completion FIFO (16 beats of 298 bits, 4,768 flops), the command
+FIFO and the slot state of the reorder buffer.
+
+The slice on commit 8bd3158 (S4) synthesizes to 19,301 cells, 8,916 of them
+registers, and is routed with 24,779 placed cells (section 8.2). The top's
+RTL has changed since Y1, and no run has recorded its count again.
+
+13. Sign-off status
+===================
+
+The slice has one whole sign-off run (SO1) on the layout of S4, and the top
+has none yet, so every sign-off figure of the top is not measured yet. SO1
+gives the figures quoted in the sections above and these results.
+
+==========================  ================================================
+Check                       SO1
+==========================  ================================================
+Line and branch coverage    99.5%, 99.4%
+DRC                         0 judged violations
+LVS                         Pass, with the metal traced to the cell pins,
+                            because the kit has no device extraction
+Equivalence                 Proved
+Mutants caught              25 of 30 (83.3%), against at least 85%
+Gate-level simulation       Failed from a random start state
+Clock-domain crossings      Open, FIFO words not listed
+==========================  ================================================
+
+Three items are open at the slice. The surviving mutants need better tests.
+The gate-level simulation from a random start state tripped an RTL assertion
+before reset, and the assertions now start at the first reset cycle, so that
+run is to be repeated. The FIFO words became per-entry registers after the
+crossing list was written, and the crossing check is to be repeated with
+them listed.
