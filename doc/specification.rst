@@ -14,7 +14,7 @@ interface specification and are not repeated here.
 Figures marked (est.) are estimates. They rest on hand counts or on the SRAM
 abstracts and models, which give one set of timing and power figures for all
 corners. A measured figure names its run in the project's runs table (for
-example S4), and a figure of the routed top that no run has given yet is
+example SL4), and a figure of the routed top that no run has given yet is
 marked as not measured yet.
 
 1. Levels, clocks and modes
@@ -34,7 +34,7 @@ Top    ``cmb_cache``    Host interface, splitter, per-tag state,      41,906 of 
                         reorder buffer, return net, AXI4 read
                         master, AHB-Lite registers, reset control,
                         19 SRAM macros
-Slice  ``cmb_slice``    Tag array, hit pipeline, miss entries, fill   19,301 each (S4)
+Slice  ``cmb_slice``    Tag array, hit pipeline, miss entries, fill   19,301 each (SL4)
                         engine, return stage
 =====  ===============  ============================================  ======================
 
@@ -696,11 +696,11 @@ The slice outline is derived from the cell area of its synthesis, with every
 flop grown to its scan flop. That area at 58% utilization gives the core
 area, and an aspect ratio of 2:1 gives the sides, rounded to the rows of
 0.27 um and the site grid. The die adds two rows of margin on the pin edges
-and two sites on the sides. The slice flow on commit 8bd3158 (S4) gives this
+and two sites on the sides. The slice flow on commit 8bd3158 (SL4) gives this
 outline.
 
 =====================================  ====================
-Quantity                               S4
+Quantity                               SL4
 =====================================  ====================
 Cell area with the scan growth         4,425 um2
 Core area (rows)                       7,629 um2
@@ -714,7 +714,7 @@ Clock trees, hold and port buffers and timing repair raise the utilization
 to 64.7% after routing. The routed slice has these figures.
 
 ==============================  =====================================  =========
-Quantity                        S4                                     Limit
+Quantity                        SL4                                     Limit
 ==============================  =====================================  =========
 Placed cells                    24,779
 Standard-cell area              4,937.8 um2
@@ -776,7 +776,7 @@ spine band free for the host pins.
 -------
 
 The die follows from the slice outline, the macro rows, the spine band and the
-two end regions. The placed top of T3 to T5 used the slice outline of S1
+two end regions. The placed top of T3 to T5 used the slice outline of SL1
 (124.15 x 62.91 um) and has this die.
 
 =========  ===================================================  ===========
@@ -792,7 +792,7 @@ Area                                                            221,435 um2
 
 The west region is one reorder macro (33.25 um) wide plus about 37 um for the
 host logic. The east region holds the AXI4 and AHB-Lite logic and their pins.
-The floorplan reads the slice outline from its abstract, so the S4 slice,
+The floorplan reads the slice outline from its abstract, so the SL4 slice,
 which is 0.54 um narrower, narrows the die to match. The routed top's die is
 not measured yet.
 
@@ -828,7 +828,7 @@ The top builds ``core_clk`` as a trunk along the spine band from the clock pin
 on the west edge, with a tap for each slice column and one branch to each
 slice's clock port and to each macro pair. The slice's tree is built inside
 the slice, and the top's branch to each slice is balanced to the slice view's
-insertion delay. The slice's trees in S4 have these insertion delays, from
+insertion delay. The slice's trees in SL4 have these insertion delays, from
 the slice's clock port to its registers.
 
 ============  ======  ==================  =======
@@ -883,7 +883,7 @@ The lower bound takes no credit for wire, although the nearest write-data pins
 lie about 40 um from the slice. It assumes RVT flops at the macro edge, and an
 LVT or SLVT flop there (about 29 or 25 ps at FF) raises it by 4 or 8 ps.
 
-The slice's macro-edge registers have these mean insertion delays in S4. The
+The slice's macro-edge registers have these mean insertion delays in SL4. The
 window that they give the macro clock pins is measured, like them, from the
 slice's clock port.
 
@@ -923,7 +923,7 @@ while ``scan_en`` is 1, clock gates take ``scan_en`` as their test enable, and
 ``scan_en`` is distributed by a buffer tree.
 
 A slice chain holds about 4,460 flops, half of the slice's 8,916 registers
-(S4). With its top segment a chain holds about 5,000 flops (est.), so one load
+(SL4). With its top segment a chain holds about 5,000 flops (est.), so one load
 takes about 50 us at 100 MHz. Shift has 10 ns for setup, and hold across a
 change of tree is covered by the lock-up latch. The routed slice meets shift
 setup by +4,483 ps at SS (SO1).
@@ -1117,14 +1117,14 @@ out above, mostly through storage in flops that the estimate did not count,
 namely the completion FIFO (16 beats of 298 bits, 4,768 flops), the command
 FIFO and the slot state of the reorder buffer.
 
-The slice on commit 8bd3158 (S4) synthesizes to 19,301 cells, 8,916 of them
+The slice on commit 8bd3158 (SL4) synthesizes to 19,301 cells, 8,916 of them
 registers, and is routed with 24,779 placed cells (section 8.2). The top's
 RTL has changed since Y1, and no run has recorded its count again.
 
 13. Sign-off status
 ===================
 
-The slice has one whole sign-off run (SO1) on the layout of S4, and the top
+The slice has one whole sign-off run (SO1) on the layout of SL4, and the top
 has none yet, so every sign-off figure of the top is not measured yet. SO1
 gives the figures quoted in the sections above and these results.
 

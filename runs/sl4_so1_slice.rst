@@ -1,8 +1,8 @@
-S4 and SO1: slice on the final slice RTL, and its first whole sign-off run
-=========================================================================
+SL4 and SO1: slice on the final slice RTL, and its first whole sign-off run
+===========================================================================
 
-S4 ran the slice flow from synthesis to the timing views on commit 8bd3158.
-Since S3 the fill and miss-request queues keep each word in a register of its
+SL4 ran the slice flow from synthesis to the timing views on commit 8bd3158.
+Since SL3 the fill and miss-request queues keep each word in a register of its
 own behind a clock gate, the return stage sends only the beats a read needs,
 and the macro chip enables are held low in shift. Synthesis gave 19,301 cells
 with 8,916 registers. The routed slice has 24,779 cells and 4,937.8 um2 of
@@ -10,7 +10,7 @@ cell area in a 123.606 by 62.91 um outline (7,776 um2), 58.0 % utilized at
 the floorplan and 64.7 % after routing.
 
 ==================================  ========  ========
-Figure                              S3        S4
+Figure                              SL3        SL4
 ==================================  ========  ========
 Setup core_clk SS (ps)              +44.2     +44.9
 Setup fab_clk SS (ps)               +243.9    +261.0
@@ -21,12 +21,12 @@ Hold buffers (share of cell area)   4.3 %     3.9 %
 Router violations                   0         0
 ==================================  ========  ========
 
-The S4 trees have core_clk insertion of 214.7 to 249.6 ps at SS (skew
+The SL4 trees have core_clk insertion of 214.7 to 249.6 ps at SS (skew
 34.9 ps) and 111.7 to 129.6 ps at FF (skew 17.9 ps). The macro-input
 registers have a mean insertion of 232.4 ps at SS and 122.4 ps at FF, and the
 read-data registers 225.9 and 118.3 ps.
 
-SO1 was the first whole run of the sign-off command on S4, in both modes at
+SO1 was the first whole run of the sign-off command on SL4, in both modes at
 SS, TT and FF. Every layout check passed, among them:
 
 .. code-block:: text
