@@ -6,8 +6,10 @@
 BUILD   ?= build
 THREADS ?= 4
 
+# The default target rebuilds every result: tests, both layouts to GDS,
+# the sign-off runs with the own checks, and the hand-off views
 .PHONY: all test test-ref
-all: test
+all: test signoff
 
 # Fragments by area
 include tools/sim.mk

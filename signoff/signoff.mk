@@ -43,9 +43,11 @@ signoff-top: $(TOP_FINAL) synth-top
 	$(SIGNOFF_RUN) signoff/cmb_cache.toml --out $(BUILD)/signoff-top $(SIGNOFF_JOB)
 
 # One level at a time, since a whole run takes most of the machine's memory.
-# The top runs even when the slice fails, so that every miss is listed.
+# The top runs even when the slice fails, and the project's own checks after
+# both, so that every miss is listed.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
