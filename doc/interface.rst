@@ -149,7 +149,11 @@ cycles plus 7 host_clk cycles after its transfer on ``host_req_``.
 
 Back-to-back reads that hit, of 512, 64 or 32 bytes each, naturally aligned
 to their size, with ``host_cpl_ready`` held at 1, leave one beat in every
-host_clk cycle in the steady state.
+host_clk cycle in the steady state. For 32-byte reads this holds when
+consecutive reads fall in different slices, as reads of ascending addresses
+do. Back-to-back 32-byte hits that all fall in one slice leave about 0.56 beats
+per host_clk cycle, because a slice looks up one line every second core_clk
+cycle.
 
 5. AXI4 read port
 =================

@@ -575,6 +575,15 @@ Completion port                1 beat / host cycle      100%       100%      100
 A 512-byte or 64-byte read needs one line for two beats, 0.44 lines per core
 cycle, and a 32-byte read one line per beat, 0.89 lines per core cycle.
 
+A slice looks up one line every second core cycle, 0.56 lines per core cycle.
+The rate therefore needs consecutive lines spread over the slices, as reads of
+ascending addresses are by the interleave. Back-to-back 32-byte hits that all
+fall in one slice return about 0.56 beats per host cycle. A scratch run of the
+testbench with every 32-byte read in one slice measured 55.8 to 56.5 beats per
+100 host cycles. This case is outside the promise and is listed as a known
+limitation. Reads of 64 and 512 bytes need 0.44 lines per core cycle and keep
+the full rate in one slice (the workload run's one-slice figure is 100).
+
 The return net grants a slice for all the beats that a read needs from a
 line, so a line reaches the reorder buffer in consecutive cycles. Each line
 request carries a mask of the beats that its read needs, and the slice returns
