@@ -36,7 +36,7 @@ CHECK_SLICE_HOLD      ?= $(CHECK_SLICE)/clock/clock.def $(CHECK_SLICE)/grt/grt.d
 CHECK_TOP_DEF         ?= $(CHECK_TOP)/final/cmb_cache.def
 CHECK_TOP_NETLIST     ?= $(CHECK_TOP)/final/cmb_cache.v
 CHECK_TOP_SPEF        ?= $(CHECK_TOP)/final/cmb_cache.spef
-CHECK_TOP_HOLD        ?= $(CHECK_TOP)/clock/clock.def $(CHECK_TOP)/grt/grt.def
+CHECK_TOP_HOLD        ?= $(CHECK_TOP)/clock/clock.def $(CHECK_TOP)/grt/grt.def $(CHECK_TOP)/eco/eco.def
 
 # Synthesized netlists for the four-state run, and the latest stitched top
 # netlist for the scan shift (chains are stitched at placement)
