@@ -133,15 +133,54 @@ proc read_flat_parasitics {slices label} {
   return 1
 }
 
-# Drivers left without parasitics, or with part of their net, after reading
+# Drivers left without parasitics, or with part of their net, after reading.
+# An output that drives nothing (unused memory bits, a half adder's unused
+# carry) has no wire to extract and is not counted.
 proc check_annotation {label} {
-  with_output_to_variable text {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $text -> open]
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "unread annotation report"
   }
+  set open 0
+  set unloaded 0
+  set reading 0
+  foreach line [split $text "\n"] {
+    if {[string match "Found * unannotated drivers*" $line]} {
+      set reading 1
+      continue
+    }
+    if {[string match "Found * partially*" $line]} {
+      set reading 0
+      continue
+    }
+    set name [string trim $line]
+    if {!$reading || $name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    set loads 0
+    if {$net ne ""} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$pin ne "" && $loads == 0} {
+      incr unloaded
+    } else {
+      incr open
+    }
+  }
+  if {$open + $unloaded != $listed} {
+    error "unread annotation report: $listed drivers listed, [expr {$open + $unloaded}] read"
+  }
   figure ${label}_unannotated_drivers [expr {$open + $partial}]
-  check ${label}_parasitics [expr {$open + $partial == 0}] "$open drivers without parasitics, $partial in part"
+  figure ${label}_unloaded_drivers $unloaded
+  check ${label}_parasitics [expr {$open + $partial == 0}] \
+    "$open drivers with loads but without parasitics, $partial in part, $unloaded without loads not counted"
 }
 
 # The mode's constraints as sign-off reads them, behind a built tree
