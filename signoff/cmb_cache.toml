@@ -159,3 +159,15 @@ reason = "window base and size change only while the cache is disabled and idle,
 
 [power]
 workload = "test=workload"
+
+# Memory power as the specification takes it for IR analysis
+macro_mw.fakeram_256x128  = 3.0
+macro_mw.fakeram7_256x256 = 5.0
+macro_mw.fakeram_256x64   = 2.0
+
+# Bumps of each rail at a 50 um pitch on the M9 straps, as the integration
+# notes state them
+# ir-sources begin: written by scripts/ir_sources.py, do not edit
+sources.VDD = [["M9", 25.108, 25.000], ["M9", 75.108, 25.000], ["M9", 125.108, 25.000], ["M9", 175.108, 25.000], ["M9", 225.108, 25.000], ["M9", 275.108, 25.000], ["M9", 325.108, 25.000], ["M9", 375.108, 25.000], ["M9", 425.108, 25.000], ["M9", 475.108, 25.000], ["M9", 525.108, 25.000], ["M9", 575.108, 25.000], ["M9", 25.108, 75.000], ["M9", 75.108, 75.000], ["M9", 125.108, 75.000], ["M9", 175.108, 75.000], ["M9", 225.108, 75.000], ["M9", 275.108, 75.000], ["M9", 325.108, 75.000], ["M9", 375.108, 75.000], ["M9", 425.108, 75.000], ["M9", 475.108, 75.000], ["M9", 525.108, 75.000], ["M9", 575.108, 75.000], ["M9", 25.108, 125.000], ["M9", 75.108, 125.000], ["M9", 125.108, 125.000], ["M9", 175.108, 125.000], ["M9", 225.108, 125.000], ["M9", 275.108, 125.000], ["M9", 325.108, 125.000], ["M9", 375.108, 125.000], ["M9", 425.108, 125.000], ["M9", 475.108, 125.000], ["M9", 525.108, 125.000], ["M9", 575.108, 125.000], ["M9", 25.108, 175.000], ["M9", 75.108, 175.000], ["M9", 125.108, 175.000], ["M9", 175.108, 175.000], ["M9", 225.108, 175.000], ["M9", 275.108, 175.000], ["M9", 325.108, 175.000], ["M9", 375.108, 175.000], ["M9", 425.108, 175.000], ["M9", 475.108, 175.000], ["M9", 525.108, 175.000], ["M9", 575.108, 175.000], ["M9", 25.108, 225.000], ["M9", 75.108, 225.000], ["M9", 125.108, 225.000], ["M9", 175.108, 225.000], ["M9", 225.108, 225.000], ["M9", 275.108, 225.000], ["M9", 325.108, 225.000], ["M9", 375.108, 225.000], ["M9", 425.108, 225.000], ["M9", 475.108, 225.000], ["M9", 525.108, 225.000], ["M9", 575.108, 225.000], ["M9", 25.108, 275.000], ["M9", 75.108, 275.000], ["M9", 125.108, 275.000], ["M9", 175.108, 275.000], ["M9", 225.108, 275.000], ["M9", 275.108, 275.000], ["M9", 325.108, 275.000], ["M9", 375.108, 275.000], ["M9", 425.108, 275.000], ["M9", 475.108, 275.000], ["M9", 525.108, 275.000], ["M9", 575.108, 275.000], ["M9", 25.108, 325.000], ["M9", 75.108, 325.000], ["M9", 125.108, 325.000], ["M9", 175.108, 325.000], ["M9", 225.108, 325.000], ["M9", 275.108, 325.000], ["M9", 325.108, 325.000], ["M9", 375.108, 325.000], ["M9", 425.108, 325.000], ["M9", 475.108, 325.000], ["M9", 525.108, 325.000], ["M9", 575.108, 325.000]]
+sources.VSS = [["M9", 37.608, 50.000], ["M9", 87.608, 50.000], ["M9", 137.608, 50.000], ["M9", 187.608, 50.000], ["M9", 237.608, 50.000], ["M9", 287.608, 50.000], ["M9", 337.608, 50.000], ["M9", 387.608, 50.000], ["M9", 437.608, 50.000], ["M9", 487.608, 50.000], ["M9", 537.608, 50.000], ["M9", 587.608, 50.000], ["M9", 37.608, 100.000], ["M9", 87.608, 100.000], ["M9", 137.608, 100.000], ["M9", 187.608, 100.000], ["M9", 237.608, 100.000], ["M9", 287.608, 100.000], ["M9", 337.608, 100.000], ["M9", 387.608, 100.000], ["M9", 437.608, 100.000], ["M9", 487.608, 100.000], ["M9", 537.608, 100.000], ["M9", 587.608, 100.000], ["M9", 37.608, 150.000], ["M9", 87.608, 150.000], ["M9", 137.608, 150.000], ["M9", 187.608, 150.000], ["M9", 237.608, 150.000], ["M9", 287.608, 150.000], ["M9", 337.608, 150.000], ["M9", 387.608, 150.000], ["M9", 437.608, 150.000], ["M9", 487.608, 150.000], ["M9", 537.608, 150.000], ["M9", 587.608, 150.000], ["M9", 37.608, 200.000], ["M9", 87.608, 200.000], ["M9", 137.608, 200.000], ["M9", 187.608, 200.000], ["M9", 237.608, 200.000], ["M9", 287.608, 200.000], ["M9", 337.608, 200.000], ["M9", 387.608, 200.000], ["M9", 437.608, 200.000], ["M9", 487.608, 200.000], ["M9", 537.608, 200.000], ["M9", 587.608, 200.000], ["M9", 37.608, 250.000], ["M9", 87.608, 250.000], ["M9", 137.608, 250.000], ["M9", 187.608, 250.000], ["M9", 237.608, 250.000], ["M9", 287.608, 250.000], ["M9", 337.608, 250.000], ["M9", 387.608, 250.000], ["M9", 437.608, 250.000], ["M9", 487.608, 250.000], ["M9", 537.608, 250.000], ["M9", 587.608, 250.000], ["M9", 37.608, 300.000], ["M9", 87.608, 300.000], ["M9", 137.608, 300.000], ["M9", 187.608, 300.000], ["M9", 237.608, 300.000], ["M9", 287.608, 300.000], ["M9", 337.608, 300.000], ["M9", 387.608, 300.000], ["M9", 437.608, 300.000], ["M9", 487.608, 300.000], ["M9", 537.608, 300.000], ["M9", 587.608, 300.000], ["M9", 37.608, 350.000], ["M9", 87.608, 350.000], ["M9", 137.608, 350.000], ["M9", 187.608, 350.000], ["M9", 237.608, 350.000], ["M9", 287.608, 350.000], ["M9", 337.608, 350.000], ["M9", 387.608, 350.000], ["M9", 437.608, 350.000], ["M9", 487.608, 350.000], ["M9", 537.608, 350.000], ["M9", 587.608, 350.000]]
+# ir-sources end

@@ -32,6 +32,17 @@ early-top: synth-top
 	  --out $(BUILD)/signoff-top-early $(SIGNOFF_JOB)
 
 # ----------------------------------------------------------------------------
+# IR sources of the top
+# ----------------------------------------------------------------------------
+
+# Bump feed points on the top's M9 straps, written into its configuration
+.PHONY: ir-sources
+
+ir-sources: $(SIGNOFF_BUILD)/cmb_cache/final/cmb_cache.def
+	python3 scripts/ir_sources.py --def $< --layer M9 --pitch 50 --nets VDD:25 VSS:50 \
+	  --config signoff/cmb_cache.toml
+
+# ----------------------------------------------------------------------------
 # Whole runs
 # ----------------------------------------------------------------------------
 
