@@ -94,6 +94,14 @@ set_false_path -to [get_ports scan_out]
 
 set raw_resets [get_ports {host_rst_n core_rst_n fab_rst_n}]
 
+# Each raw reset counts from its own domain's clock, so that every path from
+# it starts somewhere. The bound below replaces the period on all of them and
+# ignores clock latency, so the delay counts from the clock's edge at its
+# port, with no reference pin.
+set_input_delay 0.0 -clock host_clk [get_ports host_rst_n]
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0.0 -clock fab_clk  [get_ports fab_rst_n]
+
 # The raw resets are asynchronous and reach only two-flop synchronisers in
 # each of the three domains. The bound is the core period, the shortest that
 # any of those synchronisers runs at, and hold has no meaning for them.

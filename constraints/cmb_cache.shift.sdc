@@ -74,6 +74,11 @@ set_output_delay {*}$scan_edge -min 0.0   $ahb_out
 
 set raw_resets [get_ports {host_rst_n core_rst_n fab_rst_n}]
 
+# The resets count from the shift clock's edge at its ports, so that every
+# path from them starts somewhere. The bound below replaces the period on
+# all of them and ignores clock latency, so no reference pin is given.
+set_input_delay 0.0 -clock scan_clk $raw_resets
+
 # The raw resets stay asynchronous while shifting and reach the first stages
 # of their synchronisers, whose data pins are still timed. They keep the
 # functional bound of one core period, and hold has no meaning for them.

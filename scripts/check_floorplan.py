@@ -38,7 +38,7 @@ HORIZONTAL_PIN_LAYERS = {"M4", "M6"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 # Cells that pass a scan bit straight on, with their input and output pins
-PASS_CELLS = re.compile(r"^(BUF|HB|INV)")
+PASS_CELLS = re.compile(r"^(BUF|HB|INV|CKINV)")
 CLOCK_CELLS = re.compile(r"^(BUF|HB|INV|ICG)")
 
 

@@ -9,7 +9,12 @@ read_verilog $::env(NETLIST)
 link_design cmb_cache
 read_sdc $::env(SDC_FILE)
 set_flow_dont_use
-set_flow_rc
+set_top_rc
+
+# Repair would also buffer wires over and into the slices against switching
+# neighbours, which no limit asks for: on the routes of the spine that took
+# 17,000 buffers. The setting is kept in the database for every later stage.
+set_signoff_parts -noise_cures 0
 
 set db    [ord::get_db]
 set tech  [$db getTech]
@@ -86,25 +91,35 @@ foreach iterm [[lindex $slices 0] getITerms] {
   }
 }
 
-# The worst cut lies between the first and second columns. The shared buses
-# cross it once. Both column-1 slices cross it with every spine port, since
-# the return net merges columns 0 and 1 only at the landing register in the
-# west. The east columns send one merged return word from the middle
-# register and their other ports, and column 0 sends its miss reads east.
-set band_wires [expr {$shared + 2 * $own + $word + 4 * ($own - $word - $ar) + 2 * $ar}]
+# Each column merges its two return words into a register beside it, so
+# every cut between columns carries one return word west. The shared buses
+# cross it once, the other own ports of the slices east of it run west, and
+# the miss reads of the slices west of it run east to the NoC. The worst cut
+# is the one with the most slices on one side.
+set band_wires 0
+for {set cut 1} {$cut < 4} {incr cut} {
+  set west_slices [expr {2 * $cut}]
+  set east_slices [expr {8 - 2 * $cut}]
+  set wires [expr {$shared + $word + $east_slices * ($own - $word - $ar) + $west_slices * $ar}]
+  set band_wires [expr {max($band_wires, $wires)}]
+}
 
-# These wires run on M4 and M6 at 70 % of their tracks. M2 is left to the
-# band's own cells, and the vertical layers carry the drops to the pins.
+# These wires run on M4 and M6 at 40 % of their tracks. The band's own
+# 25,000 cells route most of their nets on the same layers: at 70 % the band
+# came out 33 um high and overflowed global routing by 130,000 tracks. M2 is
+# left to the band's cells, and the vertical layers carry the drops to the
+# pins.
 set tracks_per_um 0.0
 foreach layer {M4 M6} {
   set pitch [expr {double([[$tech findLayer $layer] getPitch]) / $dbu}]
   set tracks_per_um [expr {$tracks_per_um + 1.0 / $pitch}]
 }
-set track_share  0.70
+set track_share  0.40
 set spine_height [snap_up [expr {$band_wires / ($tracks_per_um * $track_share)}] 0.27]
 record spine_shared_wires $shared
 record spine_wires_per_slice $own
 record spine_return_word $word
+record spine_miss_read_wires $ar
 record spine_worst_cut_wires $band_wires
 record spine_m4_m6_tracks_per_um $tracks_per_um
 record spine_height_um $spine_height
@@ -264,31 +279,118 @@ foreach band $bands {
 }
 
 # ----------------------------------------------------------------------------
-# Taps and grid
+# Rows
 # ----------------------------------------------------------------------------
 
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 1.08 -halo_width_y 1.08
-
-# Rows under the channel and macro-row keep-outs hold no cells, so no taps
-# either
-set cleared 0
-foreach inst [$block getInsts] {
-  if {![string match TAPCELL* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
+# Rows under the keep-outs can hold no cell, so they are cut away before the
+# taps go in. Every row piece that is left then gets its taps.
+set cut_rows 0
+foreach row [$block getRows] {
+  set box    [$row getBBox]
+  set pieces [list [list [$box xMin] [$box xMax]]]
   foreach blockage [$block getBlockages] {
     set keepout [$blockage getBBox]
-    if {[$box xMin] < [$keepout xMax] && [$box xMax] > [$keepout xMin] &&
-        [$box yMin] < [$keepout yMax] && [$box yMax] > [$keepout yMin]} {
-      odb::dbInst_destroy $inst
-      incr cleared
-      break
+    if {[$keepout yMin] >= [$box yMax] || [$keepout yMax] <= [$box yMin]} {
+      continue
+    }
+    set left {}
+    foreach piece $pieces {
+      lassign $piece low high
+      if {[$keepout xMax] <= $low || [$keepout xMin] >= $high} {
+        lappend left $piece
+        continue
+      }
+      if {[$keepout xMin] > $low} {
+        lappend left [list $low [$keepout xMin]]
+      }
+      if {[$keepout xMax] < $high} {
+        lappend left [list [$keepout xMax] $high]
+      }
+    }
+    set pieces $left
+  }
+  if {$pieces eq [list [list [$box xMin] [$box xMax]]]} {
+    continue
+  }
+
+  set site    [$row getSite]
+  set step    [$row getSpacing]
+  set name    [$row getName]
+  set orient  [$row getOrient]
+  set start   [lindex [$row getOrigin] 0]
+  set y       [$box yMin]
+  odb::dbRow_destroy $row
+  incr cut_rows
+  set index 0
+  foreach piece $pieces {
+    lassign $piece low high
+    set first [expr {($low - $start + $step - 1) / $step}]
+    set last  [expr {($high - $start) / $step}]
+
+    # A cut end keeps one site clear of the keep-out, so that the end tap
+    # does not abut it
+    if {$low != [$box xMin]} {
+      incr first
+    }
+    if {$high != [$box xMax]} {
+      incr last -1
+    }
+    if {$last > $first} {
+      odb::dbRow_create $block ${name}_$index $site [expr {$start + $first * $step}] $y $orient HORIZONTAL \
+        [expr {$last - $first}] $step
+      incr index
     }
   }
 }
-puts "floorplan: $cleared taps removed from keep-outs"
+puts "floorplan: $cut_rows rows cut at the keep-outs"
+
+# ----------------------------------------------------------------------------
+# Taps and grid
+# ----------------------------------------------------------------------------
+
+set tap_master  TAPCELL_ASAP7_75t_R
+set tap_reach   25.0
+tapcell -distance $tap_reach -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x 1.08 -halo_width_y 1.08
+
+# Row pieces under 14 um beside a macro get no tap from tapcell. Each such
+# piece gets one at either end.
+set taps_by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    dict lappend taps_by_row [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
+  }
+}
+set tap [[ord::get_db] findMaster $tap_master]
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set bare 1
+  if {[dict exists $taps_by_row [$box yMin]]} {
+    foreach x [dict get $taps_by_row [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set bare 0
+        break
+      }
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set ends [list [$box xMin]]
+  if {[$box xMax] - [$tap getWidth] > [$box xMin]} {
+    lappend ends [expr {[$box xMax] - [$tap getWidth]}]
+  }
+  foreach x $ends {
+    set inst [odb::dbInst_create $block $tap TAP_short_row_$added]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIXED
+    incr added
+  }
+}
+puts "floorplan: $added taps added in short rows"
+
 source [file join [file dirname [info script]] pdn.tcl]
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $::env(FLOORPLAN_DB)
 read_sdc $::env(SDC_FILE)
 set_flow_dont_use
-set_flow_rc
+set_top_rc
 
 set block [ord::get_db_block]
 
@@ -25,7 +25,10 @@ global_placement -density $density
 
 # Each scan input reaches one slice chain; a top segment goes in between.
 # Segments are cut from the top's flops by position, west to east, and go
-# to the chains in the order of their slices' columns.
+# to the chains in the order of their slices' columns. Within a segment the
+# registers behind each clock gate are chained together: a hop between two
+# gates' subtrees missed hold at FF by up to 20 ps, and the completion FIFO's
+# 4,704 gated registers took 8,000 hold buffers for it.
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -46,7 +49,7 @@ set chains [lsort -integer -index 0 $chains]
 set parts [scan_partition [scan_flops] $scan_chains]
 foreach entry $chains part $parts {
   lassign $entry x chain start target
-  set order [scan_order $part $scan_trees $scan_band]
+  set order [scan_order $part $scan_trees $scan_band 1]
   scan_connect $chain $order $start $target $slice_first_tree DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 }
 global_connect
@@ -90,8 +93,23 @@ puts "place: [llength $band_cells] cells in the spine band padded"
 
 global_placement -timing_driven -incremental -density $density
 
+# Every switching port gets a buffer of its own, as in the slice. The scan
+# ports are held constant in one mode or the other, which buffer_ports
+# passes by: they get theirs by hand, and repair then builds the tree of
+# scan_en over the top's 12,000 scan flops, which it would leave unbuffered
+# under case analysis. Held constant, that tree shows no slew to the
+# repair, while sign-off read up to 535 ps at its far pins (limit 320), and
+# 361 ps with wires of 100 um at most: no wire is left longer than 60 um.
+set longest_wire 60
+
 estimate_parasitics -placement
-repair_design
+buffer_ports
+foreach port [get_ports {scan_en scan_in*}] {
+  set name [string map {[ _ ] _} [get_name $port]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] \
+    -buffer_name port_$name -net_name port_${name}_net
+}
+repair_design -case_ports -max_wire_length $longest_wire
 detailed_placement
 
 estimate_parasitics -placement
@@ -112,5 +130,5 @@ report_stage place
 # Congestion
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] route.tcl]
+source [file join [file dirname [info script]] layers.tcl]
 global_route -congestion_report_file $::env(STAGE_DIR)/place.congestion.rpt -allow_congestion -verbose

@@ -1,19 +1,45 @@
 # ----------------------------------------------------------------------------
 # route.tcl
-# Top global-route layers and capacity adjustments
+# Top detailed route
 # ----------------------------------------------------------------------------
 
-# Sourced just before each global route and never before placement, because
-# the placer reads the adjustments too and would swell its cells for them.
-set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+set stage_corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
-# Share of each layer's tracks kept from global routing. M1 and M2 carry the
-# cells' pins, rails and short hops; M4 and M6 give the spine's through
-# wires 70 % of their tracks, the share that the band height was sized for.
-set_global_routing_layer_adjustment M1 0.90
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.30
-set_global_routing_layer_adjustment M5 0.30
-set_global_routing_layer_adjustment M6 0.30
-set_global_routing_layer_adjustment M7 0.30
+read_db $::env(GRT_DB)
+set ::clock_tree_built 1
+read_mode func $::env(SDC_FILE)
+read_mode shift $::env(SHIFT_SDC_FILE)
+set_flow_dont_use
+set_top_rc
+
+set dir $::env(STAGE_DIR)
+
+# The router alone may use more threads than the other steps
+set_thread_count $::env(ROUTE_CORES)
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# A route that has not closed after an hour and a half will not: it stops
+# with its violations left, and the stage fails on them below.
+set route_limit 5400
+
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+  -droute_time_limit $route_limit -output_drc $dir/route.drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+# The database is written before extraction, which drops the router's
+# patches
+write_stage route
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_corner_slack $dir/route.corners.rpt
+report_top_clock_trees $dir/route.tree.rpt
+report_top_cells $dir/route.cells.rpt

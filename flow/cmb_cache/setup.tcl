@@ -9,12 +9,82 @@ source $flow_lib/scan.tcl
 source $flow_lib/report.tcl
 
 set_thread_count $::env(NUM_CORES)
-read_platform SS
-read_macros {fakeram_256x128 fakeram7_256x256 fakeram_256x64}
 
-# The slice as the top sees it: its abstract and its slow-corner view
-read_lef $::env(SLICE_LEF)
-read_liberty $::env(SLICE_LIB)
+set top_macros {fakeram_256x128 fakeram7_256x256 fakeram_256x64}
+
+# Timing corners of a stage. Floorplan and placement work at the slow corner
+# with the slice's slow view. A stage that repairs hold or reports at several
+# corners names them in stage_corners before it sources this file, and then
+# times every mode at each of them, one scene per mode and corner. Each
+# scene takes the slice view of its own corner. The memories have one
+# typical view, which every corner shares. It is read after the first
+# corner's cells, because the first library read sets the units (ps, fF).
+proc read_corner_libraries {corners} {
+  set platform $::env(PLATFORM_DIR)
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach name $::top_macros {
+    read_lef $platform/lef/$name.lef
+  }
+  read_lef $::env(SLICE_LEF)
+
+  set macro_libraries [lmap name $::top_macros {file join $platform lib NLDM $name.lib}]
+  foreach corner $corners {
+    set ::corner_libraries($corner) {}
+    foreach vt {RVT LVT SLVT} {
+      foreach group {SEQ INVBUF SIMPLE AO OA} {
+        set file [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+        read_liberty $file
+        lappend ::corner_libraries($corner) $file
+      }
+    }
+    if {$corner eq [lindex $corners 0]} {
+      foreach file $macro_libraries {
+        read_liberty $file
+      }
+    }
+    lappend ::corner_libraries($corner) {*}$macro_libraries
+    set view [file join $::env(SLICE_VIEW_DIR) cmb_slice_$corner.lib]
+    read_liberty $view
+    lappend ::corner_libraries($corner) $view
+  }
+}
+
+# A mode's scenes, MODE_CORNER, then its constraints. The scenes come first,
+# because the port budgets of the constraints read the clock arrival at
+# each of them.
+set stage_modes {}
+proc read_mode {mode sdc} {
+  if {$mode ni $::stage_modes} {
+    set_mode $mode
+    foreach corner $::stage_corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $::corner_libraries($corner)
+    }
+    lappend ::stage_modes $mode
+  }
+  read_sdc -mode $mode $sdc
+  set_mode [lindex $::stage_modes 0]
+}
+
+if {[info exists stage_corners]} {
+  read_corner_libraries $stage_corners
+} else {
+  read_platform SS
+  read_macros $top_macros
+  read_lef $::env(SLICE_LEF)
+  read_liberty [file join $::env(SLICE_VIEW_DIR) cmb_slice_SS.lib]
+}
+
+# Parasitics of the flow, and resistance for the M8 and M9 straps of the
+# grid, which the platform leaves at zero and drop analysis refuses. The
+# values are the extraction rules' own.
+proc set_top_rc {} {
+  set_flow_rc
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
 
 # The top routes on M1 to M7, and only M7 crosses the slices. M1 holds the
 # cells' pins and rails, so the global-route settings leave it little room.

@@ -158,29 +158,57 @@ proc scan_serpentine {flops band} {
   return [lmap item $keyed {lindex $item 2}]
 }
 
-# One tree after the other in the given order, each in serpentine order
-proc scan_order {flops trees band} {
+# The clock gate that drives a register's clock pin, or "" for an ungated
+# one; read before the clock trees exist
+proc scan_clock_gate {inst} {
+  set net [scan_net_of $inst CLK]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [scan_driver_of $net]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+proc scan_first_sync_stage {inst} {
+  return [regexp {sync_stage\\?\[0\\?\]} [$inst getName]]
+}
+
+# One tree after the other in the given order, each in serpentine order.
+# With by_gate, the registers of a tree go ungated first and then by clock
+# gate, each group in serpentine order, so that a hop between neighbours
+# stays within one gate's subtree.
+proc scan_order {flops trees band {by_gate 0}} {
   set order {}
   foreach tree $trees {
-    set members {}
+    set groups {}
     foreach inst $flops {
       if {[scan_clock_root $inst] eq $tree} {
-        lappend members $inst
+        set gate [expr {$by_gate ? [scan_clock_gate $inst] : ""}]
+        dict lappend groups $gate $inst
       }
     }
-    lappend order {*}[scan_serpentine $members $band]
+    set members {}
+    foreach gate [lsort [dict keys $groups]] {
+      lappend members {*}[scan_serpentine [dict get $groups $gate] $band]
+    }
+
+    # The last flop of a tree feeds a lock-up latch into the next tree or
+    # ends the chain. On the first stage of a synchronizer that would let
+    # another tree or the scan output follow an asynchronous capture, so
+    # such a flop moves up front of its tree instead.
+    set last [expr {[llength $members] - 1}]
+    set moved 0
+    while {$moved < $last && [scan_first_sync_stage [lindex $members $last]]} {
+      set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+      incr moved
+    }
+    lappend order {*}$members
   }
   if {[llength $order] != [llength $flops]} {
     error "scan: [expr {[llength $flops] - [llength $order]}] flops hang from no clock in {$trees}"
-  }
-
-  # A chain that ends on the first stage of a synchronizer would let the
-  # scan output follow an asynchronous capture: move such a flop up front
-  # of its tree instead.
-  set last [expr {[llength $order] - 1}]
-  while {$last > 0 && [regexp {sync_stage\\?\[0\\?\]} [[lindex $order $last] getName]]} {
-    set tail  [lindex $order $last]
-    set order [linsert [lreplace $order $last $last] 0 $tail]
   }
   return $order
 }
@@ -191,6 +219,9 @@ proc scan_order {flops trees band} {
 
 # A transparent-low latch on the launching flop's clock between two trees
 proc scan_lockup {from_inst data_net name lockup} {
+  if {[scan_first_sync_stage $from_inst]} {
+    error "scan: $name would follow the synchronizer stage [$from_inst getName]"
+  }
   lassign [$from_inst getLocation] x y
   set latch [scan_new_inst $lockup $name $x $y]
   [$latch findITerm D]   connect $data_net
@@ -224,6 +255,10 @@ proc scan_connect {chain order start_net end end_tree lockup buffer} {
   if {$previous ne "" && $end_tree ne "" && [scan_clock_root $previous] ne $end_tree} {
     set feed [scan_lockup $previous $feed scan_lockup_${chain}_$latches $lockup]
     incr latches
+  }
+
+  if {$previous ne "" && [scan_first_sync_stage $previous]} {
+    error "scan: chain $chain would end on the synchronizer stage [$previous getName]"
   }
 
   if {[string match *dbBTerm* $end]} {

@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# Top macro leads and timing repair on the extracted routes
+# ----------------------------------------------------------------------------
+
+set stage_corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] trees.tcl]
+
+read_db $::env(ROUTE_DB)
+set ::clock_tree_built 1
+read_mode func $::env(SDC_FILE)
+read_mode shift $::env(SHIFT_SDC_FILE)
+set_flow_dont_use
+set_top_rc
+
+set dir $::env(STAGE_DIR)
+set_thread_count $::env(ROUTE_CORES)
+
+set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+extract_parasitics {*}$extraction -for_timing
+report_corner_slack $dir/eco.corners.before.rpt
+report_top_clock_trees $dir/eco.tree.before.rpt
+
+# ----------------------------------------------------------------------------
+# Macro leads on the routes
+# ----------------------------------------------------------------------------
+
+# The routes moved the data pairs' leads by 10 to 20 ps against the
+# placement wires that the chains were sized on, so the chains are sized
+# again from the extracted leads, and their nets routed anew
+set route_limit 3600
+set route_layers [list -bottom_routing_layer M1 -top_routing_layer M7]
+set clock_frozen 1
+read_columns
+
+set leads [open $dir/eco.leads.rpt w]
+puts $leads [format "%-16s %-22s %6s %8s %8s %8s" owner step buffers ss_max ff_min margin]
+set buffers {}
+dict for {owner buffer} [existing_macro_buffers] {
+  if {[string match u_slice* $owner]} {
+    dict set buffers $owner $buffer
+  }
+}
+global_route -start_incremental
+set touched [retune_routed_leads $buffers $leads 25.0 100.0]
+close $leads
+detailed_placement
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+detailed_route {*}$route_layers -droute_time_limit $route_limit
+extract_parasitics {*}$extraction -for_timing
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The last few ps of hold and setup that the routes moved are repaired on
+# the extracted wires, and each round is routed and extracted again. The
+# clock trees stay as they are. Sign-off's own extraction read hold up to
+# 7 ps and port setup 3 ps worse than this one, so both keep that in hand.
+set hold_margin  8.0
+set setup_margin 5.0
+
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_args {-hold_missed_only} \
+  -extract_args $extraction -route_args [concat $route_layers -droute_time_limit $route_limit] \
+  -skip_antennas
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+detailed_route -check_only -output_drc $dir/eco.drc.rpt
+write_stage eco
+
+extract_parasitics {*}$extraction -for_timing
+report_corner_slack $dir/eco.corners.rpt
+report_top_clock_trees $dir/eco.tree.rpt
+report_top_cells $dir/eco.cells.rpt
