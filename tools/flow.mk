@@ -271,12 +271,16 @@ $(SLICE_DIR)/eqcheck/passed: $(SLICE_DIR)/eqcheck/inputs.sha
 # Top layout
 # ----------------------------------------------------------------------------
 
+.PHONY: clock-top grt-top route-top eco-top final-top gds-top abstract-top
+
+TOP_SHIFT_SDC ?= constraints/cmb_cache.shift.sdc
+
 TOP_SETUP := flow/cmb_cache/setup.tcl $(FLOW_LIB) $(SLICE_DIR)/abstract/cmb_slice.lef $(SLICE_DIR)/abstract/cmb_slice_SS.lib
-TOP_VIEWS := SLICE_LEF=$(SLICE_DIR)/abstract/cmb_slice.lef SLICE_LIB=$(SLICE_DIR)/abstract/cmb_slice_SS.lib
+TOP_VIEWS := SLICE_LEF=$(SLICE_DIR)/abstract/cmb_slice.lef SLICE_VIEW_DIR=$(SLICE_DIR)/abstract
 
 floorplan-top: $(TOP_DIR)/floorplan/floorplan.odb
 place-top: $(TOP_DIR)/place/place.odb
-flow-top: place-top
+flow-top: place-top clock-top grt-top route-top eco-top final-top gds-top abstract-top
 
 $(TOP_DIR)/floorplan/inputs.sha: $(TOP_DIR)/synth/cmb_cache.v $(TOP_SDC) $(TOP_SETUP) \
                                  flow/cmb_cache/floorplan.tcl flow/cmb_cache/pdn.tcl FORCE
@@ -286,12 +290,151 @@ $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan/inputs.sha
 	$(call run_layout,cmb_cache,floorplan,$(TOP_VIEWS) NETLIST=$(TOP_DIR)/synth/cmb_cache.v SDC_FILE=$(TOP_SDC))
 
 $(TOP_DIR)/place/inputs.sha: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) $(TOP_SETUP) flow/cmb_cache/place.tcl \
-                             flow/cmb_cache/route.tcl FORCE
+                             flow/cmb_cache/layers.tcl FORCE
 	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
 
 $(TOP_DIR)/place/place.odb: $(TOP_DIR)/place/inputs.sha
 	$(call run_layout,cmb_cache,place,$(TOP_VIEWS) FLOORPLAN_DB=$(TOP_DIR)/floorplan/floorplan.odb SDC_FILE=$(TOP_SDC))
 	@cat $(@D)/place.slack.rpt
+
+# From the clock trees on, each stage times the top at SS and FF (the final
+# stage at TT too) with the slice's view of each corner, and balances the
+# trees against the slice's own insertion from its tree report
+$(SLICE_DIR)/final/final.tree.rpt: $(SLICE_DIR)/final/cmb_slice.odb
+	@test -f $@
+
+TOP_STAGE := $(TOP_SETUP) flow/cmb_cache/corners.tcl flow/cmb_cache/trees.tcl flow/cmb_cache/layers.tcl \
+             flow/cmb_slice/corners.tcl $(foreach corner,TT FF,$(SLICE_DIR)/abstract/cmb_slice_$(corner).lib) \
+             $(SLICE_DIR)/final/final.tree.rpt
+TOP_MODES := $(TOP_VIEWS) SLICE_TREE_RPT=$(SLICE_DIR)/final/final.tree.rpt SDC_FILE=$(TOP_SDC) \
+             SHIFT_SDC_FILE=$(TOP_SHIFT_SDC)
+
+clock-top: $(TOP_DIR)/clock/clock.odb
+
+$(TOP_DIR)/clock/inputs.sha: $(TOP_DIR)/place/place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) flow/cmb_cache/clock.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+
+$(TOP_DIR)/clock/clock.odb: $(TOP_DIR)/clock/inputs.sha
+	$(call run_layout,cmb_cache,clock,$(TOP_MODES) PLACE_DB=$(TOP_DIR)/place/place.odb)
+	@cat $(@D)/clock.corners.rpt $(@D)/clock.tree.rpt $(@D)/clock.cells.rpt
+
+grt-top: $(TOP_DIR)/grt/grt.odb
+
+$(TOP_DIR)/grt/inputs.sha: $(TOP_DIR)/clock/clock.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) flow/cmb_cache/grt.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+
+$(TOP_DIR)/grt/grt.odb: $(TOP_DIR)/grt/inputs.sha
+	$(call run_layout,cmb_cache,grt,$(TOP_MODES) CLOCK_DB=$(TOP_DIR)/clock/clock.odb)
+	@grep -h "GRT-9010\|GRT-9011\|GRT-0018" $(@D)/grt.log | tail -3
+	@cat $(@D)/grt.corners.rpt $(@D)/grt.tree.rpt $(@D)/grt.cells.rpt
+
+route-top: $(TOP_DIR)/route/route.odb
+
+$(TOP_DIR)/route/inputs.sha: $(TOP_DIR)/grt/grt.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) flow/cmb_cache/route.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS) $(ROUTE_THREADS))
+
+$(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/inputs.sha
+	$(call run_layout,cmb_cache,route,$(TOP_MODES) GRT_DB=$(TOP_DIR)/grt/grt.odb ROUTE_CORES=$(ROUTE_THREADS))
+	@echo "flow: cmb_cache route left $$(grep -c 'violation type' $(@D)/route.drc.rpt) violations"
+	@cat $(@D)/route.corners.rpt
+
+# Repair of the last hold and setup misses on the extracted routes, each
+# round routed again
+eco-top: $(TOP_DIR)/eco/eco.odb
+
+$(TOP_DIR)/eco/inputs.sha: $(TOP_DIR)/route/route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) flow/cmb_cache/eco.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS) $(ROUTE_THREADS))
+
+$(TOP_DIR)/eco/eco.odb: $(TOP_DIR)/eco/inputs.sha
+	$(call run_layout,cmb_cache,eco,$(TOP_MODES) ROUTE_DB=$(TOP_DIR)/route/route.odb ROUTE_CORES=$(ROUTE_THREADS))
+	@echo "flow: cmb_cache eco left $$(grep -c 'violation type' $(@D)/eco.drc.rpt) violations"
+	@cat $(@D)/eco.corners.rpt $(@D)/eco.cells.rpt
+
+final-top: $(TOP_DIR)/final/cmb_cache.odb
+
+$(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/eco/eco.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) flow/cmb_cache/final.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+
+$(TOP_DIR)/final/cmb_cache.odb: $(TOP_DIR)/final/inputs.sha
+	$(call run_layout,cmb_cache,final,$(TOP_MODES) ECO_DB=$(TOP_DIR)/eco/eco.odb)
+	@echo "flow: cmb_cache final check found $$(grep -c 'violation type' $(@D)/final.drc.rpt) violations"
+	@cat $(@D)/final.corners.rpt $(@D)/final.tree.rpt $(@D)/final.cells.rpt
+
+$(TOP_DIR)/final/cmb_cache.def $(TOP_DIR)/final/cmb_cache.v $(TOP_DIR)/final/cmb_cache.spef: $(TOP_DIR)/final/cmb_cache.odb
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Top GDS
+# ----------------------------------------------------------------------------
+
+# The slices come from their own GDS. The memories are abstracts without a
+# layout in the kit, so their cells alone may stay empty.
+TOP_STREAM_LEFS  = $(STREAM_LEFS) $(SLICE_DIR)/abstract/cmb_slice.lef \
+                   $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+TOP_STREAM_CELLS = $(STREAM_CELLS) $(SLICE_DIR)/final/cmb_slice.gds
+
+gds-top: $(TOP_DIR)/final/cmb_cache.gds
+
+$(TOP_DIR)/final/cmb_cache.gds: $(TOP_DIR)/final/cmb_cache.def $(SLICE_DIR)/final/cmb_slice.gds flow/lib/stream.py
+	@echo "flow: cmb_cache GDS"
+	@$(STREAM_TOOL) flow/lib/stream.py --def $< --tech $(STREAM_TECH) --lef $(TOP_STREAM_LEFS) \
+	  --cells $(TOP_STREAM_CELLS) --allow-empty 'fakeram7?_256x[0-9]+' --top cmb_cache -o $@ > $(@D)/stream.log 2>&1 \
+	  || { cat $(@D)/stream.log; rm -f $@; exit 1; }
+	@grep "^stream:" $(@D)/stream.log
+
+# ----------------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------------
+
+# The top's LEF abstract and one Liberty view per corner, as for the slice
+TOP_CORNERS := SS TT FF
+TOP_ABSTRACT := $(TOP_DIR)/abstract/cmb_cache.lef $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/abstract/cmb_cache_$(corner).lib)
+
+abstract-top: $(TOP_ABSTRACT)
+
+$(TOP_DIR)/abstract/views.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(TOP_DIR)/abstract/inputs.sha: $(TOP_DIR)/final/cmb_cache.odb $(TOP_DIR)/abstract/views.sdc $(TOP_STAGE) \
+                                flow/cmb_cache/abstract.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+
+$(TOP_DIR)/abstract/cmb_cache_%.lib: $(TOP_DIR)/abstract/inputs.sha
+	@echo "flow: cmb_cache view $*"
+	@cd $(CURDIR) && CORNER=$* LAYOUT_DB=$(TOP_DIR)/final/cmb_cache.odb VIEW_SDC=$(TOP_DIR)/abstract/views.sdc \
+	  SPEF_FILE=$(TOP_DIR)/final/cmb_cache.spef $(TOP_VIEWS) STAGE_DIR=$(@D) \
+	  /usr/bin/time -f %e -o $(@D)/runtime_$*_s $(PNR_TOOL) -exit flow/cmb_cache/abstract.tcl \
+	  > $(@D)/abstract_$*.log 2>&1 || { tail -20 $(@D)/abstract_$*.log; rm -f $@; exit 1; }
+	@echo "flow: cmb_cache view $* done in $$(cat $(@D)/runtime_$*_s) s"
+
+$(TOP_DIR)/abstract/cmb_cache.lef: $(TOP_DIR)/abstract/cmb_cache_SS.lib
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty per corner, netlist, SPEF and the constraints of each
+# mode of both levels, copied into build/handoff/<level>/
+HANDOFF_DIR := $(FLOW_BUILD)/handoff
+
+.PHONY: handoff handoff-slice handoff-top
+handoff: handoff-slice handoff-top
+
+handoff-slice: $(SLICE_DIR)/final/cmb_slice.gds $(SLICE_VIEWS) $(SLICE_DIR)/final/cmb_slice.v \
+               $(SLICE_DIR)/final/cmb_slice.odb $(SLICE_SDC) $(SLICE_SHIFT_SDC)
+	@rm -rf $(HANDOFF_DIR)/cmb_slice && mkdir -p $(HANDOFF_DIR)/cmb_slice
+	cp $(SLICE_DIR)/final/cmb_slice.gds $(SLICE_VIEWS) $(SLICE_DIR)/final/cmb_slice.v \
+	  $(SLICE_DIR)/final/cmb_slice.spef $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(HANDOFF_DIR)/cmb_slice/
+	@ls $(HANDOFF_DIR)/cmb_slice
+
+handoff-top: $(TOP_DIR)/final/cmb_cache.gds $(TOP_ABSTRACT) $(TOP_DIR)/final/cmb_cache.v \
+             $(TOP_DIR)/final/cmb_cache.spef $(TOP_SDC) $(TOP_SHIFT_SDC)
+	@rm -rf $(HANDOFF_DIR)/cmb_cache && mkdir -p $(HANDOFF_DIR)/cmb_cache
+	cp $(TOP_DIR)/final/cmb_cache.gds $(TOP_ABSTRACT) $(TOP_DIR)/final/cmb_cache.v \
+	  $(TOP_DIR)/final/cmb_cache.spef $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF_DIR)/cmb_cache/
+	@ls $(HANDOFF_DIR)/cmb_cache
 
 # ----------------------------------------------------------------------------
 # Constraint coverage
