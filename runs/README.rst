@@ -3,25 +3,30 @@ Runs
 
 The table lists every run of the flow that decided something, in order. Times
 are in ps at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and 3%
-setup uncertainty unless stated. WNS and TNS are the core_clk figures, with
+setup uncertainty unless stated. WNS and TNS are the core_clk figures up to T6 and the worst clock's from T7 on, with
 the other clocks in the record. Hold is the worst hold slack of any corner
 where the stage reports one. Overflow is global-route overflow in tracks, DRC
 the detailed router's violation count, and area the standard-cell area in
 um2 without taps and fill. A dash marks a figure that the stage does not
 give. Each run has a short record beside this file.
 
-===  =====  ===============  =============  ======  =====  ====  ========  ===  =====
-Run  Level  Record           Stage reached  WNS     TNS    Hold  Overflow  DRC  Area
-===  =====  ===============  =============  ======  =====  ====  ========  ===  =====
-Y1   both   y1_sizing        synthesis      --      --     --    --        --   --
-SL1  slice  sl1_sl3_slice    placement      +120.4  0      --    0         --   3,794
-SL2  slice  sl1_sl3_slice    GDS, views     +49.4   0      +6.4  0         0    4,850
-SL3  slice  sl1_sl3_slice    GDS, views     +44.2   0      +6.5  0         0    4,976
-SL4  slice  sl4_so1_slice    GDS, views     +44.9   0      +6.5  0         0    4,938
-SO1  slice  sl4_so1_slice    sign-off       +42.6   0      +5.9  --        0    4,938
-T1   top    t1_t5_top_place  placement      -10.8   -39.8  --    11,112    --   --
-T2   top    t1_t5_top_place  floorplan      --      --     --    --        --   --
-T3   top    t1_t5_top_place  placement      +42.9   0      --    3,658     --   --
-T4   top    t1_t5_top_place  placement      --      --     --    4,375     --   --
-T5   top    t1_t5_top_place  placement      +49.5   0      --    1,665     --   --
-===  =====  ===============  =============  ======  =====  ====  ========  ===  =====
+===  =====  ================  ===============  ======  =====  ====  ========  ===  =====
+Run  Level  Record            Stage reached    WNS     TNS    Hold  Overflow  DRC  Area
+===  =====  ================  ===============  ======  =====  ====  ========  ===  =====
+Y1   both   y1_sizing         synthesis        --      --     --    --        --   --
+SL1  slice  sl1_sl3_slice     placement        +120.4  0      --    0         --   3,794
+SL2  slice  sl1_sl3_slice     GDS, views       +49.4   0      +6.4  0         0    4,850
+SL3  slice  sl1_sl3_slice     GDS, views       +44.2   0      +6.5  0         0    4,976
+SL4  slice  sl4_so1_slice     GDS, views       +44.9   0      +6.5  0         0    4,938
+SO1  slice  sl4_so1_slice     sign-off         +42.6   0      +5.9  --        0    4,938
+T1   top    t1_t5_top_place   placement        -10.8   -39.8  --    11,112    --   --
+T2   top    t1_t5_top_place   floorplan        --      --     --    --        --   --
+T3   top    t1_t5_top_place   placement        +42.9   0      --    3,658     --   --
+T4   top    t1_t5_top_place   placement        --      --     --    4,375     --   --
+T5   top    t1_t5_top_place   placement        +49.5   0      --    1,665     --   --
+T6   top    t6_top_floorplan  placement        +59.4   0      --    144       --   --
+T7   top    t7_top_clock      clock trees      -13.8   --     +2.0  2,244     --   7,933
+T8   top    t8_top_hold       GDS, views       -14.7   --     +2.1  838       0    8,023
+T9   top    t9_t10_top_route  GDS, views       -14.7   -14.7  +8.3  838       0    8,023
+T10  top    t9_t10_top_route  sign-off timing  -7.4    -7.4   +1.0  --        0    8,023
+===  =====  ================  ===============  ======  =====  ====  ========  ===  =====
