@@ -82,10 +82,10 @@ report = "build/signoff-slice/report.json"
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "cmb_slice/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace plain ones after the floorplan and the chains are stitched after placement"
+reason = "scan flops replace plain ones after the floorplan and the chains are stitched after placement, through the slices' scan inputs, which nothing reads while scan_en is 0"
 
 [[allow]]
 what   = "latch"
@@ -140,7 +140,7 @@ reason   = "Gray pointer bits and single-bit levels (reset sequencing, enable, i
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*.u_fifo.g_entry*.entry_q*", "*.u_beats.g_entry*.entry_q*", "*.u_tokens.g_entry*.entry_q*"]
+from   = ["*.u_fifo.g_entry*.entry_q*", "*.u_beats.g_entry*.entry_q*"]
 reason = "FIFO words are read only at entries that the synchronised write pointer has passed"
 
 [[crossing]]
