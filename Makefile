@@ -4,7 +4,10 @@
 # ----------------------------------------------------------------------------
 
 BUILD   ?= build
-THREADS ?= 4
+
+# The layouts of record were made at 8 threads, and a run repeats exactly
+# only at the thread count it was made with
+THREADS ?= 8
 
 # The default target rebuilds every result: tests, both layouts to GDS,
 # the sign-off runs with the own checks, and the hand-off views
