@@ -516,3 +516,19 @@ picture-top: $(TOP_DIR)/place/place.odb
 	  PICTURE_FILE=$(TOP_DIR)/place/picture.png PICTURE_WIDTH=2400 \
 	  $(PICTURE_TOOL) -no_init flow/cmb_cache/picture.tcl > $(TOP_DIR)/place/picture.log 2>&1
 	$(IMAGE_TOOL) $(TOP_DIR)/place/picture.png -resize 900x -colors 64 doc/figures/cmb_cache_place.png
+# Routed layouts of both levels, drawn the same way from their final DEFs
+.PHONY: picture-slice-final picture-top-final
+
+picture-slice-final: $(SLICE_DIR)/final/cmb_slice.def
+	@mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS= \
+	  PICTURE_FILE=$(CURDIR)/doc/figures/cmb_slice_final.png PICTURE_WIDTH=640 \
+	  $(PICTURE_TOOL) -no_init flow/lib/picture.tcl > $(SLICE_DIR)/final/picture.log 2>&1
+
+picture-top-final: $(TOP_DIR)/final/cmb_cache.def
+	@mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< \
+	  PICTURE_LEFS="$(SLICE_DIR)/abstract/cmb_slice.lef $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  PICTURE_FILE=$(TOP_DIR)/final/picture.png PICTURE_WIDTH=2400 \
+	  $(PICTURE_TOOL) -no_init flow/cmb_cache/picture.tcl > $(TOP_DIR)/final/picture.log 2>&1
+	$(IMAGE_TOOL) $(TOP_DIR)/final/picture.png -resize 900x -colors 64 doc/figures/cmb_cache_final.png
