@@ -9,9 +9,8 @@ review and S1 to S5 from the second. Each was fixed in the specification, and
 the table gives the failing case, its severity, the fix, and the test or run
 that covers it. Bench runs are runs of the top-level testbench
 ``tb/cmb_cache_tb.sv``, chosen with ``+test=NAME``, and the two Murphi models
-run with ``make model``. Every bench run in the table passed in the slice's
-sign-off run SO1 (runs table). A check marked not run yet belongs to the
-routed top, which has no such run yet.
+run with ``make model``. Every bench run in the table passed in the whole
+sign-off runs SO2 and TO1 (runs table).
 
 ====  ========================================  ========  ========================================  ==================================
 No.   Failing case                              Severity  Fix                                       Covered by
@@ -66,17 +65,17 @@ R8    A core reset let two requests in before   Medium    Ports close at once on
 R9    The clock branch to a macro pair crossed  High      Each macro pair has a clock buffer in     ``make check-clocks`` (macro clock
       the slice on M7 unbuffered, about 76 um,            its strip. The lead over the macro-edge   lead and slew per corner) and the
       giving about 65 ps of slew at the outer             registers is held between 25 ps at FF     sign-off clocks check of
-      clock pin against a 60 ps limit, and                and 100 ps at SS, measured at every       ``cmb_cache``, not run yet
-      less lead at FF.                                    corner.
+      clock pin against a 60 ps limit, and                and 100 ps at SS, measured at every       ``cmb_cache`` (TO1 pass);
+      less lead at FF.                                    corner.                                   FF lead 24.3 ps in one slice, open
 
 R10   Macros turned by 90 degrees had their M4  Medium    Replaced by the fix of S3. Upright        Sign-off grid check of
-      supply stripes parallel to M5, and a 5.4            macros have horizontal stripes, which     ``cmb_cache``, not run yet
+      supply stripes parallel to M5, and a 5.4            macros have horizontal stripes, which     ``cmb_cache`` (TO1, pass)
       um M5 strap pitch missed the VDD stripes            the top's vertical M5 straps cross.
       of about one macro in four.
 
 R11   About 150 to 170 mW on 0.127 mm2, fed     Medium    The 3% is split 2.0% to the top and 1.0%  Sign-off ir checks of both levels.
-      from points at a 50 um bump pitch,                  to the slice. The integration notes       The slice's has run (SO1, 0.52%),
-      dropped about 2.0 to 2.2% across the top            state the top's sources.                  the top's not yet
+      from points at a 50 um bump pitch,                  to the slice. The integration notes       Slice 0.51% (SO2), top 5.64%
+      dropped about 2.0 to 2.2% across the top            state the top's sources.                  (TO1), open
       against a 1.5% share, while the slice
       dropped about 0.2%.
 
@@ -98,7 +97,7 @@ S2    ``core_rst_n`` is low for 8.5 ns in       High      Each domain synchroniz
 
 S3    The slice macros were turned by 90        High      Only R0, R180, MX and MY are used. Each   ``make check-floorplan-top``
       degrees, which a FinFET process cannot              pair stands upright beyond the slice's    (macro orientation of the placed
-      build, while placement, DRC and LVS on              macro edge, pin edges facing the strip    top), not run yet
+      build, while placement, DRC and LVS on              macro edge, pin edges facing the strip    top, 27 macros, none turned)
       the abstracts would still pass.                     between them.
 
 S4    The cache is enabled and quiet. Software  High      A CTRL write clears IDLE at once. IDLE    ``+test=window``

@@ -802,8 +802,8 @@ Area                                                            221,435 um2
 The west region is one reorder macro (33.25 um) wide plus about 37 um for the
 host logic. The east region holds the AXI4 and AHB-Lite logic and their pins.
 The floorplan reads the slice outline from its abstract, so the SL4 slice,
-which is 0.54 um narrower, narrows the die to match. The routed top's die is
-not measured yet.
+which is 0.54 um narrower, narrows the die to match. The routed top of T9 has a die of 614.466 by
+360.18 um (221,318 um2).
 
 The spine band's height is set by the wires across its worst cut between two
 slice columns, which run on M4 and M6 at 70% of their tracks. In T2 to T5 the
@@ -812,8 +812,9 @@ worst cut carried 1,434 wires, which gave a band of 56.43 um. T5 left a
 global-route overflow of 1,665 tracks, with the worst gcell at 95%, at that
 merge point. The return net is now registered once per column (column *k*
 holds slices *k* and *k* + 4), with three core cycles from a slice's return
-port to the landing register, so every cut carries one return word. The band
-height of the routed top is not measured yet.
+port to the landing register, so every cut carries one return word. The
+worst cut of T6 carries 836 wires, and the band of the routed top is 57.5 um
+high, with a global-route overflow of 144 tracks at placement (T6).
 
 8.5 Pins and layers
 -------------------
@@ -853,8 +854,11 @@ against the slice's limit of 80 ps, and a clock slew of 25.8 ps against 60 ps.
 The slowest slice register leaves about 350 ps of the 600 ps insertion budget
 at SS for the top's trunk and branch. The trunk to the east column is about
 520 um long and takes about 210 ps at about 40 ps per 100 um (est.). The
-top's insertion delays, the balance of its branches and the skew through the
-hierarchy come from the top's clock-tree run, and are not measured yet.
+On the routed top (T9, ``make check-clocks``) ``core_clk`` reaches every
+register and macro within 570.9 ps at SS and 352.0 ps at FF. Skew through the
+hierarchy, the macro clock pins included, is 110.6 ps at SS, 76.9 ps at TT and
+63.9 ps at FF, against 100 ps, because the macro pins lead the slices'
+macro-edge registers by design. This is listed as open.
 
 Each macro pair's clock comes from a buffer in its strip, placed at the far
 end next to both clock pins and reached from the trunk over the slice on M7.
@@ -964,7 +968,10 @@ instead of about 51, so each carries about 58% of the current, and the top's
 drop is expected near 1.2% (est.).
 
 The slice's drop is 0.52% (3.66 mV) at the power of the workload run in SO1,
-against its 1.0% share. The top's drop is not measured yet.
+against its 1.0% share. The top's drop in TO1 is 2.92% on VDD and 5.64% on
+VSS against its 2.0% share, worst at the per-tag SRAM on the west edge, and is
+listed as open. The estimate above did not count the weak joints between the
+west memories' grids and the mesh.
 
 10.3 Sources and macro power
 ----------------------------
@@ -973,7 +980,8 @@ The top's sources are points on the M9 straps at the 50 um bump pitch, one set
 per rail, as the integration notes state. IR analysis adds the macro power
 below to the cell power from the activity of the testbench's workload run.
 The slice draws 4.26 mW at TT in that run (SO1), so the eight slices draw
-about 34 mW. The top's power is not measured yet. The macro figures below
+about 34 mW. The top draws 180.9 mW in TO1, 154.7 mW of it in the SRAMs
+(estimate). The macro figures below
 are fixed for the analysis rather than taken from the SRAM models, and are
 estimates.
 
@@ -1064,7 +1072,9 @@ of 0 ps asks the slice to hold its outputs only up to its own clock edge. Of
 the balancing error between the top's branch and the slice, up to 20 ps of
 the hierarchy skew, the budgets therefore cover about 13 ps on inputs and none
 on outputs. Hold on the spine paths is closed by flat timing across the
-hierarchy (``make check-flat-timing``), which has not run yet.
+hierarchy (``make check-flat-timing``). On T9 it meets hold in the
+functional mode at every corner and misses in shift mode by up to 14.8 ps at
+FF (40 ends), which is listed as open.
 
 The macro budgets follow from the lead window of section 9.2 and the
 abstracts, and are estimates. Read data arrives at most 218 ps after a macro
@@ -1128,31 +1138,29 @@ FIFO and the slot state of the reorder buffer.
 
 The slice on commit 8bd3158 (SL4) synthesizes to 19,301 cells, 8,916 of them
 registers, and is routed with 24,779 placed cells (section 8.2). The top's
-RTL has changed since Y1, and no run has recorded its count again.
+own logic synthesizes to 33,297 cells on commit 77cecb2, and all levels
+together hold 187,679 cells (TO1).
 
 13. Sign-off status
 ===================
 
-The slice has one whole sign-off run (SO1) on the layout of SL4, and the top
-has none yet, so every sign-off figure of the top is not measured yet. SO1
-gives the figures quoted in the sections above and these results.
+Both levels have a whole sign-off run on their routed layouts, SO2 for the
+slice on the layout of SL4 and TO1 for the top on T9, with the RTL frozen at
+commit 77cecb2. The table gives the results.
 
-==========================  ================================================
-Check                       SO1
-==========================  ================================================
-Line and branch coverage    99.5%, 99.4%
-DRC                         0 judged violations
-LVS                         Pass, with the metal traced to the cell pins,
-                            because the kit has no device extraction
-Equivalence                 Proved
-Mutants caught              25 of 30 (83.3%), against at least 85%
-Gate-level simulation       Failed from a random start state
-Clock-domain crossings      Open, FIFO words not listed
-==========================  ================================================
+==========================  =====================  ===============================
+Check                       Slice (SO2)            Top (TO1)
+==========================  =====================  ===============================
+Setup, hold                 +42.6 ps, +5.9 ps      -7.4 ps (1 end), +1.0 ps
+Line and branch coverage    99.5%, 99.4%           99.9%, 99.8%
+DRC, router                 0, 0                   0, 0
+LVS                         Pass                   Pass
+Equivalence, RTL            Proved                 Proved in a rerun of the checks
+Mutants caught              93.3%                  90.0%
+Static IR drop              0.51%                  5.64% (VSS)
+Port buffers                Pass                   24 ports without a buffer
+==========================  =====================  ===============================
 
-Three items are open at the slice. The surviving mutants need better tests.
-The gate-level simulation from a random start state tripped an RTL assertion
-before reset, and the assertions now start at the first reset cycle, so that
-run is to be repeated. The FIFO words became per-entry registers after the
-crossing list was written, and the crossing check is to be repeated with
-them listed.
+LVS traces the metal to the cell pins, because the kit has no device
+extraction. The open items of the top are listed in the sign-off
+configuration's pending list with their figures.

@@ -31,4 +31,5 @@ T9   top    t9_t10_top_route  GDS, views       -14.7   -14.7  +8.3  838       0 
 T10  top    t9_t10_top_route  sign-off timing  -7.4    -7.4   +1.0  --        0    8,023
 TO1  top    to1_so2_signoff   sign-off         -7.4    -7.4   +1.0  --        0    8,023
 SO2  slice  to1_so2_signoff   sign-off         +42.6   0      +5.9  --        0    4,938
+SO3  slice  to1_so2_signoff   sign-off         +42.6   0      +5.9  --        0    4,938
 ===  =====  ================  ===============  ======  =====  ====  ========  ===  =====

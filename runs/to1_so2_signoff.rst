@@ -66,6 +66,10 @@ its upper bound. The flat shift-mode hold misses are between the core and
 fabric flops of a slice, whose two clock pins the top's trees reach at
 different times in shift.
 
+SO3 repeated the whole slice run once the pending list named only the top's
+items, and ended in ``SIGNOFF PASS cmb_slice: 27 passed``, with every figure
+within 2 % of runs/signoff.csv.
+
 RTL freeze
 ----------
 
