@@ -317,11 +317,11 @@ other bits are 0.
 3.5 Slice
 ---------
 
-Line requests enter a queue of ``REQ_QUEUE_DEPTH`` (4) entries, under credits
+Line requests enter a queue of ``REQ_QUEUE_DEPTH`` entries, under credits
 held by the top. The tag array holds four ways of 32 sets in flops, each with a
 valid bit and an 18-bit tag, and the tag compare and way select take one
-cycle. A hit reads its two beats from the data pair in consecutive cycles and
-holds them for the return net.
+cycle. A hit reads the beats that its read needs from the data pair, one beat a
+cycle, and holds them for the return net.
 
 A miss allocates one of ``MISS_ENTRIES`` miss entries and queues its read in
 the miss request queue, an asynchronous FIFO to the fabric domain. Fill beats
@@ -331,6 +331,53 @@ asynchronous FIFO, and the fill engine reads the buffer in the core domain,
 writes the line into the data pair unless the entry is stale, and returns it to
 each merged reader. The buffer is read only after its entry number has
 crossed, so the data needs no synchronizer.
+
+3.6 Lookup pipeline
+-------------------
+
+A lookup takes two core cycles. In the start cycle the line of the request
+reads the tag array (hit, fill-pending and victim pointer of its set) and
+compares against the line of every miss entry, and the results are
+registered. In the decision cycle the slice chooses hit, merge, miss, notify
+action or wait, writes the tag array and the miss entries at the end of the
+cycle, and loads the data pair's address register for a hit. The request
+leaves the input queue in its decision cycle, and its credit returns in the
+next.
+
+A new lookup may start in the decision cycle of the one before it. The rule
+is this.
+
+=====================================  =========================================
+Decision stage holds                   A lookup may start
+=====================================  =========================================
+Nothing                                Yes, unless a fill is waiting
+A read of one beat, or a notify        Yes, unless a fill is waiting
+A read of two beats                    No, the data pair is busy a second cycle
+A fill operation                       No, the fill writes the tags this cycle
+=====================================  =========================================
+
+A one-beat read can therefore start every core cycle and a two-beat read every
+second cycle, which is the rate of the data pair. A lookup that starts while
+another is in its decision cycle is the second entry of the input queue, not
+its head. Should the first not leave the queue (it waits), the second is
+cancelled in its decision cycle and does nothing, and the head starts again in
+that cycle. Requests therefore still act in queue order.
+
+The second lookup read the tag array and the miss entries before the first
+one's writes. Its decision corrects the registered results with those writes
+when both lookups address the same set:
+
+* A miss of the first clears the second's hit in the victim way, sets that
+  way's fill-pending bit and moves the victim pointer past that way. When both
+  address the same line, the new miss entry counts as a match, so the second
+  merges into it.
+* A notify of the first that cleared a valid line clears the second's hit in
+  that way.
+
+A merge, a stale mark or a reader count of the first reaches the second
+through the miss entries' own state, which the decision reads directly. A
+fill starts only with the decision stage empty, and a lookup never starts in a
+fill's decision cycle, so the rules of section 4.2 about fills are unchanged.
 
 4. Ordering and hazards
 =======================
