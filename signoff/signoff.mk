@@ -9,6 +9,9 @@ THREADS ?= 4
 SIGNOFF_RUN := signoff run
 SIGNOFF_JOB := -j $(THREADS)
 
+# Whole runs renew runs/signoff.csv; a release run leaves it alone
+SIGNOFF_RECORD ?= --record
+
 # Layout results that a whole run reads, as the configurations name them, by
 # the absolute paths that the flow's rules use
 SIGNOFF_BUILD := $(abspath $(BUILD))
@@ -47,11 +50,11 @@ ir-sources: $(SIGNOFF_BUILD)/cmb_cache/final/cmb_cache.def
 # ----------------------------------------------------------------------------
 
 signoff-slice: $(SLICE_FINAL) synth-slice
-	$(SIGNOFF_RUN) signoff/cmb_slice.toml --out $(BUILD)/signoff-slice $(SIGNOFF_JOB)
+	$(SIGNOFF_RUN) signoff/cmb_slice.toml --out $(BUILD)/signoff-slice $(SIGNOFF_JOB) $(SIGNOFF_RECORD)
 
 # The top's levels check reads the slice's report from signoff-slice
 signoff-top: $(TOP_FINAL) synth-top
-	$(SIGNOFF_RUN) signoff/cmb_cache.toml --out $(BUILD)/signoff-top $(SIGNOFF_JOB)
+	$(SIGNOFF_RUN) signoff/cmb_cache.toml --out $(BUILD)/signoff-top $(SIGNOFF_JOB) $(SIGNOFF_RECORD)
 
 # One level at a time, since a whole run takes most of the machine's memory.
 # The top runs even when the slice fails, and the project's own checks after
@@ -61,4 +64,24 @@ signoff:
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release runs
+# ----------------------------------------------------------------------------
+
+# The release bars of both levels on the layouts of the whole runs; nothing
+# may stand open
+.PHONY: release release-slice release-top
+
+release-slice: $(SLICE_FINAL) synth-slice
+	$(SIGNOFF_RUN) signoff/cmb_slice.toml --release --out $(BUILD)/release-slice $(SIGNOFF_JOB)
+
+release-top: $(TOP_FINAL) synth-top
+	$(SIGNOFF_RUN) signoff/cmb_cache.toml --release --out $(BUILD)/release-top $(SIGNOFF_JOB)
+
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory release-slice || status=1; \
+	$(MAKE) --no-print-directory release-top || status=1; \
 	exit $$status
