@@ -149,11 +149,9 @@ cycles plus 7 host_clk cycles after its transfer on ``host_req_``.
 
 Back-to-back reads that hit, of 512, 64 or 32 bytes each, naturally aligned
 to their size, with ``host_cpl_ready`` held at 1, leave one beat in every
-host_clk cycle in the steady state. For 32-byte reads this holds when
-consecutive reads fall in different slices, as reads of ascending addresses
-do. Back-to-back 32-byte hits that all fall in one slice leave about 0.56 beats
-per host_clk cycle, because a slice looks up one line every second core_clk
-cycle.
+host_clk cycle in the steady state. This holds whichever slices the reads fall
+in, also when every read falls in one slice, such as 32-byte reads of the two
+halves of one line in turn.
 
 5. AXI4 read port
 =================
@@ -363,20 +361,32 @@ Port               Bits   Meaning
 10.2 Line returns (core)
 ------------------------
 
-The slice returns only the beats that a read needs. ``sp_ret_avail`` is 1
-when the slice can send its next line's first beat in the cycle after a grant
-and, where the line has two beats, the second in the cycle after that.
-``sp_ret_two`` is 1 when that line has two beats. The top raises
-``sp_ret_grant`` for one cycle, only when ``sp_ret_avail`` is 1 and never in
-two consecutive cycles for one slice. With a grant in cycle *g*, the slice
+The slice returns only the beats that a read needs. ``sp_ret_ready[1:0]``
+tells the top which lines the slice can send, counting every grant up to the
+cycle before. The codes are these.
+
+======  ==================================================================
+Code    Meaning
+======  ==================================================================
+0       No line ready
+1       The next line is ready and has one beat
+2       The next line is ready and has two beats
+3       The next line is ready and has one beat, and the line behind it is
+        ready and has one beat too
+======  ==================================================================
+
+The top raises ``sp_ret_grant`` for one cycle, from a flop, and decides it
+from the code of the cycle before. A grant in cycle *g* needs a code other
+than 0 in *g-1*, and a grant in *g-1* as well needs code 3 in *g-1*, so that
+the two grants take two one-beat lines. With a grant in cycle *g*, the slice
 drives the first beat with ``sp_ret_valid`` in cycle *g+1* and the second, if
 any, in *g+2*, with ``sp_ret_beat``, ``sp_ret_slot``, ``sp_ret_meta`` and
-``sp_ret_error``. ``sp_ret_avail`` and ``sp_ret_two`` in cycle *g+1* already
-count the granted line. Another slice may be granted so that its first beat
-follows directly. Two inputs are not registered first. ``sp_ret_grant``
-drives the enable of the return register, and ``sp_ar_ready`` the AR valid
-register, through one gate each, because a sender cannot wait a cycle for a
-registered ready.
+``sp_ret_error``. Without a grant, a ready line stays ready with the same
+beat count. Another slice may be granted so that its first beat follows
+directly. Two inputs are not registered first. ``sp_ret_grant`` drives the
+enable of the return register, and ``sp_ar_ready`` the AR valid register,
+through one gate each, because a sender cannot wait a cycle for a registered
+ready.
 
 10.3 Miss reads and fills (fabric)
 ----------------------------------

@@ -319,9 +319,10 @@ other bits are 0.
 
 Line requests enter a queue of ``REQ_QUEUE_DEPTH`` entries, under credits
 held by the top. The tag array holds four ways of 32 sets in flops, each with a
-valid bit and an 18-bit tag, and the tag compare and way select take one
-cycle. A hit reads the beats that its read needs from the data pair, one beat a
-cycle, and holds them for the return net.
+valid bit, a fill-pending bit and an 18-bit tag, and a victim pointer for each
+set. The tag compare and way select take one cycle. A hit reads the beats that
+its read needs from the data pair, one beat a cycle, and the return stage holds
+them for the return net.
 
 A miss allocates one of ``MISS_ENTRIES`` miss entries and queues its read in
 the miss request queue, an asynchronous FIFO to the fabric domain. Fill beats
@@ -332,52 +333,98 @@ writes the line into the data pair unless the entry is stale, and returns it to
 each merged reader. The buffer is read only after its entry number has
 crossed, so the data needs no synchronizer.
 
+A credit returns to the top five core cycles after it was spent when the
+request is looked up at once. The request is on the spine in the cycle after
+the splitter sends it, in the slice's input register in the next, which is
+also its start cycle, leaves the queue in its decision cycle, and its credit
+is on the spine in the cycle after that. The splitter counts the credit at the
+end of that cycle and may send with it in the next. One line per core cycle
+into one slice therefore needs five credits, so ``REQ_QUEUE_DEPTH`` is 5. With
+four, one slice took at most 0.8 lines per core cycle, and 32-byte hits of one
+slice left 88.9 beats per 100 host cycles.
+
+The return stage holds the descriptors of up to five lines and five beats of
+read data, and a line's beats are counted from its hit decision until its
+grant. The decision reads the room from a register that already counts the
+reservation of the decision before it, and a hit or a fill reader that does
+not find room for its beats waits. The shortest hold of a beat is four cycles
+(decision, the two read cycles, grant), so four beats keep one-beat hits
+flowing at one a cycle. The fifth keeps a two-beat line behind a one-beat line
+from waiting, so that alternating 32-byte and 64-byte hits of one slice keep
+the 75 beats per 100 core cycles of the earlier design.
+
 3.6 Lookup pipeline
 -------------------
 
-A lookup takes two core cycles. In the start cycle the line of the request
-reads the tag array (hit, fill-pending and victim pointer of its set) and
-compares against the line of every miss entry, and the results are
+An operation in the slice, a lookup of a request or one step of a fill, takes
+a start cycle and a decision cycle. In the start cycle the request's line
+reads the tag array (hit, fill-pending bits and victim pointer of its set) and
+is compared with the line of every busy miss entry, and the results are
 registered. In the decision cycle the slice chooses hit, merge, miss, notify
-action or wait, writes the tag array and the miss entries at the end of the
-cycle, and loads the data pair's address register for a hit. The request
-leaves the input queue in its decision cycle, and its credit returns in the
-next.
+action or wait, writes the tag array, the miss entries and the return stage's
+count at the end of the cycle, and loads the data pair's address register for
+a hit. An operation that starts in cycle *s* therefore decides in *s+1* and
+uses the data pair in *s+2* and, for a second beat, *s+3*. A request leaves
+the input queue in its decision cycle, and its credit returns in the next.
 
-A new lookup may start in the decision cycle of the one before it. The rule
-is this.
+A new operation may start in cycle *s* when the operation deciding in *s*
+leaves the data pair free in *s+2*. The rule is this.
 
 =====================================  =========================================
-Decision stage holds                   A lookup may start
+Operation deciding in the cycle        A lookup may start
 =====================================  =========================================
-Nothing                                Yes, unless a fill is waiting
-A read of one beat, or a notify        Yes, unless a fill is waiting
-A read of two beats                    No, the data pair is busy a second cycle
-A fill operation                       No, the fill writes the tags this cycle
+None                                   Yes, unless a fill is in progress
+A read of one beat, or a notify        Yes, unless a fill is in progress
+A read of two beats                    No, the data pair is busy in *s+2*
+A fill step                            No
 =====================================  =========================================
 
-A one-beat read can therefore start every core cycle and a two-beat read every
-second cycle, which is the rate of the data pair. A lookup that starts while
-another is in its decision cycle is the second entry of the input queue, not
-its head. Should the first not leave the queue (it waits), the second is
-cancelled in its decision cycle and does nothing, and the head starts again in
-that cycle. Requests therefore still act in queue order.
+A one-beat read can therefore start in every core cycle and a two-beat read
+in every second cycle, which is the rate of the data pair. A lookup that
+starts while another decides reads the second entry of the input queue, not
+its head. Should the one deciding not leave the queue (it waits), the second
+is dropped at the end of its start cycle, acts on nothing and counts no event,
+and the head starts again in the next cycle, or after the fill if one is in
+progress by then. Requests therefore still act in queue order, and a waiting
+request is retried every second cycle.
 
-The second lookup read the tag array and the miss entries before the first
-one's writes. Its decision corrects the registered results with those writes
-when both lookups address the same set:
+A fill step starts only in a cycle in which no operation decides. A fill in
+progress, from the cycle after its entry number is taken until its last step
+starts, stops every lookup start, so the return stage drains for its readers.
+A fill writes its two beats in *s+2* and *s+3* of its first step and reads
+them back for each reader in the later steps. Two fill steps are therefore at
+least two cycles apart, and the first lookup after a fill starts two cycles
+after its last step, so neither meets another operation on the data pair. The
+rules of section 4.2 about fills are unchanged. A lookup also waits out the
+cycle of an enable rise, in which every valid bit is cleared at once.
+
+The second lookup read the tag array and the miss entries before the writes of
+the decision in its start cycle. Its start cycle compares its set and line with
+those of the deciding lookup, and registers the results with that decision's
+outcome. Its own decision then corrects its registered results when both
+lookups address the same set:
 
 * A miss of the first clears the second's hit in the victim way, sets that
-  way's fill-pending bit and moves the victim pointer past that way. When both
-  address the same line, the new miss entry counts as a match, so the second
-  merges into it.
+  way's fill-pending bit and moves the victim pointer to the way after it.
+  When both address the same line, the new miss entry counts as a match, so
+  the second merges into it, or waits if the entry is stale from the start,
+  or, for a notify, makes it stale.
 * A notify of the first that cleared a valid line clears the second's hit in
   that way.
 
-A merge, a stale mark or a reader count of the first reaches the second
-through the miss entries' own state, which the decision reads directly. A
-fill starts only with the decision stage empty, and a lookup never starts in a
-fill's decision cycle, so the rules of section 4.2 about fills are unchanged.
+The decision reads the rest of the state directly, which already holds every
+write of the decision before it: the stale, completing and reader-count state
+of the miss entries, the free entry, and the return stage's room. The free
+entry is chosen a cycle ahead from the busy bits, both with and without the
+entry that the deciding lookup may take, so two misses in consecutive cycles,
+in any sets, take two entries, or the second waits for one.
+
+A miss writes its tag, clears the way's valid bit and sets its fill-pending
+bit when it allocates, and the victim pointer moves only then. The victim is
+the first way from the pointer with no fill outstanding, whether valid or not.
+The enable seen in the decision cycle decides whether a new entry is stale
+from the start, and an entry allocated in the cycle in which a fall is seen is
+stale as well.
 
 4. Ordering and hazards
 =======================
@@ -412,18 +459,22 @@ The slice applies these rules to each line.
 * A fill is forwarded and installed only once both of its beats have
   returned. An error response on either beat installs nothing and returns the
   line to every merged reader with error status.
-* A fill completes in one core cycle, in which it reads its entry's stale flag
-  and reader list, writes the tag and closes the entry. The tag stage acts on
-  no request in that cycle, so a notify or read of the line is seen wholly
-  before or wholly after the fill.
-* A fill's data is returned to its readers from the fill buffer. The data
-  port carries one line every two core cycles, and a fill's macro writes take
-  it before a hit's reads. A miss entry, with its AXI ID and fill buffer, is
-  released only when its last reader's return has left and its line has been
-  written to the macros.
-* A read that finds a pending line with four readers, no free miss entry, or a
-  set whose four ways all have fills outstanding waits at the slice input and
-  stalls the requests behind it.
+* A fill closes its entry to new readers in its first step, which writes the
+  line into the data pair. Each later step reads the line back for one merged
+  reader, and the last of them reads the entry's stale flag, writes the tag
+  and releases the entry, all in one core cycle. The tag stage acts on no
+  request in a fill step's decision cycle, so a notify or read of the line is
+  seen wholly before or wholly after the fill.
+* The data pair carries one beat each core cycle, and a fill's writes and
+  reads take cycles that no lookup can take (section 3.6). A miss entry, with
+  its AXI ID and fill buffer, is released in the decision cycle of the fill's
+  last step, after its line has been written to the macros.
+* A read waits at the slice input, and stalls the requests behind it, when it
+  finds a pending line whose entry is stale, closed by its fill or has four
+  readers, no free miss entry, a set whose four ways all have fills
+  outstanding, or, for a hit, no room in the return stage for its beats. A
+  read of a line whose entry is closed but not yet released therefore waits
+  for the release and then hits, or misses if the fill was stale or failed.
 
 A read whose tag is still in use waits in the splitter until the tag's busy
 bit clears.
@@ -594,10 +645,13 @@ complete one cycle after a single line would be. A one-line piece bypasses
 the reorder buffer and saves two cycles.
 
 The return net registers the beats of each slice column once beside the
-column, which takes the core cycle that the first budget kept spare, so a
-first piece of two lines meets the limit with no cycle to spare. The
-testbench's workload run in SO1 measured a worst uncontended hit latency of
-21.000 ns over 8 probes, against the limit of 21.222 ns.
+column, which takes the core cycle that the first budget kept spare. The slice
+offers a hit line to the return net in the cycle after the macro read of its
+first beat, so the registered grant arrives together with the beat in the
+read data register and costs no cycle of its own. The testbench's workload run
+measured a worst uncontended hit latency of 20.000 ns over 8 probes, against
+the limit of 21.222 ns. Before the return stage offered lines a cycle earlier,
+the same run measured 21.000 ns.
 
 6.2 Throughput
 --------------
@@ -622,14 +676,27 @@ Completion port                1 beat / host cycle      100%       100%      100
 A 512-byte or 64-byte read needs one line for two beats, 0.44 lines per core
 cycle, and a 32-byte read one line per beat, 0.89 lines per core cycle.
 
-A slice looks up one line every second core cycle, 0.56 lines per core cycle.
-The rate therefore needs consecutive lines spread over the slices, as reads of
-ascending addresses are by the interleave. Back-to-back 32-byte hits that all
-fall in one slice return about 0.56 beats per host cycle. A scratch run of the
-testbench with every 32-byte read in one slice measured 55.8 to 56.5 beats per
-100 host cycles. This case is outside the promise and is listed as a known
-limitation. Reads of 64 and 512 bytes need 0.44 lines per core cycle and keep
-the full rate in one slice (the workload run's one-slice figure is 100).
+A stream that meets one slice alone also loads that slice's own resources,
+which the next table gives for the same rate. A slice starts a one-beat lookup
+in every core cycle and a two-beat lookup in every second (section 3.6), it
+gets its request credits back five cycles after spending them (section 3.5),
+and the top may grant it in consecutive cycles when both lines have one beat.
+
+=============================  =======================  =========  ========  ========
+Slice resource                 Capacity                 512 bytes  64 bytes  32 bytes
+=============================  =======================  =========  ========  ========
+Request credits                5 lines / 5 core cycles  44%        44%       89%
+Lookup start                   1 beat / core cycle      89%        89%       89%
+Data pair                      1 beat / core cycle      89%        89%       89%
+Return stage room              4 beats / 4 core cycles  89%        89%       89%
+Return grant                   1 beat / core cycle      89%        89%       89%
+=============================  =======================  =========  ========  ========
+
+Back-to-back 32-byte hits that all fall in one slice therefore keep the rate.
+The workload run's one-slice 32-byte figure (both halves of one line in turn,
+and lines eight apart in one slice) is 100.0 beats per 100 host cycles, and it
+was 55.8 when a slice looked up one line every second core cycle. With four
+request credits the same figure was 88.9.
 
 The return net grants a slice for all the beats that a read needs from a
 line, so a line reaches the reorder buffer in consecutive cycles. Each line

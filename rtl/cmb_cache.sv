@@ -171,8 +171,7 @@ module cmb_cache
   logic [1:0]                          sp_req_beats;
   logic [META_BITS-1:0]                sp_req_meta;
   logic [SLICES-1:0]                   sp_req_credit;
-  logic [SLICES-1:0]                   sp_ret_avail;
-  logic [SLICES-1:0]                   sp_ret_two;
+  logic [SLICES-1:0][1:0]              sp_ret_ready;
   logic [SLICES-1:0]                   sp_ret_grant;
   logic [SLICES-1:0]                   sp_ret_valid;
   logic [SLICES-1:0]                   sp_ret_beat;
@@ -585,8 +584,7 @@ module cmb_cache
   cmb_return_net u_return (
     .clk          (core_clk),
     .rst          (core_trst),
-    .ret_avail    (sp_ret_avail),
-    .ret_two      (sp_ret_two),
+    .ret_ready    (sp_ret_ready),
     .ret_grant    (sp_ret_grant),
     .ret_valid    (sp_ret_valid),
     .ret_beat     (sp_ret_beat),
@@ -734,8 +732,7 @@ module cmb_cache
     .sp_req_beats  (sp_req_beats),
     .sp_req_meta   (sp_req_meta),
     .sp_req_credit (sp_req_credit[0]),
-    .sp_ret_avail  (sp_ret_avail[0]),
-    .sp_ret_two    (sp_ret_two[0]),
+    .sp_ret_ready  (sp_ret_ready[0]),
     .sp_ret_grant  (sp_ret_grant[0]),
     .sp_ret_valid  (sp_ret_valid[0]),
     .sp_ret_beat   (sp_ret_beat[0]),
@@ -784,8 +781,7 @@ module cmb_cache
     .sp_req_beats  (sp_req_beats),
     .sp_req_meta   (sp_req_meta),
     .sp_req_credit (sp_req_credit[1]),
-    .sp_ret_avail  (sp_ret_avail[1]),
-    .sp_ret_two    (sp_ret_two[1]),
+    .sp_ret_ready  (sp_ret_ready[1]),
     .sp_ret_grant  (sp_ret_grant[1]),
     .sp_ret_valid  (sp_ret_valid[1]),
     .sp_ret_beat   (sp_ret_beat[1]),
@@ -834,8 +830,7 @@ module cmb_cache
     .sp_req_beats  (sp_req_beats),
     .sp_req_meta   (sp_req_meta),
     .sp_req_credit (sp_req_credit[2]),
-    .sp_ret_avail  (sp_ret_avail[2]),
-    .sp_ret_two    (sp_ret_two[2]),
+    .sp_ret_ready  (sp_ret_ready[2]),
     .sp_ret_grant  (sp_ret_grant[2]),
     .sp_ret_valid  (sp_ret_valid[2]),
     .sp_ret_beat   (sp_ret_beat[2]),
@@ -884,8 +879,7 @@ module cmb_cache
     .sp_req_beats  (sp_req_beats),
     .sp_req_meta   (sp_req_meta),
     .sp_req_credit (sp_req_credit[3]),
-    .sp_ret_avail  (sp_ret_avail[3]),
-    .sp_ret_two    (sp_ret_two[3]),
+    .sp_ret_ready  (sp_ret_ready[3]),
     .sp_ret_grant  (sp_ret_grant[3]),
     .sp_ret_valid  (sp_ret_valid[3]),
     .sp_ret_beat   (sp_ret_beat[3]),
@@ -934,8 +928,7 @@ module cmb_cache
     .sp_req_beats  (sp_req_beats),
     .sp_req_meta   (sp_req_meta),
     .sp_req_credit (sp_req_credit[4]),
-    .sp_ret_avail  (sp_ret_avail[4]),
-    .sp_ret_two    (sp_ret_two[4]),
+    .sp_ret_ready  (sp_ret_ready[4]),
     .sp_ret_grant  (sp_ret_grant[4]),
     .sp_ret_valid  (sp_ret_valid[4]),
     .sp_ret_beat   (sp_ret_beat[4]),
@@ -984,8 +977,7 @@ module cmb_cache
     .sp_req_beats  (sp_req_beats),
     .sp_req_meta   (sp_req_meta),
     .sp_req_credit (sp_req_credit[5]),
-    .sp_ret_avail  (sp_ret_avail[5]),
-    .sp_ret_two    (sp_ret_two[5]),
+    .sp_ret_ready  (sp_ret_ready[5]),
     .sp_ret_grant  (sp_ret_grant[5]),
     .sp_ret_valid  (sp_ret_valid[5]),
     .sp_ret_beat   (sp_ret_beat[5]),
@@ -1034,8 +1026,7 @@ module cmb_cache
     .sp_req_beats  (sp_req_beats),
     .sp_req_meta   (sp_req_meta),
     .sp_req_credit (sp_req_credit[6]),
-    .sp_ret_avail  (sp_ret_avail[6]),
-    .sp_ret_two    (sp_ret_two[6]),
+    .sp_ret_ready  (sp_ret_ready[6]),
     .sp_ret_grant  (sp_ret_grant[6]),
     .sp_ret_valid  (sp_ret_valid[6]),
     .sp_ret_beat   (sp_ret_beat[6]),
@@ -1084,8 +1075,7 @@ module cmb_cache
     .sp_req_beats  (sp_req_beats),
     .sp_req_meta   (sp_req_meta),
     .sp_req_credit (sp_req_credit[7]),
-    .sp_ret_avail  (sp_ret_avail[7]),
-    .sp_ret_two    (sp_ret_two[7]),
+    .sp_ret_ready  (sp_ret_ready[7]),
     .sp_ret_grant  (sp_ret_grant[7]),
     .sp_ret_valid  (sp_ret_valid[7]),
     .sp_ret_beat   (sp_ret_beat[7]),

@@ -23,7 +23,7 @@ package cmb_pkg;
   localparam int MISS_ENTRIES    = 4;
   localparam int ENTRY_BITS      = 4;
   localparam int READERS         = 4;
-  localparam int REQ_QUEUE_DEPTH = 4;
+  localparam int REQ_QUEUE_DEPTH = 5;
 
   // Host side
   localparam int HOST_TAGS       = 256;

@@ -9,9 +9,10 @@ module cmb_return_net
   input  logic                             clk,
   input  logic                             rst,
 
-  // Slice returns
-  input  logic [SLICES-1:0]                ret_avail,
-  input  logic [SLICES-1:0]                ret_two,
+  // Slice returns. The ready code of a slice is 0 with no line ready, 1
+  // for a one-beat line, 2 for a two-beat line, and 3 for a one-beat line
+  // with another one-beat line ready behind it.
+  input  logic [SLICES-1:0][1:0]           ret_ready,
   output logic [SLICES-1:0]                ret_grant,
   input  logic [SLICES-1:0]                ret_valid,
   input  logic [SLICES-1:0]                ret_beat,
@@ -158,6 +159,9 @@ module cmb_return_net
   // Grants
   // ---------------------------------------------------------------------------
 
+  logic [SLICES-1:0] ret_avail;
+  logic [SLICES-1:0] ret_two;
+  logic [SLICES-1:0] ret_more;
   logic [SLICES-1:0] avail_q;
   logic [SLICES-1:0] granted_q;
   logic [SLICES-1:0] waiting;
@@ -171,9 +175,19 @@ module cmb_return_net
   logic [LOOK:1]     start_q;
   logic [LOOK:1]     two_q;
 
-  // Lines wait in the order they became ready: a slice whose avail rises, or
-  // stays up after a grant, goes behind every slice already waiting
-  assign waiting = ret_avail & ~grant_q;
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      ret_avail[k] = |ret_ready[k];
+      ret_two[k]   = (ret_ready[k] == 2'b10);
+      ret_more[k]  = (ret_ready[k] == 2'b11);
+    end
+  end
+
+  // A slice granted in this cycle shows that line still ready, so it may be
+  // granted again only for the one-beat line behind it. Lines wait in the
+  // order they became ready: a slice whose avail rises, or stays up after a
+  // grant, goes behind every slice already waiting.
+  assign waiting = (ret_avail & ~grant_q) | (ret_more & grant_q);
   assign fresh   = ret_avail & (~avail_q | granted_q);
 
   always_ff @(posedge clk) begin
@@ -219,7 +233,7 @@ module cmb_return_net
     for (int i = 0; i < SLICES; i++) begin
       pick[i] = want[i] & ((older[i] | ~want | (SLICES'(1) << i)) == '1);
     end
-    pick_two = |(pick & ret_two);
+    pick_two = |(pick & ret_two & ~grant_q);
   end
 
   assign line_grant = |pick;

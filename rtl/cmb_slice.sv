@@ -22,8 +22,7 @@ module cmb_slice
   output logic                       sp_req_credit,
 
   // Line returns
-  output logic                       sp_ret_avail,
-  output logic                       sp_ret_two,
+  output logic [1:0]                 sp_ret_ready,
   input  logic                       sp_ret_grant,
   output logic                       sp_ret_valid,
   output logic                       sp_ret_beat,
@@ -75,12 +74,13 @@ module cmb_slice
   logic                       core_rst_q;
   logic                       fab_rst_q;
 
-  logic                       head_valid;
-  logic                       head_notify;
-  logic [SLICE_LINE_BITS-1:0] head_line;
-  logic [SLOT_BITS-1:0]       head_slot;
-  logic [1:0]                 head_beats;
-  logic [META_BITS-1:0]       head_meta;
+  logic                       second_next;
+  logic                       look_valid;
+  logic                       look_notify;
+  logic [SLICE_LINE_BITS-1:0] look_line;
+  logic [SLOT_BITS-1:0]       look_slot;
+  logic [1:0]                 look_beats;
+  logic [META_BITS-1:0]       look_meta;
   logic                       pop;
   logic                       queue_empty;
 
@@ -102,6 +102,7 @@ module cmb_slice
   logic [MISS_ENTRIES-1:0]    entry_done;
   logic [MISS_ENTRIES-1:0]    entry_full;
   logic                       free_any;
+  logic [MISS_ENTRIES-1:0]    free_entry;
   logic [ENTRY_BITS-1:0]      free_index;
   logic                       alloc;
   logic [SLICE_LINE_BITS-1:0] alloc_line;
@@ -143,7 +144,8 @@ module cmb_slice
   logic [1:0]                 ret_beats;
   logic [META_BITS-1:0]       ret_meta;
   logic                       ret_error;
-  logic                       ret_room;
+  logic                       ret_room_one;
+  logic                       ret_room_two;
   logic                       ret_empty;
 
   logic                       pipe_idle;
@@ -175,12 +177,13 @@ module cmb_slice
     .req_beats   (sp_req_beats),
     .req_meta    (sp_req_meta),
     .req_credit  (sp_req_credit),
-    .head_valid  (head_valid),
-    .head_notify (head_notify),
-    .head_line   (head_line),
-    .head_slot   (head_slot),
-    .head_beats  (head_beats),
-    .head_meta   (head_meta),
+    .second_next (second_next),
+    .look_valid  (look_valid),
+    .look_notify (look_notify),
+    .look_line   (look_line),
+    .look_slot   (look_slot),
+    .look_beats  (look_beats),
+    .look_meta   (look_meta),
     .pop         (pop),
     .empty       (queue_empty)
   );
@@ -189,8 +192,8 @@ module cmb_slice
     .clk               (core_clk),
     .rst               (core_rst_q),
     .scan_en           (scan_en),
-    .look_tag          (head_line[SLICE_LINE_BITS-1:SET_BITS]),
-    .look_set          (head_line[SET_BITS-1:0]),
+    .look_tag          (look_line[SLICE_LINE_BITS-1:SET_BITS]),
+    .look_set          (look_line[SET_BITS-1:0]),
     .look_hit          (look_hit),
     .look_pending      (look_pending),
     .look_victim_start (look_victim_start),
@@ -208,13 +211,14 @@ module cmb_slice
     .clk           (core_clk),
     .rst           (core_rst_q),
     .scan_en       (scan_en),
-    .look_line     (head_line),
+    .look_line     (look_line),
     .look_match    (look_match),
     .busy          (entry_busy),
     .stale         (entry_stale),
     .done          (entry_done),
     .full          (entry_full),
     .free_any      (free_any),
+    .free_entry    (free_entry),
     .free_index    (free_index),
     .alloc         (alloc),
     .alloc_line    (alloc_line),
@@ -245,12 +249,13 @@ module cmb_slice
     .rst               (core_rst_q),
     .scan_en           (scan_en),
     .cfg_enable        (sp_cfg_enable),
-    .head_valid        (head_valid),
-    .head_notify       (head_notify),
-    .head_line         (head_line),
-    .head_slot         (head_slot),
-    .head_beats        (head_beats),
-    .head_meta         (head_meta),
+    .look_valid        (look_valid),
+    .look_notify       (look_notify),
+    .look_line         (look_line),
+    .look_slot         (look_slot),
+    .look_beats        (look_beats),
+    .look_meta         (look_meta),
+    .second_next       (second_next),
     .pop               (pop),
     .look_hit          (look_hit),
     .look_pending      (look_pending),
@@ -268,6 +273,7 @@ module cmb_slice
     .entry_done        (entry_done),
     .entry_full        (entry_full),
     .free_any          (free_any),
+    .free_entry        (free_entry),
     .free_index        (free_index),
     .alloc             (alloc),
     .alloc_line        (alloc_line),
@@ -306,7 +312,8 @@ module cmb_slice
     .ret_beats         (ret_beats),
     .ret_meta          (ret_meta),
     .ret_error         (ret_error),
-    .ret_room          (ret_room),
+    .room_one          (ret_room_one),
+    .room_two          (ret_room_two),
     .mem0_ce           (mem0_ce),
     .mem0_we           (mem0_we),
     .mem0_addr         (mem0_addr),
@@ -366,11 +373,11 @@ module cmb_slice
     .reserve_beats (ret_beats),
     .reserve_meta  (ret_meta),
     .reserve_error (ret_error),
-    .room          (ret_room),
+    .room_one      (ret_room_one),
+    .room_two      (ret_room_two),
     .mem0_rdata    (mem0_rdata),
     .mem1_rdata    (mem1_rdata),
-    .ret_avail     (sp_ret_avail),
-    .ret_two       (sp_ret_two),
+    .ret_ready     (sp_ret_ready),
     .ret_grant     (sp_ret_grant),
     .ret_valid     (sp_ret_valid),
     .ret_beat      (sp_ret_beat),

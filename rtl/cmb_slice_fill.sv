@@ -157,9 +157,11 @@ module cmb_slice_fill
     end
   end
 
-  // Every issued miss has room in the queue
+  // Every issued miss has room in the queue. The core end enters a reset
+  // some cycles before the fabric end, and a fill that completes in between
+  // is lost with the rest of the state, so the check waits for both ends.
   always_ff @(posedge fab_clk) begin
-    if (reset_seen_q && !fab_rst) begin
+    if (reset_seen_q && !fab_rst && !core_rst) begin
       assert (!(valid_q && last_q && !push_ready))
         else $error("completed fill queue overflow");
     end

@@ -18,13 +18,17 @@ module cmb_slice_inq
   input  logic [META_BITS-1:0]       req_meta,
   output logic                       req_credit,
 
-  // Oldest request, removed by pop
-  output logic                       head_valid,
-  output logic                       head_notify,
-  output logic [SLICE_LINE_BITS-1:0] head_line,
-  output logic [SLOT_BITS-1:0]       head_slot,
-  output logic [1:0]                 head_beats,
-  output logic [META_BITS-1:0]       head_meta,
+  // Request to look up: the oldest, or the second oldest while the oldest
+  // is in its decision cycle
+  input  logic                       second_next,
+  output logic                       look_valid,
+  output logic                       look_notify,
+  output logic [SLICE_LINE_BITS-1:0] look_line,
+  output logic [SLOT_BITS-1:0]       look_slot,
+  output logic [1:0]                 look_beats,
+  output logic [META_BITS-1:0]       look_meta,
+
+  // Oldest request leaves
   input  logic                       pop,
   output logic                       empty
 );
@@ -39,7 +43,10 @@ module cmb_slice_inq
   logic [DEPTH-1:0]   used_after_pop;
   logic [DEPTH-1:0]   write_at;
   logic [DEPTH-1:0]   used_next;
-  logic [ENTRY_W-1:0] head_entry;
+  logic               pick_first_q;
+  logic               pick_second_q;
+  logic               pick_edge_q;
+  logic [ENTRY_W-1:0] look_entry;
   logic               credit_q;
 
   // ---------------------------------------------------------------------------
@@ -62,9 +69,8 @@ module cmb_slice_inq
   // Queue
   // ---------------------------------------------------------------------------
 
-  // Entries shift towards entry 0 on pop, so the lookup always reads entry 0
-  // or, with the queue empty, the edge register itself. Every request is
-  // written into the queue, because its lookup may have to be repeated.
+  // Entries shift towards entry 0 on pop. Every request is written into the
+  // queue, because its lookup may have to be repeated.
   assign used_after_pop = pop ? (used_q >> 1) : used_q;
 
   always_comb begin
@@ -106,15 +112,43 @@ module cmb_slice_inq
   end
 
   // ---------------------------------------------------------------------------
-  // Head and credits
+  // Lookup source and credits
   // ---------------------------------------------------------------------------
 
-  assign head_entry = used_q[0] ? queue_q[0] : in_entry_q;
-  assign head_valid = used_q[0] | in_valid_q;
-
-  assign {head_notify, head_line, head_slot, head_beats, head_meta} = head_entry;
-
   assign empty = ~used_q[0] & ~in_valid_q;
+
+  // The source of the next lookup is chosen a cycle ahead, so the tag
+  // compare sees one level of select from flops. Entry 0 stands for the
+  // oldest request, entry 1 for the second oldest, and the edge register for
+  // the request that has just arrived behind them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_first_q  <= 1'b0;
+      pick_second_q <= 1'b0;
+      pick_edge_q   <= 1'b1;
+    end else begin
+      pick_first_q  <= ~second_next & used_next[0];
+      pick_second_q <= second_next & used_next[1];
+      pick_edge_q   <= second_next ? ~used_next[1] : ~used_next[0];
+    end
+  end
+
+  always_comb begin
+    look_entry = '0;
+    if (pick_first_q) begin
+      look_entry = look_entry | queue_q[0];
+    end
+    if (pick_second_q) begin
+      look_entry = look_entry | queue_q[1];
+    end
+    if (pick_edge_q) begin
+      look_entry = look_entry | in_entry_q;
+    end
+  end
+
+  assign look_valid = pick_first_q | pick_second_q | (pick_edge_q & in_valid_q);
+
+  assign {look_notify, look_line, look_slot, look_beats, look_meta} = look_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin

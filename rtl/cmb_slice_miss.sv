@@ -20,6 +20,7 @@ module cmb_slice_miss
   output logic [MISS_ENTRIES-1:0]     done,
   output logic [MISS_ENTRIES-1:0]     full,
   output logic                        free_any,
+  output logic [MISS_ENTRIES-1:0]     free_entry,
   output logic [ENTRY_BITS-1:0]       free_index,
 
   // Allocation of the free entry, first reader
@@ -74,6 +75,9 @@ module cmb_slice_miss
   logic [ENTRY_BITS-1:0]      free_index_q;
   logic [ENTRIES-1:0]         free_pick;
   logic [ENTRY_BITS-1:0]      free_pick_index;
+  logic [ENTRIES-1:0]         free_after;
+  logic [ENTRY_BITS-1:0]      free_after_index;
+  logic                       free_any_after;
   logic [ENTRIES-1:0]         alloc_sel;
   logic [ENTRIES-1:0]         merge_sel;
 
@@ -94,25 +98,39 @@ module cmb_slice_miss
   // Free entry
   // ---------------------------------------------------------------------------
 
-  // The pick is registered. The pipeline allocates at most every second
-  // cycle, so the registered pick always sees the last allocation.
+  // The pick is registered. Lookups may allocate in consecutive cycles, so
+  // the next pick is made both with and without the entry taken in this
+  // cycle, and the allocation chooses between the two at the end.
   always_comb begin
-    free_pick       = '0;
-    free_pick_index = '0;
+    free_pick        = '0;
+    free_pick_index  = '0;
+    free_after       = '0;
+    free_after_index = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (!busy_q[e]) begin
         free_pick       = '0;
         free_pick[e]    = 1'b1;
         free_pick_index = ENTRY_BITS'(e);
       end
+      if (!busy_q[e] && !free_q[e]) begin
+        free_after       = '0;
+        free_after[e]    = 1'b1;
+        free_after_index = ENTRY_BITS'(e);
+      end
     end
   end
+
+  assign free_any_after = |(~busy_q & ~free_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_q       <= '0;
       free_any_q   <= 1'b0;
       free_index_q <= '0;
+    end else if (alloc) begin
+      free_q       <= free_after;
+      free_any_q   <= free_any_after;
+      free_index_q <= free_after_index;
     end else begin
       free_q       <= free_pick;
       free_any_q   <= ~&busy_q;
@@ -121,6 +139,7 @@ module cmb_slice_miss
   end
 
   assign free_any   = free_any_q;
+  assign free_entry = free_q;
   assign free_index = free_index_q;
 
   // ---------------------------------------------------------------------------
@@ -268,6 +287,12 @@ module cmb_slice_miss
         else $error("reader merged into a completing entry");
       assert (!(merge && |(merge_sel & full)))
         else $error("reader merged into a full entry");
+      assert (!(alloc && merge))
+        else $error("allocation and merge in one cycle");
+      for (int e = 0; e < ENTRIES; e++) begin
+        assert (!(alloc && busy_q[e] && entry_line[e] == alloc_line))
+          else $error("second miss entry allocated for one line");
+      end
     end
   end
 

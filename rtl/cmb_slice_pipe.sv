@@ -11,13 +11,14 @@ module cmb_slice_pipe
   input  logic                       scan_en,
   input  logic                       cfg_enable,
 
-  // Input queue head
-  input  logic                       head_valid,
-  input  logic                       head_notify,
-  input  logic [SLICE_LINE_BITS-1:0] head_line,
-  input  logic [SLOT_BITS-1:0]       head_slot,
-  input  logic [1:0]                 head_beats,
-  input  logic [META_BITS-1:0]       head_meta,
+  // Input queue
+  input  logic                       look_valid,
+  input  logic                       look_notify,
+  input  logic [SLICE_LINE_BITS-1:0] look_line,
+  input  logic [SLOT_BITS-1:0]       look_slot,
+  input  logic [1:0]                 look_beats,
+  input  logic [META_BITS-1:0]       look_meta,
+  output logic                       second_next,
   output logic                       pop,
 
   // Tag array
@@ -39,6 +40,7 @@ module cmb_slice_pipe
   input  logic [MISS_ENTRIES-1:0]    entry_done,
   input  logic [MISS_ENTRIES-1:0]    entry_full,
   input  logic                       free_any,
+  input  logic [MISS_ENTRIES-1:0]    free_entry,
   input  logic [ENTRY_BITS-1:0]      free_index,
   output logic                       alloc,
   output logic [SLICE_LINE_BITS-1:0] alloc_line,
@@ -83,7 +85,8 @@ module cmb_slice_pipe
   output logic [1:0]                 ret_beats,
   output logic [META_BITS-1:0]       ret_meta,
   output logic                       ret_error,
-  input  logic                       ret_room,
+  input  logic                       room_one,
+  input  logic                       room_two,
 
   // Data macros
   output logic                       mem0_ce,
@@ -123,9 +126,15 @@ module cmb_slice_pipe
   logic                       enable_fall;
 
   // Scheduling
+  logic                       fill_wait;
+  logic                       fill_room;
   logic                       fill_request;
   logic                       start_fill;
+  logic                       may_start;
   logic                       start_lookup;
+  logic                       look_one;
+  logic                       look_second_q;
+  logic                       keep_lookup;
 
   // Decision stage registers
   logic                       d_valid_q;
@@ -144,6 +153,19 @@ module cmb_slice_pipe
   logic [WAY_BITS-1:0]        d_victim_start_q;
   logic [ENTRIES-1:0]         d_match_q;
 
+  // Writes of the previous decision that the registered results missed
+  logic                       same_set;
+  logic                       same_line;
+  logic [WAYS-1:0]            fix_hit_clear_q;
+  logic [WAYS-1:0]            fix_pending_q;
+  logic                       fix_victim_q;
+  logic [WAY_BITS-1:0]        fix_victim_start_q;
+  logic [ENTRIES-1:0]         fix_match_q;
+  logic [WAYS-1:0]            hit_ways;
+  logic [WAYS-1:0]            pending_ways;
+  logic [WAY_BITS-1:0]        victim_start;
+  logic [ENTRIES-1:0]         match_entries;
+
   // Decision
   logic                       is_lookup;
   logic                       is_install;
@@ -156,6 +178,7 @@ module cmb_slice_pipe
   logic                       match_done;
   logic                       match_full;
   logic                       fill_stale;
+  logic                       hit_room;
   logic                       hit_ok;
   logic                       merge_ok;
   logic                       miss_ok;
@@ -219,16 +242,31 @@ module cmb_slice_pipe
   // Scheduling
   // ---------------------------------------------------------------------------
 
-  // The decision stage takes a new operation only in a cycle after an empty
-  // one. A lookup therefore never sees the tag array before an update still
-  // to be written, and each operation has the macro for two cycles.
-  // Fill operations go first. A lookup waits out the cycle of an enable
-  // rise, which clears every valid bit.
+  // An operation started in cycle s uses the data pair in s+2 and s+3, so a
+  // lookup may start behind a one-beat read or a notify, from the second
+  // entry. It is dropped at the end of the cycle if the one deciding waits.
+  // A fill in progress stops lookups, so return room frees up for its
+  // readers, and no lookup starts in the cycle of an enable rise.
+  assign fill_wait    = (fill_state_q != FILL_IDLE);
+  assign fill_room    = room_two | (room_one & ~&read_beats);
   assign fill_request = (fill_state_q == FILL_INSTALL) |
-                        ((fill_state_q == FILL_READER) & ret_room);
+                        ((fill_state_q == FILL_READER) & fill_room);
 
   assign start_fill   = ~d_valid_q & fill_request;
-  assign start_lookup = ~d_valid_q & ~fill_request & head_valid & ~enable_rise;
+  assign may_start    = (~d_valid_q | look_second_q) & ~fill_wait & ~enable_rise;
+  assign start_lookup = may_start & look_valid;
+
+  assign look_one    = look_notify | ~&look_beats;
+  assign keep_lookup = ~look_second_q | pop;
+  assign second_next = start_lookup & keep_lookup & look_one;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_second_q <= 1'b0;
+    end else begin
+      look_second_q <= second_next;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Fill sequence
@@ -290,7 +328,7 @@ module cmb_slice_pipe
     if (rst) begin
       d_valid_q <= 1'b0;
     end else begin
-      d_valid_q <= start_fill | start_lookup;
+      d_valid_q <= start_fill | (start_lookup & keep_lookup);
     end
   end
 
@@ -307,12 +345,12 @@ module cmb_slice_pipe
       d_last_q   <= fill_last;
     end else if (start_lookup) begin
       d_op_q           <= OP_LOOKUP;
-      d_notify_q       <= head_notify;
-      d_tag_q          <= head_line[SLICE_LINE_BITS-1:SET_BITS];
-      d_set_q          <= head_line[SET_BITS-1:0];
-      d_slot_q         <= head_slot;
-      d_beats_q        <= head_beats;
-      d_meta_q         <= head_meta;
+      d_notify_q       <= look_notify;
+      d_tag_q          <= look_line[SLICE_LINE_BITS-1:SET_BITS];
+      d_set_q          <= look_line[SET_BITS-1:0];
+      d_slot_q         <= look_slot;
+      d_beats_q        <= look_beats;
+      d_meta_q         <= look_meta;
       d_error_q        <= 1'b0;
       d_last_q         <= 1'b0;
     end
@@ -327,6 +365,27 @@ module cmb_slice_pipe
     d_match_q        <= look_match;
   end
 
+  // A lookup started behind another read the tags and entries before that
+  // decision's writes. The set and line compare is made in the start cycle
+  // and registered with the outcome, so the correction is a few gates.
+  assign same_set  = look_second_q & (look_line[SET_BITS-1:0] == d_set_q);
+  assign same_line = same_set & (look_line[SLICE_LINE_BITS-1:SET_BITS] == d_tag_q);
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      fix_hit_clear_q[w] <= same_set & (do_miss | do_invalidate) & (tag_wr_way == WAY_BITS'(w));
+      fix_pending_q[w]   <= same_set & do_miss & (victim == WAY_BITS'(w));
+    end
+    fix_victim_q       <= same_set & do_miss;
+    fix_victim_start_q <= victim + 1'b1;
+    fix_match_q        <= (same_line & do_miss) ? free_entry : '0;
+  end
+
+  assign hit_ways      = d_hit_q & ~fix_hit_clear_q;
+  assign pending_ways  = d_pending_q | fix_pending_q;
+  assign victim_start  = fix_victim_q ? fix_victim_start_q : d_victim_start_q;
+  assign match_entries = d_match_q | fix_match_q;
+
   // ---------------------------------------------------------------------------
   // Decision
   // ---------------------------------------------------------------------------
@@ -335,36 +394,37 @@ module cmb_slice_pipe
   assign is_install = d_valid_q & (d_op_q == OP_INSTALL);
   assign is_reader  = d_valid_q & (d_op_q == OP_READER);
 
-  assign hit     = |d_hit_q;
-  assign pending = |d_match_q;
-  assign hit_way = {d_hit_q[3] | d_hit_q[2], d_hit_q[3] | d_hit_q[1]};
+  assign hit     = |hit_ways;
+  assign pending = |match_entries;
+  assign hit_way = {hit_ways[3] | hit_ways[2], hit_ways[3] | hit_ways[1]};
 
   // Round robin over the ways with no fill outstanding
   always_comb begin
     logic [WAY_BITS-1:0] way;
     logic                found;
-    victim = d_victim_start_q;
+    victim = victim_start;
     found  = 1'b0;
     for (int i = 0; i < WAYS; i++) begin
-      way = d_victim_start_q + WAY_BITS'(i);
-      if (!found && !d_pending_q[way]) begin
+      way = victim_start + WAY_BITS'(i);
+      if (!found && !pending_ways[way]) begin
         victim = way;
         found  = 1'b1;
       end
     end
   end
 
-  assign match_stale = |(d_match_q & entry_stale);
-  assign match_done  = |(d_match_q & entry_done);
-  assign match_full  = |(d_match_q & entry_full);
+  assign match_stale = |(match_entries & entry_stale);
+  assign match_done  = |(match_entries & entry_done);
+  assign match_full  = |(match_entries & entry_full);
   assign fill_stale  = |(fill_entry_q & entry_stale);
 
   // A read waits when its line is pending in a stale or completing entry,
-  // when the entry has four readers, or when no entry, way or return line
-  // is free.
-  assign hit_ok   = hit & ret_room;
+  // when the entry has four readers, or when no entry, way or return room
+  // for its beats is free.
+  assign hit_room = (&d_beats_q) ? room_two : room_one;
+  assign hit_ok   = hit & hit_room;
   assign merge_ok = ~hit & pending & ~match_stale & ~match_done & ~match_full;
-  assign miss_ok  = ~hit & ~pending & free_any & ~&d_pending_q & ar_ready;
+  assign miss_ok  = ~hit & ~pending & free_any & ~&pending_ways & ar_ready;
 
   assign do_hit        = is_lookup & ~d_notify_q & hit_ok;
   assign do_merge      = is_lookup & ~d_notify_q & merge_ok;
@@ -392,12 +452,12 @@ module cmb_slice_pipe
   // installed before the enable rise has cleared the array
   assign alloc_stale   = ~enable_q;
   assign merge         = do_merge;
-  assign merge_entry   = d_match_q;
+  assign merge_entry   = match_entries;
   assign reader_slot   = d_slot_q;
   assign reader_beats  = d_beats_q;
   assign reader_meta   = d_meta_q;
   assign mark_stale    = do_stale;
-  assign mark_entry    = d_match_q;
+  assign mark_entry    = match_entries;
   assign set_done      = is_install;
   assign release_entry = do_finish;
 
@@ -515,12 +575,24 @@ module cmb_slice_pipe
   // Pipeline checks
   always_ff @(posedge clk) begin
     if (reset_seen_q && !rst) begin
-      assert (!(d_valid_q && (start_fill || start_lookup)))
-        else $error("decision stage loaded in consecutive cycles");
+      assert (!(d_valid_q && start_fill))
+        else $error("fill started behind an operation in its decision cycle");
+      assert (!(d_valid_q && start_lookup && !(is_lookup && (d_notify_q || !(&d_beats_q)))))
+        else $error("lookup started behind an operation that holds the data pair");
+      assert (!(look_second_q && !is_lookup))
+        else $error("second lookup started with no lookup deciding");
+      assert (!(mem_start && second_q))
+        else $error("data pair addressed by two operations in one cycle");
       assert (!(ar_push && !ar_ready))
         else $error("miss request queue overflow");
       assert (!(do_hit && pending))
         else $error("line both valid and pending");
+      assert (!(do_hit && |(hit_ways & pending_ways)))
+        else $error("hit in a way with a fill outstanding");
+      assert (!(do_miss && pending_ways[victim]))
+        else $error("victim with a fill outstanding");
+      assert (!(is_lookup && !$onehot0(hit_ways)))
+        else $error("line valid in two ways");
     end
   end
 

@@ -10,21 +10,21 @@ module cmb_slice_ret
   input  logic                  rst,
   input  logic                  scan_en,
 
-  // Line read reservation, with the macro read issued in the same cycle
+  // Line read reservation, with the macro read issued in the next cycle
   input  logic                  reserve,
   input  logic [SLOT_BITS-1:0]  reserve_slot,
   input  logic [1:0]            reserve_beats,
   input  logic [META_BITS-1:0]  reserve_meta,
   input  logic                  reserve_error,
-  output logic                  room,
+  output logic                  room_one,
+  output logic                  room_two,
 
   // Macro read data
   input  logic [HALF_BITS-1:0]  mem0_rdata,
   input  logic [HALF_BITS-1:0]  mem1_rdata,
 
   // Line returns
-  output logic                  ret_avail,
-  output logic                  ret_two,
+  output logic [1:0]            ret_ready,
   input  logic                  ret_grant,
   output logic                  ret_valid,
   output logic                  ret_beat,
@@ -36,40 +36,71 @@ module cmb_slice_ret
   output logic                  empty
 );
 
-  // Three lines keep one beat a cycle flowing when the grant comes one cycle
-  // after avail: a line is held from its reservation until the cycle after
-  // its grant, six cycles in all.
-  localparam int LINES     = 3;
+  // A reservation holds its beats until its grant, at least four cycles,
+  // so four beats keep one-beat lines flowing. The fifth keeps a two-beat
+  // line behind a one-beat one from waiting. The lines in the buffer never
+  // exceed its beats.
+  localparam int BEATS     = 5;
+  localparam int LINES     = 5;
   localparam int DESC_W    = 2 + SLOT_BITS + META_BITS + 1;
   localparam int BEATS_LSB = DESC_W - 2;
 
+  // Ready codes
+  localparam logic [1:0] READY_NONE = 2'b00;
+  localparam logic [1:0] READY_ONE  = 2'b01;
+  localparam logic [1:0] READY_TWO  = 2'b10;
+  localparam logic [1:0] READY_MORE = 2'b11;
+
+  // Read tokens
+  logic                 issue1_q;
+  logic                 issue2_q;
+  logic                 issue3_q;
+  logic                 two1_q;
+  logic                 two2_q;
+  logic                 two3_q;
+  logic                 second4_q;
+  logic                 capture;
+
+  // Beat store
   logic [BEAT_BITS-1:0] rdata_q;
-  logic [LINES-1:0]     alloc_q;
+  logic [BEATS-1:0]     write_q;
+  logic [BEATS-1:0]     read_q;
+  logic [2:0]           stored_q;
+  logic [2:0]           stored_kept;
+  logic [2:0]           stored_sent;
+  logic                 bypass_q;
+  logic [BEAT_BITS-1:0] store_beat [BEATS];
+  logic [BEAT_BITS-1:0] read_beat;
+
+  // Descriptors
+  logic [LINES-1:0]     desc_write_q;
   logic [LINES-1:0]     head_q;
-  logic [LINES-1:0]     head_next;
-  logic [1:0]           reserved_q;
-  logic [1:0]           reserved_next;
-  logic                 room_q;
-  logic [1:0]           ready_q;
-  logic [2:0]           ready_sum;
-  logic                 avail_next;
-  logic                 avail_q;
+  logic [LINES-1:0]     head_after;
   logic [LINES-1:0]     line_two;
-  logic [LINES-1:0]     after_next;
-  logic                 two_next;
-  logic                 two_q;
+  logic [DESC_W-1:0]    line_desc [LINES];
+  logic [DESC_W-1:0]    head_desc;
+  logic                 head_two;
+  logic                 head_first;
+
+  // Room and ready lines
+  logic [2:0]           reserve_count;
+  logic [2:0]           held_q;
+  logic [2:0]           held_kept;
+  logic [2:0]           held_granted;
+  logic                 room_one_q;
+  logic                 room_two_q;
+  logic [2:0]           ready_q;
+  logic [2:0]           ready_kept;
+  logic [2:0]           ready_granted;
+  logic [1:0]           code_kept;
+  logic [1:0]           code_granted;
+  logic [1:0]           code_q;
+
+  // Return register
+  logic                 send;
   logic                 granted_q;
   logic                 valid_q;
   logic                 beat_q;
-  logic [LINES-1:0]     token_q [1:4];
-  logic                 bypass_first_q;
-  logic                 bypass_second_q;
-  logic                 bypass;
-  logic [BEAT_BITS-1:0] beat_data;
-  logic [DESC_W-1:0]    line_desc [LINES];
-  logic [DESC_W-1:0]    head_desc;
-  logic                 head_first;
-  logic [BEAT_BITS-1:0] line_beat [LINES][2];
   logic [BEAT_BITS-1:0] data_q;
   logic [DESC_W-1:0]    out_desc_q;
   logic                 out_two;
@@ -77,161 +108,246 @@ module cmb_slice_ret
   logic                 desc_clk;
 
   // ---------------------------------------------------------------------------
-  // Read data capture
+  // Read tokens and data capture
   // ---------------------------------------------------------------------------
+
+  // A reservation in cycle t reads the first beat in t+1 and the second in
+  // t+2, so rdata_q holds them in t+3 and t+4.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue1_q  <= 1'b0;
+      issue2_q  <= 1'b0;
+      issue3_q  <= 1'b0;
+      two1_q    <= 1'b0;
+      two2_q    <= 1'b0;
+      two3_q    <= 1'b0;
+      second4_q <= 1'b0;
+    end else begin
+      issue1_q  <= reserve;
+      issue2_q  <= issue1_q;
+      issue3_q  <= issue2_q;
+      two1_q    <= reserve & (&reserve_beats);
+      two2_q    <= two1_q;
+      two3_q    <= two2_q;
+      second4_q <= two3_q;
+    end
+  end
+
+  assign capture = issue3_q | second4_q;
 
   always_ff @(posedge clk) begin
     rdata_q <= {mem1_rdata, mem0_rdata};
   end
 
   // ---------------------------------------------------------------------------
-  // Reservation and read tokens
+  // Beat store
   // ---------------------------------------------------------------------------
 
-  // A token follows each line read: stage 3 sees beat 0 in rdata_q and
-  // stage 4 beat 1.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      alloc_q    <= LINES'(1);
-      reserved_q <= '0;
-      room_q     <= 1'b0;
-      for (int i = 1; i <= 4; i++) begin
-        token_q[i] <= '0;
+  // Every captured beat is written in arrival order. A beat sent in the cycle
+  // that it is captured goes straight from rdata_q.
+  for (genvar b = 0; b < BEATS; b++) begin : g_beat
+    logic                 beat_clk;
+    logic [BEAT_BITS-1:0] beat_q;
+
+    cmb_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (capture & write_q[b]),
+      .scan_en (scan_en),
+      .gclk    (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat_q <= rdata_q;
+    end
+
+    assign store_beat[b] = beat_q;
+  end
+
+  always_comb begin
+    read_beat = '0;
+    for (int b = 0; b < BEATS; b++) begin
+      if (read_q[b]) begin
+        read_beat = read_beat | store_beat[b];
       end
-    end else begin
-      if (reserve) begin
-        alloc_q <= {alloc_q[LINES-2:0], alloc_q[LINES-1]};
-      end
-      reserved_q <= reserved_next;
-      room_q     <= (reserved_next < 2'(LINES));
-      token_q[1] <= reserve ? alloc_q : '0;
-      token_q[2] <= token_q[1];
-      token_q[3] <= token_q[2];
-      token_q[4] <= token_q[3];
     end
   end
 
-  assign reserved_next = reserved_q + 2'(reserve) - 2'(granted_q);
-  assign room          = room_q;
+  assign send = ret_grant | (granted_q & out_two);
+
+  assign stored_kept = stored_q + 3'(capture);
+  assign stored_sent = stored_q + 3'(capture) - 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_q  <= BEATS'(1);
+      read_q   <= BEATS'(1);
+      stored_q <= '0;
+      bypass_q <= 1'b1;
+    end else begin
+      if (capture) begin
+        write_q <= {write_q[BEATS-2:0], write_q[BEATS-1]};
+      end
+      if (send) begin
+        read_q <= {read_q[BEATS-2:0], read_q[BEATS-1]};
+      end
+      stored_q <= send ? stored_sent : stored_kept;
+      bypass_q <= send ? (stored_sent == 3'd0) : (stored_kept == 3'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Descriptors
+  // ---------------------------------------------------------------------------
 
   for (genvar k = 0; k < LINES; k++) begin : g_line
-    logic                 line_desc_clk;
-    logic                 first_clk;
-    logic                 second_clk;
-    logic [DESC_W-1:0]    desc_q;
-    logic [BEAT_BITS-1:0] first_q;
-    logic [BEAT_BITS-1:0] second_q;
+    logic              line_clk;
+    logic [DESC_W-1:0] desc_q;
 
-    cmb_clock_gate u_desc_gate (
+    cmb_clock_gate u_gate (
       .clk     (clk),
-      .enable  (reserve & alloc_q[k]),
+      .enable  (reserve & desc_write_q[k]),
       .scan_en (scan_en),
-      .gclk    (line_desc_clk)
+      .gclk    (line_clk)
     );
 
-    always_ff @(posedge line_desc_clk) begin
+    always_ff @(posedge line_clk) begin
       desc_q <= {reserve_beats, reserve_error, reserve_slot, reserve_meta};
     end
 
     assign line_desc[k] = desc_q;
     assign line_two[k]  = &desc_q[BEATS_LSB +: 2];
-
-    cmb_clock_gate u_first_gate (
-      .clk     (clk),
-      .enable  (token_q[3][k]),
-      .scan_en (scan_en),
-      .gclk    (first_clk)
-    );
-
-    always_ff @(posedge first_clk) begin
-      first_q <= rdata_q;
-    end
-
-    cmb_clock_gate u_second_gate (
-      .clk     (clk),
-      .enable  (token_q[4][k] & line_two[k]),
-      .scan_en (scan_en),
-      .gclk    (second_clk)
-    );
-
-    always_ff @(posedge second_clk) begin
-      second_q <= rdata_q;
-    end
-
-    assign line_beat[k][0] = first_q;
-    assign line_beat[k][1] = second_q;
   end
-
-  // ---------------------------------------------------------------------------
-  // Avail and head
-  // ---------------------------------------------------------------------------
-
-  // A line counts as ready from the cycle its first beat is in rdata_q. The
-  // line under grant leaves the count in the cycle after the grant.
-  assign ready_sum  = 3'(ready_q) + 3'(|token_q[2]) - 3'(granted_q);
-  assign head_next  = granted_q ? {head_q[LINES-2:0], head_q[LINES-1]} : head_q;
-  assign after_next = {head_next[LINES-2:0], head_next[LINES-1]};
-  assign avail_next = ret_grant ? (ready_sum >= 3'd2) : (ready_sum != 3'd0);
-
-  // Beat count of the line that the next grant sends, held at 0 without
-  // avail so that the descriptors need no reset
-  assign two_next = ret_grant ? |(after_next & line_two) : |(head_next & line_two);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ready_q         <= '0;
-      head_q          <= LINES'(1);
-      granted_q       <= 1'b0;
-      valid_q         <= 1'b0;
-      beat_q          <= 1'b0;
-      avail_q         <= 1'b0;
-      two_q           <= 1'b0;
-      bypass_first_q  <= 1'b0;
-      bypass_second_q <= 1'b0;
-    end else begin
-      ready_q         <= ready_sum[1:0];
-      head_q          <= head_next;
-      granted_q       <= ret_grant;
-      valid_q         <= ret_grant | (granted_q & out_two);
-      beat_q          <= ret_grant ? head_first : granted_q;
-      avail_q         <= avail_next;
-      two_q           <= avail_next & two_next;
-      bypass_first_q  <= |(token_q[2] & head_next);
-      bypass_second_q <= |(token_q[3] & head_next);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Return register
-  // ---------------------------------------------------------------------------
-
-  // A line granted in the cycle its first beat reaches rdata_q is sent from
-  // rdata_q for both beats, and from the buffer otherwise.
-  assign bypass = granted_q ? bypass_second_q : bypass_first_q;
 
   always_comb begin
-    beat_data = '0;
     head_desc = '0;
     for (int k = 0; k < LINES; k++) begin
       if (head_q[k]) begin
-        beat_data = beat_data | line_beat[k][granted_q];
         head_desc = head_desc | line_desc[k];
       end
     end
   end
 
+  assign head_after = {head_q[LINES-2:0], head_q[LINES-1]};
+  assign head_two   = &head_desc[BEATS_LSB +: 2];
+
   // A one-beat line of beat 1 sends beat 1 first
   assign head_first = ~head_desc[BEATS_LSB];
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_write_q <= LINES'(1);
+      head_q       <= LINES'(1);
+    end else begin
+      if (reserve) begin
+        desc_write_q <= {desc_write_q[LINES-2:0], desc_write_q[LINES-1]};
+      end
+      if (ret_grant) begin
+        head_q <= head_after;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Room
+  // ---------------------------------------------------------------------------
+
+  // Beats are held from the reservation to the grant. Both outcomes of the
+  // grant input are formed ahead, because it arrives late from the spine.
+  assign reserve_count = reserve ? ((&reserve_beats) ? 3'd2 : 3'd1) : 3'd0;
+  assign held_kept     = held_q + reserve_count;
+  assign held_granted  = held_q + reserve_count - (head_two ? 3'd2 : 3'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_q     <= '0;
+      room_one_q <= 1'b0;
+      room_two_q <= 1'b0;
+    end else begin
+      held_q     <= ret_grant ? held_granted : held_kept;
+      room_one_q <= ret_grant ? (held_granted < 3'(BEATS)) : (held_kept < 3'(BEATS));
+      room_two_q <= ret_grant ? (held_granted < 3'(BEATS - 1)) : (held_kept < 3'(BEATS - 1));
+    end
+  end
+
+  assign room_one = room_one_q;
+  assign room_two = room_two_q;
+
+  // ---------------------------------------------------------------------------
+  // Ready lines
+  // ---------------------------------------------------------------------------
+
+  // A line is offered from the cycle after its first beat is read, so that a
+  // grant in the next cycle finds the beat in rdata_q. The code also tells
+  // whether a one-beat line waits behind a one-beat head, which lets the top
+  // grant the slice in two consecutive cycles.
+  assign ready_kept    = ready_q + 3'(issue1_q);
+  assign ready_granted = ready_q + 3'(issue1_q) - 3'd1;
+
+  always_comb begin
+    code_kept = READY_NONE;
+    if (ready_kept != 3'd0) begin
+      if (|(head_q & line_two)) begin
+        code_kept = READY_TWO;
+      end else if (ready_kept >= 3'd2 && !(|(head_after & line_two))) begin
+        code_kept = READY_MORE;
+      end else begin
+        code_kept = READY_ONE;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [LINES-1:0] behind;
+    behind       = {head_after[LINES-2:0], head_after[LINES-1]};
+    code_granted = READY_NONE;
+    if (ready_granted != 3'd0) begin
+      if (|(head_after & line_two)) begin
+        code_granted = READY_TWO;
+      end else if (ready_granted >= 3'd2 && !(|(behind & line_two))) begin
+        code_granted = READY_MORE;
+      end else begin
+        code_granted = READY_ONE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= '0;
+      code_q  <= READY_NONE;
+    end else begin
+      ready_q <= ret_grant ? ready_granted : ready_kept;
+      code_q  <= ret_grant ? code_granted : code_kept;
+    end
+  end
+
+  assign ret_ready = code_q;
+
+  // ---------------------------------------------------------------------------
+  // Return register
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      granted_q <= 1'b0;
+      valid_q   <= 1'b0;
+      beat_q    <= 1'b0;
+    end else begin
+      granted_q <= ret_grant;
+      valid_q   <= send;
+      beat_q    <= ret_grant ? head_first : 1'b1;
+    end
+  end
+
   cmb_clock_gate u_data_gate (
     .clk     (clk),
-    .enable  (ret_grant | (granted_q & out_two)),
+    .enable  (send),
     .scan_en (scan_en),
     .gclk    (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    data_q <= bypass ? rdata_q : beat_data;
+    data_q <= bypass_q ? rdata_q : read_beat;
   end
 
   cmb_clock_gate u_desc_gate (
@@ -247,34 +363,40 @@ module cmb_slice_ret
 
   assign out_two = &out_desc_q[BEATS_LSB +: 2];
 
-  assign ret_avail = avail_q;
-  assign ret_two   = two_q;
   assign ret_valid = valid_q;
   assign ret_beat  = beat_q;
   assign ret_data  = data_q;
   assign {ret_error, ret_slot, ret_meta} = out_desc_q[BEATS_LSB-1:0];
 
-  assign empty = (reserved_q == 2'd0) & ~granted_q & ~valid_q;
+  assign empty = (held_q == 3'd0) & ~granted_q & ~valid_q;
 
   // Checks run from the first reset cycle on. The flag is two-state, so it
   // starts at 0 in every simulator, also with a random start.
   bit reset_seen_q;
+  bit more_seen_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reset_seen_q <= 1'b1;
     end
+    more_seen_q <= (code_q == READY_MORE);
   end
 
   // Grant protocol checks
   always_ff @(posedge clk) begin
     if (reset_seen_q && !rst) begin
-      assert (!(ret_grant && !avail_q))
-        else $error("return grant without avail");
-      assert (!(ret_grant && granted_q))
-        else $error("return grants in consecutive cycles");
-      assert (!(reserve && !room_q))
+      assert (!(ret_grant && code_q == READY_NONE))
+        else $error("return grant without a ready line");
+      assert (!(ret_grant && granted_q && (out_two || !more_seen_q)))
+        else $error("return grants in consecutive cycles without a second one-beat line");
+      assert (!(reserve && !room_one_q))
         else $error("return buffer reserved while full");
+      assert (!(reserve && (&reserve_beats) && !room_two_q))
+        else $error("two beats reserved with room for one");
+      assert (!(send && bypass_q && !capture))
+        else $error("return beat sent before it was read");
+      assert (!(capture && stored_q == 3'(BEATS) && !send))
+        else $error("return beat store overflow");
     end
   end
 

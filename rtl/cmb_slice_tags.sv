@@ -130,4 +130,22 @@ module cmb_slice_tags
     end
   end
 
+  // Checks run from the first reset cycle on. The flag is two-state, so it
+  // starts at 0 in every simulator, also with a random start.
+  bit reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  // State checks
+  always_ff @(posedge clk) begin
+    if (reset_seen_q && !rst) begin
+      assert ((valid_q & pending_q) == '0)
+        else $error("way both valid and pending");
+    end
+  end
+
 endmodule

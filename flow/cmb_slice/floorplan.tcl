@@ -32,14 +32,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# 58 % of a 2:1 core, long edges north (macros) and south (spine)
-set utilization 0.58
-set aspect      2.0
-set row_height  0.27
-set site_width  0.054
-set core_area   [expr {($cell_area + $scan_area) / $utilization}]
-set rows        [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
-set sites       [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
+# Outline frozen with the RTL: 2285 sites by 229 rows (123.39 x 61.83 um
+# core), sized then for 58 % of a 2:1 core. Long edges north (macros) and
+# south (spine).
+set rows        229
+set sites       2285
 
 # Two rows of margin on the pin edges for pin access, two sites on the sides
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space {0.54 0.54 0.108 0.108}

@@ -32,8 +32,7 @@ module cmb_slice_unit_tb;
   logic [1:0]                 sp_req_beats;
   logic [META_BITS-1:0]       sp_req_meta;
   logic                       sp_req_credit;
-  logic                       sp_ret_avail;
-  logic                       sp_ret_two;
+  logic [1:0]                 sp_ret_ready;
   logic                       sp_ret_grant;
   logic                       sp_ret_valid;
   logic                       sp_ret_beat;
@@ -297,6 +296,10 @@ module cmb_slice_unit_tb;
   bit                   granted_last;
   bit                   avail_last;
   bit                   two_last;
+  bit                   ready_any;
+  bit                   ready_two;
+  bit                   ready_more;
+  longint               back_to_back_grants;
   int                   beats_due;
   int                   beat_count;
   int                   beat_index [2];
@@ -311,8 +314,9 @@ module cmb_slice_unit_tb;
   longint               error_lines;
 
   initial begin
-    grant_mode     = GRANT_AT_ONCE;
-    returned_beats = 0;
+    grant_mode          = GRANT_AT_ONCE;
+    back_to_back_grants = 0;
+    returned_beats      = 0;
     returned_lines = 0;
     one_beat_lines = 0;
     error_lines    = 0;
@@ -387,17 +391,27 @@ module cmb_slice_unit_tb;
     reads[id].got_version = found;
   endtask
 
+  // The top registers its grant, so a grant decided from the ready code of
+  // cycle c is seen by the slice in c+1 and its beats come in c+2 and c+3.
+  bit grant_next;
+  int beats_next;
+
+  always @(posedge core_clk) begin
+    sp_ret_grant <= grant_next;
+  end
+
   always @(negedge core_clk) begin
     bit grant;
     grant = 0;
     if (core_rst) begin
-      sp_ret_grant <= 1'b0;
+      grant_next   = 0;
+      beats_next   = 0;
       granted_last = 0;
       avail_last   = 0;
       two_last     = 0;
       beats_due    = 0;
     end else begin
-      // Beats of the last grant, one a cycle
+      // Beats of the granted lines, one a cycle
       if (sp_ret_valid && beats_due == 0) begin
         fail("return beat without a grant");
       end
@@ -425,36 +439,70 @@ module cmb_slice_unit_tb;
         end
       end
 
-      // Avail and two stay until the grant
-      if (avail_last && !granted_last) begin
-        if (!sp_ret_avail) begin
+      // The grant seen by the slice in this cycle
+      if (beats_next > 0) begin
+        if (beats_due != 0) begin
+          fail("grant while the beats of the last one are due");
+        end
+        beats_due  = beats_next;
+        beat_count = 0;
+      end
+
+      // Ready code: none, one beat, two beats, one beat with another behind
+      ready_any = |sp_ret_ready;
+      ready_two   = (sp_ret_ready == 2'b10);
+      ready_more  = (sp_ret_ready == 2'b11);
+      if ($isunknown(sp_ret_ready)) begin
+        fail("ready code unknown");
+      end
+
+      // The code stays until a grant reaches the slice
+      if (avail_last) begin
+        if (!ready_any) begin
           fail("avail fell without a grant");
-        end else if (sp_ret_two !== two_last) begin
+        end else if (ready_two !== two_last) begin
           fail("two changed before the grant");
         end
       end
-      if ($isunknown({sp_ret_avail, sp_ret_two})) begin
-        fail("avail or two unknown");
-      end
 
-      // Never in two consecutive cycles
-      if (sp_ret_avail && !granted_last) begin
+      // With a grant in this cycle the code still shows its line, so the next
+      // grant may only take the one-beat line behind it
+      if (!grant_next && ready_any) begin
         case (grant_mode)
           GRANT_AT_ONCE: grant = 1;
-          GRANT_LATER:   grant = avail_last;
+          GRANT_LATER:   grant = avail_last && !granted_last;
           default:       grant = ($urandom_range(0, 2) != 0);
         endcase
+      end else if (grant_next && ready_more) begin
+        case (grant_mode)
+          GRANT_AT_ONCE: grant = 1;
+          GRANT_LATER:   grant = 0;
+          default:       grant = ($urandom_range(0, 2) != 0);
+        endcase
+        if (grant) begin
+          if (beats_next != 1) begin
+            fail("second grant in a row after a two-beat line");
+          end
+          back_to_back_grants++;
+        end
       end
-      if (grant) begin
-        beats_due  = sp_ret_two ? 2 : 1;
-        beat_count = 0;
-      end
-      sp_ret_grant <= grant;
-      granted_last = grant;
-      avail_last   = sp_ret_avail;
-      two_last     = sp_ret_two;
+      granted_last = grant_next;
+      avail_last   = ready_any && !grant_next;
+      two_last     = ready_two;
+      grant_next   = grant;
+      beats_next   = !grant ? 0 : ((ready_two && !granted_last) ? 2 : 1);
     end
   end
+
+  // Oldest request in the input queue
+  function automatic bit head_valid();
+    return dut.u_inq.used_q[0] | dut.u_inq.in_valid_q;
+  endfunction
+
+  function automatic bit head_notify();
+    return dut.u_inq.used_q[0] ? dut.u_inq.queue_q[0][$bits(dut.u_inq.in_entry_q)-1] :
+                                 dut.u_inq.in_entry_q[$bits(dut.u_inq.in_entry_q)-1];
+  endfunction
 
   // ===========================================================================
   // Events, macro accesses and control outputs
@@ -476,7 +524,7 @@ module cmb_slice_unit_tb;
 
   always @(posedge core_clk) begin
     if (!core_rst) begin
-      if ($isunknown({sp_req_credit, sp_ret_avail, sp_ret_two, sp_ret_valid, sp_evt_hit, sp_evt_miss,
+      if ($isunknown({sp_req_credit, sp_ret_ready, sp_ret_valid, sp_evt_hit, sp_evt_miss,
                       sp_evt_merge, sp_cfg_idle, mem0_ce, mem0_we, mem1_ce, mem1_we})) begin
         fail("core control output unknown");
       end
@@ -532,16 +580,52 @@ module cmb_slice_unit_tb;
           retry_full++;
         end else if (!dut.u_pipe.free_any) begin
           retry_no_entry++;
-        end else if (&dut.u_pipe.d_pending_q) begin
+        end else if (&dut.u_pipe.pending_ways) begin
           retry_all_pending++;
         end
       end
       // Fill in its reader state
-      if (int'(dut.u_pipe.fill_state_q) == 2 && !dut.u_pipe.ret_room) begin
+      if (int'(dut.u_pipe.fill_state_q) == 2 && !dut.u_pipe.fill_room) begin
         fill_waits_room++;
       end
       if (dut.u_pipe.do_stale) begin
         notify_to_pending++;
+      end
+    end
+  end
+
+  // Lookups started behind a deciding one, and the corrections that their
+  // decisions applied
+  int second_starts;
+  int second_drops;
+  int fix_hit_cleared;
+  int fix_pending_set;
+  int fix_victim_moved;
+  int fix_match_added;
+
+  initial begin
+    second_starts    = 0;
+    second_drops     = 0;
+    fix_hit_cleared  = 0;
+    fix_pending_set  = 0;
+    fix_victim_moved = 0;
+    fix_match_added  = 0;
+  end
+
+  always @(negedge core_clk) begin
+    if (!core_rst) begin
+      if (dut.u_pipe.start_lookup && dut.u_pipe.look_second_q) begin
+        if (dut.u_pipe.keep_lookup) begin
+          second_starts++;
+        end else begin
+          second_drops++;
+        end
+      end
+      if (dut.u_pipe.is_lookup) begin
+        fix_hit_cleared  += int'(|(dut.u_pipe.d_hit_q & dut.u_pipe.fix_hit_clear_q));
+        fix_pending_set  += int'(|(dut.u_pipe.fix_pending_q & ~dut.u_pipe.d_pending_q));
+        fix_victim_moved += int'(dut.u_pipe.fix_victim_q);
+        fix_match_added  += int'(|dut.u_pipe.fix_match_q);
       end
     end
   end
@@ -578,8 +662,8 @@ module cmb_slice_unit_tb;
       end
 
       // Requests waiting while a fill completes
-      if (dut.u_pipe.do_finish && dut.u_pipe.head_valid) begin
-        if (dut.u_pipe.head_notify) begin
+      if (dut.u_pipe.do_finish && head_valid()) begin
+        if (head_notify()) begin
           finish_met_notify++;
         end else begin
           finish_met_read++;
@@ -765,6 +849,22 @@ module cmb_slice_unit_tb;
     end
     return valid;
   endfunction
+
+  function automatic int line_way(logic [SLICE_LINE_BITS-1:0] line);
+    for (int w = 0; w < WAYS; w++) begin
+      if (dut.u_tags.valid_q[line[SET_BITS-1:0]][w] &&
+          dut.u_tags.tag_word[line[SET_BITS-1:0]][w] == line[SLICE_LINE_BITS-1:SET_BITS]) begin
+        return w;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Requests queued here reach the slice in consecutive cycles
+  task automatic release_requests();
+    after_rise();
+    hold_requests = 0;
+  endtask
 
   // Cycles from the request at the slice port to its first beat
   function automatic int latency(int id);
@@ -1090,6 +1190,9 @@ module cmb_slice_unit_tb;
     expect_eq("merges before the fill", merges - merges_before, 3);
     expect_eq("hits before the fill", hits - hits_before, 0);
     expect_eq("line still valid behind the fifth reader", line_valid(make_line(810, 21)), 1);
+    if (second_drops == 0) begin
+      fail("no lookup dropped behind the waiting fifth reader");
+    end
     hold_fills = 0;
     wait_done("fifth reader");
     expect_eq("fifth reader version", reads[ids[4]].got_version, 0);
@@ -1236,12 +1339,226 @@ module cmb_slice_unit_tb;
     end_test("read_at_enable_rise");
 
     // -------------------------------------------------------------------------
+    // A read of the line that the lookup ahead of it has just missed merges
+    // into the new entry
+    begin_test("overlap_miss_then_merge");
+    hold_fills    = 1;
+    hold_requests = 1;
+    count_before  = misses;
+    merges_before = merges;
+    ars_before    = miss_reads;
+    wait_before   = fix_match_added;
+    line          = make_line(900, 2);
+    send_read(line, 2'b01, id_a);
+    send_read(line, 2'b10, id_b);
+    release_requests();
+    cycles(40);
+    expect_eq("misses", misses - count_before, 1);
+    expect_eq("merges", merges - merges_before, 1);
+    expect_eq("miss reads", miss_reads - ars_before, 1);
+    expect_eq("new entry matched", fix_match_added - wait_before, 1);
+    hold_fills = 0;
+    wait_done("overlap merge");
+    expect_eq("first reader version", reads[id_a].got_version, 0);
+    expect_eq("second reader version", reads[id_b].got_version, 0);
+    end_test("overlap_miss_then_merge");
+
+    // -------------------------------------------------------------------------
+    // Two misses in one set, back to back, take two ways
+    begin_test("overlap_two_misses_one_set");
+    hold_fills    = 1;
+    hold_requests = 1;
+    count_before  = misses;
+    stale_before  = fix_pending_set;
+    wait_before   = fix_victim_moved;
+    send_read(make_line(901, 3), 2'b01, id_a);
+    send_read(make_line(902, 3), 2'b01, id_b);
+    release_requests();
+    cycles(40);
+    expect_eq("misses", misses - count_before, 2);
+    expect_eq("victim way set pending", fix_pending_set - stale_before, 1);
+    expect_eq("victim pointer moved", fix_victim_moved - wait_before, 1);
+    hold_fills = 0;
+    wait_done("overlap two misses");
+    expect_eq("both lines valid", int'(line_valid(make_line(901, 3))) + int'(line_valid(make_line(902, 3))), 2);
+    if (line_way(make_line(901, 3)) == line_way(make_line(902, 3))) begin
+      fail("two misses of one set took one way");
+    end
+    end_test("overlap_two_misses_one_set");
+
+    // -------------------------------------------------------------------------
+    // A read of the line that the miss ahead of it evicts misses too
+    begin_test("overlap_miss_evicts_read");
+    for (int i = 0; i < WAYS; i++) begin
+      send_read(make_line(910 + i, 4), 2'b11, id_a);
+    end
+    wait_done("fill the set");
+    begin
+      int victim_way;
+      victim_way = int'(dut.u_tags.victim_q[4]);
+      line       = make_line(int'(dut.u_tags.tag_word[4][victim_way]), 4);
+    end
+    expect_eq("victim line valid", line_valid(line), 1);
+    hold_fills      = 1;
+    hold_requests   = 1;
+    count_before    = misses;
+    hits_before     = hits;
+    invalidates_before = fix_hit_cleared;
+    send_read(make_line(914, 4), 2'b01, id_a);
+    send_read(line, 2'b01, id_b);
+    release_requests();
+    cycles(40);
+    expect_eq("hit in the victim way cleared", fix_hit_cleared - invalidates_before, 1);
+    expect_eq("both miss", misses - count_before, 2);
+    expect_eq("no hit", hits - hits_before, 0);
+    hold_fills = 0;
+    wait_done("overlap evict");
+    expect_eq("evicted line read", reads[id_b].got_version, 0);
+    expect_eq("evicted line valid again", line_valid(line), 1);
+    end_test("overlap_miss_evicts_read");
+
+    // -------------------------------------------------------------------------
+    // A read right behind a notify of its valid line misses
+    begin_test("overlap_notify_then_read");
+    line = make_line(920, 5);
+    send_read(line, 2'b11, id_a);
+    wait_done("preload");
+    hold_requests      = 1;
+    count_before       = misses;
+    invalidates_before = fix_hit_cleared;
+    send_notify(line);
+    send_read(line, 2'b01, id_b);
+    release_requests();
+    wait_done("overlap notify");
+    expect_eq("hit cleared by the notify", fix_hit_cleared - invalidates_before, 1);
+    expect_eq("read after the notify misses", misses - count_before, 1);
+    expect_eq("read after the notify version", reads[id_b].got_version, 1);
+    end_test("overlap_notify_then_read");
+
+    // -------------------------------------------------------------------------
+    // A notify right behind a miss of its line makes the new entry stale
+    begin_test("overlap_miss_then_notify");
+    hold_fills    = 1;
+    hold_requests = 1;
+    line          = make_line(921, 6);
+    count_before  = misses;
+    stale_before  = notify_to_pending;
+    wait_before   = fix_match_added;
+    send_read(line, 2'b01, id_a);
+    send_notify(line);
+    release_requests();
+    cycles(40);
+    expect_eq("new entry matched", fix_match_added - wait_before, 1);
+    expect_eq("entry made stale", notify_to_pending - stale_before, 1);
+    hold_fills = 0;
+    wait_done("overlap miss notify");
+    // The miss read leaves after the notify, so either version is correct
+    if (reads[id_a].got_version < 0) begin
+      fail("reader before the notify returned no version");
+    end
+    expect_eq("stale line not installed", line_valid(line), 0);
+    send_read(line, 2'b11, id_b);
+    wait_done("reread");
+    expect_eq("reread misses", misses - count_before, 2);
+    expect_eq("reread version", reads[id_b].got_version, 1);
+    end_test("overlap_miss_then_notify");
+
+    // -------------------------------------------------------------------------
+    // While disabled, a read right behind a miss of its line waits for the
+    // stale fill instead of merging
+    begin_test("overlap_stale_miss_then_read");
+    sp_cfg_enable = 1'b0;
+    cycles(4);
+    hold_fills    = 1;
+    hold_requests = 1;
+    line          = make_line(922, 7);
+    count_before  = misses;
+    merges_before = merges;
+    wait_before   = retry_stale;
+    send_read(line, 2'b01, id_a);
+    send_read(line, 2'b10, id_b);
+    release_requests();
+    cycles(40);
+    expect_eq("misses with the fill held", misses - count_before, 1);
+    expect_eq("no merge into the stale entry", merges - merges_before, 0);
+    if (retry_stale == wait_before) begin
+      fail("second read did not wait on the stale entry");
+    end
+    hold_fills = 0;
+    wait_done("overlap stale");
+    expect_eq("second read misses after the stale fill", misses - count_before, 2);
+    sp_cfg_enable = 1'b1;
+    cycles(4);
+    end_test("overlap_stale_miss_then_read");
+
+    // -------------------------------------------------------------------------
+    // Two misses back to back with one free entry: the second waits
+    begin_test("overlap_misses_last_entry");
+    hold_fills    = 1;
+    ars_before    = miss_reads;
+    wait_before   = retry_no_entry;
+    for (int i = 0; i < MISS_ENTRIES - 1; i++) begin
+      send_read(make_line(930 + i, 8 + (i % 8)), 2'b01, id_a);
+    end
+    cycles(40);
+    hold_requests = 1;
+    send_read(make_line(950, 16), 2'b01, id_b);
+    send_read(make_line(951, 17), 2'b01, id_c);
+    release_requests();
+    cycles(40);
+    expect_eq("miss reads with one entry left", miss_reads - ars_before, MISS_ENTRIES);
+    if (retry_no_entry == wait_before) begin
+      fail("second miss did not wait for an entry");
+    end
+    hold_fills = 0;
+    wait_done("last entry");
+    expect_eq("last two reads", int'(reads[id_b].got_version == 0) + int'(reads[id_c].got_version == 0), 2);
+    end_test("overlap_misses_last_entry");
+
+    // -------------------------------------------------------------------------
+    // Fills completing among back-to-back hits of one and two beats, and two
+    // fills completing together: the data pair is never taken twice
+    begin_test("fills_among_hits");
+    send_read(make_line(960, 30), 2'b11, id_a);
+    wait_done("preload");
+    for (int k = 0; k < 12; k++) begin
+      hold_fills    = 1;
+      count_before  = misses;
+      hits_before   = hits;
+      ids.delete();
+      send_read(make_line(961 + 2 * k, 31), 2'b10, id_a);
+      ids.push_back(id_a);
+      send_read(make_line(962 + 2 * k, 30 - (k % 4)), 2'b11, id_a);
+      ids.push_back(id_a);
+      wait (fills.size() == 2);
+      cycles(4);
+      hold_requests = 1;
+      for (int i = 0; i < 10; i++) begin
+        send_read(make_line(960, 30), (i % 3 == 0) ? 2'b11 : 2'(1 + (i % 2)), id_b);
+        ids.push_back(id_b);
+      end
+      release_requests();
+      cycles(k);
+      hold_fills = 0;
+      wait_done("fills among hits");
+      expect_eq($sformatf("offset %0d misses", k), misses - count_before, 2);
+      expect_eq($sformatf("offset %0d hits", k), hits - hits_before, 10);
+      foreach (ids[i]) begin
+        if (reads[ids[i]].got_version != 0) begin
+          fail($sformatf("offset %0d read %0d version %0d", k, i, reads[ids[i]].got_version));
+        end
+      end
+    end
+    end_test("fills_among_hits");
+
+    // -------------------------------------------------------------------------
+    // Grants one cycle late come at most every third cycle
     sustained("sustained_two_beat_hits_at_once", 2'b11, 2'b11, GRANT_AT_ONCE, 100, 50);
-    sustained("sustained_two_beat_hits_later", 2'b11, 2'b11, GRANT_LATER, 100, 50);
-    sustained("sustained_one_beat_hits_at_once", 2'b01, 2'b10, GRANT_AT_ONCE, 50, 50);
-    sustained("sustained_one_beat_hits_later", 2'b10, 2'b01, GRANT_LATER, 50, 50);
+    sustained("sustained_two_beat_hits_later", 2'b11, 2'b11, GRANT_LATER, 66, 33);
+    sustained("sustained_one_beat_hits_at_once", 2'b01, 2'b10, GRANT_AT_ONCE, 100, 100);
+    sustained("sustained_one_beat_hits_later", 2'b10, 2'b01, GRANT_LATER, 33, 33);
     sustained("sustained_mixed_hits_at_once", 2'b11, 2'b10, GRANT_AT_ONCE, 75, 50);
-    sustained("sustained_mixed_hits_later", 2'b01, 2'b11, GRANT_LATER, 75, 50);
+    sustained("sustained_mixed_hits_later", 2'b01, 2'b11, GRANT_LATER, 50, 33);
 
     // -------------------------------------------------------------------------
     // Mixed traffic on a few sets, with enable toggles
@@ -1323,7 +1640,10 @@ module cmb_slice_unit_tb;
     $display("RETRIES hit_no_room %0d stale %0d completing %0d full %0d no_entry %0d all_ways_pending %0d",
              retry_hit_no_room, retry_stale, retry_completing, retry_full, retry_no_entry, retry_all_pending);
     $display("WAITS fill_for_return_room %0d notify_to_pending %0d", fill_waits_room, notify_to_pending);
-    $display("RETURNS lines %0d one_beat %0d error %0d", returned_lines, one_beat_lines, error_lines);
+    $display("RETURNS lines %0d one_beat %0d error %0d back_to_back_grants %0d", returned_lines, one_beat_lines,
+             error_lines, back_to_back_grants);
+    $display("OVERLAP second_starts %0d dropped %0d hit_cleared %0d pending_set %0d victim_moved %0d entry_matched %0d",
+             second_starts, second_drops, fix_hit_cleared, fix_pending_set, fix_victim_moved, fix_match_added);
     if (errors == 0) begin
       $display("UNIT PASS cmb_slice MISS_ENTRIES=%0d: %0d tests", MISS_ENTRIES, tests_passed);
       $finish;
