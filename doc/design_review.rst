@@ -115,6 +115,60 @@ S5    ``fab_rst_n`` rises and the master        Medium    The address phase is c
       the write is lost.                                  reset is asked of the master.
 ====  ========================================  ========  ========================================  ==================================
 
+The lookup pipeline of the slice (specification, section 3.6) was changed
+after the RTL freeze, so that back-to-back 32-byte hits that all fall in one
+slice keep the rate of one beat per host cycle. The change was reviewed in the
+same way, by a reviewer who had only the requirements and the specification.
+Findings P1 to P9 come from that review. Unit runs are runs of
+``tests/unit/cmb_slice_unit_tb.sv`` under ``make unit-slice``.
+
+====  ========================================  ========  ========================================  ============================================
+No.   Failing case                              Severity  Fix                                       Covered by
+====  ========================================  ========  ========================================  ============================================
+P1    Back-to-back 32-byte hits in one slice.   High      The slice reports a second one-beat       Unit ``sustained_one_beat_hits_at_once``;
+      The return net never granted one slice              line behind the first on                  bench figure
+      in two consecutive cycles, so a slice               ``sp_ret_ready``, and the return net      ``sustained_hit_beats_pct_32_one_slice``
+      returned one line every two core cycles,            may then grant that slice in              (55.8 before, 100.0 after)
+      0.56 beats per host cycle as before.                consecutive cycles. Same pin count.
+
+P2    One miss entry free. Two misses to        High      The free-entry choice keeps a second      Unit ``overlap_misses_last_entry``;
+      different sets back to back both took               candidate that excludes the entry being   assertions on allocation with none free
+      that entry from state read before the               allocated, so the second miss takes       and on two entries for one line
+      first allocation, and one AXI ID was                another entry or waits.
+      issued twice.
+
+P3    A fill's two macro writes had no stated   High      An operation started in cycle s decides   Unit ``fills_among_hits`` (12 offsets),
+      cycles, and some timing of them met a               in s+1 and uses the data pair in s+2      ``fills_reverse_order``; assertion on two
+      two-beat hit or a following lookup on               and s+3. A fill step starts only with no  operations at the data pair in one cycle
+      the single-port macros.                             operation deciding, and a fill in
+                                                          progress stops lookup starts.
+
+P4    The return stage had no stated depth      Medium    Five beats, derived in section 3.5. Room  Unit sustained runs in three grant modes
+      and no wait for room, and the second                is a registered count that includes the   and ``random``; assertions on a
+      lookup would check room from stale                  previous decision's reservation, and a    reservation while full
+      state.                                              hit without room waits.
+
+P5    The request credit loop takes five        Medium    ``REQ_QUEUE_DEPTH`` is 5, derived in      Bench one-slice 32-byte rate (88.9 with
+      cycles, so four credits allow 0.8 lines             section 3.5.                              four credits, 100.0 with five)
+      per core cycle into one slice.
+
+P6    The overlapped pipeline was not           Medium    The pipeline model steps the start and    ``make model``; unit ``overlap_*`` runs,
+      model-checked, and a model of one set               decision stages with their corrections.   one per correction
+      cannot show a race between two sets.
+
+P7    The specification and the interface       Medium    Sections 4.2, 6.2 and 6.4 and interface   ``+test=workload``
+      still promised 0.56 beats for one                   section 4.4 state the one-slice rate.
+      slice.
+
+P8    After a disable, a read right behind a    Low       The decision reads the new entry's stale  Unit ``overlap_stale_miss_then_read``,
+      miss of its line would merge into an                flag directly, so the read waits.         ``overlap_miss_then_notify``
+      entry that is stale from the start.
+
+P9    An entry closed by its fill but not yet   Low       A read of such a line waits until the     Unit ``merge_at_fill_completion``,
+      released matched a later read, which                entry is released (section 4.2).          ``notify_at_fill_completion``,
+      would merge and never be returned.                                                            ``error_fill_beat0`` and ``_beat1``
+====  ========================================  ========  ========================================  ============================================
+
 The first review also counted about 930 wires at the west end of the spine
 band against about 1,130 usable M4 and M6 tracks. The band is congested there
 but does not fail, and its height is left to the global-route runs of the
