@@ -415,26 +415,184 @@ $(TOP_DIR)/abstract/cmb_cache.lef: $(TOP_DIR)/abstract/cmb_cache_SS.lib
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, LEF, Liberty per corner, netlist, SPEF and the constraints of each
-# mode of both levels, copied into build/handoff/<level>/
-HANDOFF_DIR := $(FLOW_BUILD)/handoff
+# Every view is taken from the final databases of this make run, and the
+# views of the slice are the very files that the top's stages read. One
+# extraction serves all corners, because the kit has one set of rules.
+HANDOFF_DIR   := $(FLOW_BUILD)/handoff
+HANDOFF_MODES := func shift
+
+# The run of each level is the last one of the runs table that reached the
+# views; give SLICE_RUN or TOP_RUN for a run not entered yet
+SLICE_RUN ?= $(shell awk '$$2 == "slice" && /GDS, views/ {run = $$1} END {print run}' runs/README.rst)
+TOP_RUN   ?= $(shell awk '$$2 == "top" && /GDS, views/ {run = $$1} END {print run}' runs/README.rst)
+COMMIT    := $(shell git describe --always --dirty 2>/dev/null)
+
+# The clock stages also save their trees before any repair, for the
+# hold-closure report
+$(SLICE_DIR)/final/cmb_slice.spef: $(SLICE_DIR)/final/cmb_slice.odb
+	@test -f $@
+
+$(SLICE_DIR)/clock/clock.trees.odb: $(SLICE_DIR)/final/cmb_slice.odb
+	@test -f $@ || { echo "flow: $@ is missing, so the slice's clock stage predates it"; exit 1; }
+
+$(TOP_DIR)/clock/clock.trees.odb: $(TOP_DIR)/final/cmb_cache.odb
+	@test -f $@ || { echo "flow: $@ is missing, so the top's clock stage predates it"; exit 1; }
+
+# Constraints of one mode with the port delays resolved against the final
+# layout's clock arrival, so that they stand without the sign-off procedures
+define handoff_sdc
+	@mkdir -p $(@D)
+	@cd $(CURDIR) && LEVEL=$(1) MODE=$(2) LAYOUT_DB=$(3) SPEF_FILE=$(4) MODE_SDC=$(5) SDC_OUT=$@ $(6) \
+	  $(PNR_TOOL) -exit scripts/write_mode_sdc.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; rm -f $@; exit 1; }
+endef
+
+SLICE_MODE_SDC = $(if $(filter shift,$(1)),$(SLICE_SHIFT_SDC),$(SLICE_SDC))
+TOP_MODE_SDC   = $(if $(filter shift,$(1)),$(TOP_SHIFT_SDC),$(TOP_SDC))
+
+$(HANDOFF_DIR)/sdc/cmb_slice.%.sdc: $(SLICE_DIR)/final/cmb_slice.odb $(SLICE_DIR)/final/cmb_slice.spef \
+                                    $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_SETUP) scripts/write_mode_sdc.tcl
+	$(call handoff_sdc,cmb_slice,$*,$<,$(SLICE_DIR)/final/cmb_slice.spef,$(call SLICE_MODE_SDC,$*))
+
+$(HANDOFF_DIR)/sdc/cmb_cache.%.sdc: $(TOP_DIR)/final/cmb_cache.odb $(TOP_DIR)/final/cmb_cache.spef \
+                                    $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) scripts/write_mode_sdc.tcl
+	$(call handoff_sdc,cmb_cache,$*,$<,$(TOP_DIR)/final/cmb_cache.spef,$(call TOP_MODE_SDC,$*),$(TOP_VIEWS))
+
+# View list: level, kind, source file, make target, corner or mode
+HANDOFF_SLICE_VIEWS := \
+  cmb_slice,database,$(SLICE_DIR)/final/cmb_slice.odb,final-slice,all \
+  cmb_slice,gds,$(SLICE_DIR)/final/cmb_slice.gds,gds-slice,all \
+  cmb_slice,lef,$(SLICE_DIR)/abstract/cmb_slice.lef,abstract-slice,all \
+  $(foreach corner,$(SLICE_CORNERS),cmb_slice,liberty,$(SLICE_DIR)/abstract/cmb_slice_$(corner).lib,abstract-slice,$(corner)) \
+  cmb_slice,netlist,$(SLICE_DIR)/final/cmb_slice.v,final-slice,all \
+  cmb_slice,spef,$(SLICE_DIR)/final/cmb_slice.spef,final-slice,SS+TT+FF \
+  $(foreach mode,$(HANDOFF_MODES),cmb_slice,sdc,$(HANDOFF_DIR)/sdc/cmb_slice.$(mode).sdc,handoff-slice,$(mode)) \
+  cmb_slice,sdc-views,$(SLICE_DIR)/abstract/views.sdc,abstract-slice,func \
+  cmb_slice,clock-tree,$(SLICE_DIR)/final/final.tree.rpt,final-slice,SS+TT+FF
+
+HANDOFF_TOP_VIEWS := \
+  cmb_cache,database,$(TOP_DIR)/final/cmb_cache.odb,final-top,all \
+  cmb_cache,gds,$(TOP_DIR)/final/cmb_cache.gds,gds-top,all \
+  cmb_cache,lef,$(TOP_DIR)/abstract/cmb_cache.lef,abstract-top,all \
+  $(foreach corner,$(TOP_CORNERS),cmb_cache,liberty,$(TOP_DIR)/abstract/cmb_cache_$(corner).lib,abstract-top,$(corner)) \
+  cmb_cache,netlist,$(TOP_DIR)/final/cmb_cache.v,final-top,all \
+  cmb_cache,spef,$(TOP_DIR)/final/cmb_cache.spef,final-top,SS+TT+FF \
+  $(foreach mode,$(HANDOFF_MODES),cmb_cache,sdc,$(HANDOFF_DIR)/sdc/cmb_cache.$(mode).sdc,handoff-top,$(mode)) \
+  cmb_cache,sdc-views,$(TOP_DIR)/abstract/views.sdc,abstract-top,func
+
+handoff_files = $(foreach view,$(1),$(word 3,$(subst $(FLOW_COMMA), ,$(view))))
 
 .PHONY: handoff handoff-slice handoff-top
+
+# Copies the views of one level and lists them in its manifest; the top's
+# manifest also proves that its slice views are the ones its stages read
+define handoff_level
+	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+	@python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR)/$(1) --run $(2) --commit $(COMMIT) \
+	  --views $(3) $(4)
+	@cat $(HANDOFF_DIR)/$(1)/manifest.txt
+endef
+
 handoff: handoff-slice handoff-top
 
-handoff-slice: $(SLICE_DIR)/final/cmb_slice.gds $(SLICE_VIEWS) $(SLICE_DIR)/final/cmb_slice.v \
-               $(SLICE_DIR)/final/cmb_slice.odb $(SLICE_SDC) $(SLICE_SHIFT_SDC)
-	@rm -rf $(HANDOFF_DIR)/cmb_slice && mkdir -p $(HANDOFF_DIR)/cmb_slice
-	cp $(SLICE_DIR)/final/cmb_slice.gds $(SLICE_VIEWS) $(SLICE_DIR)/final/cmb_slice.v \
-	  $(SLICE_DIR)/final/cmb_slice.spef $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(HANDOFF_DIR)/cmb_slice/
-	@ls $(HANDOFF_DIR)/cmb_slice
+handoff-slice: $(call handoff_files,$(HANDOFF_SLICE_VIEWS)) scripts/handoff_manifest.py
+	$(call handoff_level,cmb_slice,$(SLICE_RUN),$(HANDOFF_SLICE_VIEWS))
 
-handoff-top: $(TOP_DIR)/final/cmb_cache.gds $(TOP_ABSTRACT) $(TOP_DIR)/final/cmb_cache.v \
-             $(TOP_DIR)/final/cmb_cache.spef $(TOP_SDC) $(TOP_SHIFT_SDC)
-	@rm -rf $(HANDOFF_DIR)/cmb_cache && mkdir -p $(HANDOFF_DIR)/cmb_cache
-	cp $(TOP_DIR)/final/cmb_cache.gds $(TOP_ABSTRACT) $(TOP_DIR)/final/cmb_cache.v \
-	  $(TOP_DIR)/final/cmb_cache.spef $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF_DIR)/cmb_cache/
-	@ls $(HANDOFF_DIR)/cmb_cache
+handoff-top: $(call handoff_files,$(HANDOFF_TOP_VIEWS)) $(call handoff_files,$(HANDOFF_SLICE_VIEWS)) \
+             scripts/handoff_manifest.py
+	$(call handoff_level,cmb_cache,$(TOP_RUN),$(HANDOFF_TOP_VIEWS),--stage-inputs $(TOP_DIR)/final/inputs.sha \
+	  --read-views $(SLICE_DIR)/abstract/cmb_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_DIR)/abstract/cmb_slice_$(corner).lib) \
+	  $(SLICE_DIR)/final/final.tree.rpt)
+
+# ----------------------------------------------------------------------------
+# Hold-closure report
+# ----------------------------------------------------------------------------
+
+# Hold slack by endpoint class before and after repair, one session per
+# level, layout and corner, and the table of the specification made from
+# them. Before repair is the clock stage's database as its trees were built,
+# after repair the final database with its SPEF.
+HOLD_DIR      := $(FLOW_BUILD)/hold
+HOLD_CORNERS  := SS TT FF
+HOLD_SESSIONS := $(foreach level,cmb_slice cmb_cache,$(foreach state,before after,\
+                   $(foreach corner,$(HOLD_CORNERS),$(HOLD_DIR)/$(level)_$(state)_$(corner).txt)))
+HOLD_TABLE    := doc/generated/hold_closure.inc
+
+# $(1) level, $(2) corner, $(3) database, $(4) SPEF or nothing, $(5) func and
+# shift constraints, $(6) more settings
+define hold_session
+	@mkdir -p $(@D)
+	@echo "hold: $(notdir $(basename $@))"
+	@cd $(CURDIR) && LEVEL=$(1) CORNER=$(2) LAYOUT_DB=$(3) SPEF_FILE=$(4) SDC_FILE=$(word 1,$(5)) \
+	  SHIFT_SDC_FILE=$(word 2,$(5)) REPORT_FILE=$@.new $(6) $(PNR_TOOL) -exit scripts/hold_report.tcl \
+	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+endef
+
+$(HOLD_DIR)/cmb_slice_before_%.txt: $(SLICE_DIR)/clock/clock.trees.odb $(SLICE_SDC) $(SLICE_SHIFT_SDC) \
+                                    $(SLICE_SETUP) scripts/hold_report.tcl
+	$(call hold_session,cmb_slice,$*,$<,,$(SLICE_SDC) $(SLICE_SHIFT_SDC))
+
+$(HOLD_DIR)/cmb_slice_after_%.txt: $(SLICE_DIR)/final/cmb_slice.odb $(SLICE_DIR)/final/cmb_slice.spef \
+                                   $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_SETUP) scripts/hold_report.tcl
+	$(call hold_session,cmb_slice,$*,$<,$(SLICE_DIR)/final/cmb_slice.spef,$(SLICE_SDC) $(SLICE_SHIFT_SDC))
+
+$(HOLD_DIR)/cmb_cache_before_%.txt: $(TOP_DIR)/clock/clock.trees.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) \
+                                    scripts/hold_report.tcl
+	$(call hold_session,cmb_cache,$*,$<,,$(TOP_SDC) $(TOP_SHIFT_SDC),$(TOP_VIEWS))
+
+$(HOLD_DIR)/cmb_cache_after_%.txt: $(TOP_DIR)/final/cmb_cache.odb $(TOP_DIR)/final/cmb_cache.spef $(TOP_SDC) \
+                                   $(TOP_SHIFT_SDC) $(TOP_STAGE) scripts/hold_report.tcl
+	$(call hold_session,cmb_cache,$*,$<,$(TOP_DIR)/final/cmb_cache.spef,$(TOP_SDC) $(TOP_SHIFT_SDC),$(TOP_VIEWS))
+
+.PHONY: hold-report
+
+hold-report: $(HOLD_TABLE)
+
+$(HOLD_TABLE): $(HOLD_SESSIONS) scripts/hold_report.py
+	@mkdir -p $(@D)
+	python3 scripts/hold_report.py --sessions $(HOLD_DIR) --slice-run $(SLICE_RUN) --top-run $(TOP_RUN) \
+	  --commit $(COMMIT) -o $@
+
+# ----------------------------------------------------------------------------
+# Integration tables
+# ----------------------------------------------------------------------------
+
+# Clock insertion of the top per port and corner, the scan chains as traced
+# through both levels, the hand-off views and the IR sources, for the
+# integration notes. The slice's insertion is its own tree report, which the
+# top also reads.
+INT_DIR      := $(FLOW_BUILD)/integration
+INT_SESSIONS := $(INT_DIR)/cmb_slice_SS.txt $(foreach corner,$(HOLD_CORNERS),$(INT_DIR)/cmb_cache_$(corner).txt)
+
+# $(1) level, $(2) corner, $(3) more settings
+define integration_session
+	@mkdir -p $(@D)
+	@echo "integration: $(notdir $(basename $@))"
+	@cd $(CURDIR) && LEVEL=$(1) CORNER=$(2) LAYOUT_DB=$(word 1,$^) SPEF_FILE=$(word 2,$^) SDC_FILE=$(word 3,$^) \
+	  REPORT_FILE=$@.new $(3) $(PNR_TOOL) -exit scripts/integration_figures.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+endef
+
+$(INT_DIR)/cmb_slice_%.txt: $(SLICE_DIR)/final/cmb_slice.odb $(SLICE_DIR)/final/cmb_slice.spef $(SLICE_SDC) \
+                            $(SLICE_SETUP) scripts/integration_figures.tcl
+	$(call integration_session,cmb_slice,$*)
+
+$(INT_DIR)/cmb_cache_%.txt: $(TOP_DIR)/final/cmb_cache.odb $(TOP_DIR)/final/cmb_cache.spef $(TOP_SDC) \
+                            $(TOP_STAGE) scripts/integration_figures.tcl
+	$(call integration_session,cmb_cache,$*,$(TOP_VIEWS) SLICE_TREE_RPT=$(SLICE_DIR)/final/final.tree.rpt)
+
+.PHONY: integration-tables doc-tables
+
+integration-tables: $(INT_SESSIONS) handoff scripts/integration_tables.py signoff/cmb_cache.toml
+	python3 scripts/integration_tables.py --sessions $(INT_DIR) --handoff $(HANDOFF_DIR) \
+	  --slice-tree $(SLICE_DIR)/final/final.tree.rpt --signoff signoff/cmb_cache.toml \
+	  --slice-run $(SLICE_RUN) --top-run $(TOP_RUN) --commit $(COMMIT) --out doc/generated
+
+# Every generated table and picture of the documents, refreshed from the
+# final databases in one run
+doc-tables: hold-report integration-tables picture-slice-units
 
 # ----------------------------------------------------------------------------
 # Constraint coverage
@@ -532,3 +690,13 @@ picture-top-final: $(TOP_DIR)/final/cmb_cache.def
 	  PICTURE_FILE=$(TOP_DIR)/final/picture.png PICTURE_WIDTH=2400 \
 	  $(PICTURE_TOOL) -no_init flow/cmb_cache/picture.tcl > $(TOP_DIR)/final/picture.log 2>&1
 	$(IMAGE_TOOL) $(TOP_DIR)/final/picture.png -resize 900x -colors 64 doc/figures/cmb_cache_final.png
+
+# The routed slice with its units in colour and the wires of its macro
+# ports, drawn at about 0.08 um a pixel and scaled down for the documents
+.PHONY: picture-slice-units
+
+picture-slice-units: $(SLICE_DIR)/final/cmb_slice.def flow/cmb_slice/picture.tcl
+	@mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(SLICE_DIR)/final/units.png PICTURE_WIDTH=1800 \
+	  $(PICTURE_TOOL) -no_init flow/cmb_slice/picture.tcl > $(SLICE_DIR)/final/units.log 2>&1
+	$(IMAGE_TOOL) $(SLICE_DIR)/final/units.png -resize 900x -colors 64 doc/figures/cmb_slice_units.png
