@@ -4,48 +4,108 @@ CMB read cache: integration notes
 
 The CMB read cache (``cmb_cache``) is placed between the PCIe transaction
 layer, the NoC and the SoC clock controller, and runs on three asynchronous
-clocks. These notes give what the surrounding logic and the chip's physical
-design must provide and what they may rely on. Ports, fields and registers are
-given in the interface specification.
+clocks. These notes give what the chip must provide at each port and what it
+may rely on. Ports, fields and registers are given in the interface
+specification, and timing figures are at SS unless a corner is named.
 
-1. Clocks, resets and pins
-==========================
+Tables that begin with a note that they were written by a make target are
+generated from the final databases and their reports, and are refreshed by
+``make doc-tables`` whenever the layouts are rebuilt. The run named in each
+table is the layout that it was read from.
 
-1.1 Clocks
-----------
+1. Clocks
+=========
 
-The block takes three functional clocks. In shift mode the SoC clock
-controller drives all three clock ports from the 100 MHz shift clock.
+1.1 Clock ports
+---------------
 
-============  =========  ===================================
-Clock         Frequency  Source
-============  =========  ===================================
-``core_clk``  1.125 GHz  SoC clock controller
-``host_clk``  1.0 GHz    PCIe controller's user clock
-``fab_clk``   800 MHz    NoC clock
-============  =========  ===================================
+The block takes three functional clocks, all asynchronous to one another. In
+shift mode the SoC clock controller drives all three clock ports from the
+100 MHz shift clock.
 
-1.2 Resets
-----------
+============  =========  ===============================  =====
+Clock         Frequency  Source                           Edge
+============  =========  ===============================  =====
+``core_clk``  1.125 GHz  SoC clock controller             West
+``host_clk``  1.0 GHz    PCIe controller's user clock     West
+``fab_clk``   800 MHz    NoC clock                        East
+============  =========  ===============================  =====
+
+1.2 Insertion delay
+-------------------
+
+The insertion delay of each clock port is the delay that the chip's clock
+tree sees behind the port. The chip must balance its own tree so that the
+flops on the far side of every port are clocked at the mean arrival of that
+port's clock, because the port budgets of section 3.2 count from it. The
+``core_clk`` insertion is at most 600 ps to any flop or memory, as the
+specification requires. The timing models of section 8 carry the same
+insertion.
+
+.. include:: generated/clock_ports.inc
+
+2. Resets
+=========
+
+2.1 Sequencing
+--------------
 
 ``host_rst_n``, ``core_rst_n`` and ``fab_rst_n`` are active low and may
 assert and release at any time, asynchronously to every clock and in any
-order. Each pulse must last at least four cycles of its own clock and at
-least 1.5 ns, which is 4.00 ns for ``host_rst_n``, 3.56 ns for
-``core_rst_n`` and 5.00 ns for ``fab_rst_n``. The flops have synchronous
-resets only, so a port's outputs reach their reset values within four cycles
-of its own reset's assertion, while that reset is still low, and the partner
-must ignore them during those cycles. Any one reset clears the cache and the
-traffic of all three domains. Reads that were accepted and had not started
-their completion get none, and the transaction layer sees them as completion
-timeouts. The NoC must share ``fab_rst_n``, because the block's outstanding-ID
-table resets only with it.
+order. Any one reset clears the cache and the traffic of all three domains,
+because each is held until all three domains have reset their traffic logic.
+The flops have synchronous resets only, so a port's outputs reach their reset
+values within four cycles of its own reset's assertion, while that reset is
+still low, and the partner must ignore them during those cycles. Reads that
+were accepted and had not started their completion get none, and the
+transaction layer sees them as completion timeouts. The NoC must share
+``fab_rst_n``, because the block's outstanding-ID table resets only with it.
 
-1.3 Pins
+2.2 Minimum pulse width
+-----------------------
+
+Each pulse must last at least four cycles of its own clock and at least
+1.5 ns, which gives these widths.
+
+==============  ===============
+Reset           Minimum pulse
+==============  ===============
+``host_rst_n``  4.00 ns
+``core_rst_n``  3.56 ns
+``fab_rst_n``   5.00 ns
+==============  ===============
+
+2.3 First access after a reset
+------------------------------
+
+No port accepts a transfer while the logic behind it is in reset. Each port
+opens only when all three domains are out of reset, whichever reset was
+pulsed. The first access that each port allows is this.
+
+======================  ==================================================================
+Port                    First access after any reset
+======================  ==================================================================
+``host_req_``           The first host cycle with ``host_req_ready`` at 1
+``host_wn_``            The first host cycle with ``host_wn_ready`` at 1
+``host_cpl_``           The first completion answers a request accepted after the reset
+``axi_ar``              The block issues no AR until the fabric domain has opened
+``axi_r``               ``axi_rready`` is 1 in every cycle outside a fabric reset
+``ahb_``                Any cycle after ``fab_rst_n`` rises. A transfer in the first cycle
+                        gets wait states until the registers have left reset
+======================  ==================================================================
+
+After a host or core reset alone the registers keep their values, and the
+core sees the enable again within four core cycles of leaving reset.
+
+3. Ports
+========
+
+3.1 Pins
 --------
 
 Pins lie on the west and east edges of the block's spine band, on M4 and M6.
-The host side faces west and the NoC side east.
+The host side faces west and the NoC side east. The block routes on M1 to
+M7, and its supply pins are on M9.
 
 ======  ====================================================================
 Edge    Signals
@@ -56,11 +116,59 @@ West    ``host_req_*``, ``host_wn_*``, ``host_cpl_*``, ``core_clk``,
 East    ``axi_*``, ``ahb_*``, ``fab_clk``, ``fab_rst_n``, ``scan_out[15:0]``
 ======  ====================================================================
 
-The block routes on M1 to M7. The port budgets assume a ``BUFx4_ASAP7_75t_R``
-driving each input and 10 fF on each output, with the delays outside the
-block given in the specification, section 11.1.
+3.2 Port budgets
+----------------
 
-2. Transaction layer
+The block was built and signed off with these delays outside it. An input
+delay is the time from the clock edge at the block's mean arrival to the
+signal at the pin. An output delay is the time that the logic outside needs
+before the next edge (max) and its hold need (min). Each input is driven by
+a ``BUFx4_ASAP7_75t_R`` and each output loaded with 10 fF. The same budgets
+hold in shift mode, where the scan clock drives the same trees.
+
+==================  ============  ================  ================  ===========
+Ports               Clock         Input max, min    Output max, min   Left inside
+==================  ============  ================  ================  ===========
+``host_``           ``host_clk``  650 ps, 60 ps     650 ps, -40 ps    350 ps
+``axi_``            ``fab_clk``   560 ps, 0 ps      560 ps, 0 ps      690 ps
+``ahb_``            ``fab_clk``   625 ps, 0 ps      625 ps, 0 ps      625 ps
+``scan_in``,        scan clock    5 ns, 0 ps        5 ns, 0 ps        5 ns
+``scan_out``
+==================  ============  ================  ================  ===========
+
+The hold margins that the built layout leaves at the host, AXI4 and AHB-Lite
+ports are given per corner in the specification's hold-closure tables
+(section 9.5). The raw resets are bounded by one core period from the clock
+edge at the port and have no hold requirement, because each reaches only
+two-flop synchronizers.
+
+3.3 What the chip provides
+--------------------------
+
+The chip must provide the following at each group of ports.
+
+=============================  ===============================================================
+Ports                          Provided by the chip
+=============================  ===============================================================
+Clock ports                    The clocks of section 1.1 from a tree balanced to the mean
+                               insertion of section 1.2, and the shift clock on all three in
+                               shift mode
+Reset ports                    Active-low pulses of at least the widths of section 2.2, in
+                               any order; ``fab_rst_n`` shared with the NoC
+``host_req_``, ``host_wn_``,   Flops of ``host_clk`` on both sides within the budgets of
+``host_cpl_``                  section 3.2, and the ordering rules of section 4
+``axi_``                       An AXI4 slave of the NoC on ``fab_clk`` within the budgets, with
+                               the behaviour of section 5
+``ahb_``                       An AHB-Lite master on ``fab_clk``, 32-bit transfers only
+``scan_en``                    0 in functional operation and 1 while shifting. The block
+                               buffers it itself
+``scan_in``, ``scan_out``      Scan data at up to 100 MHz in shift mode. In functional
+                               operation ``scan_in`` is not read and ``scan_out`` follows
+                               internal flops and must not be used
+``VDD``, ``VSS``               Supply at the bump points of section 7
+=============================  ===============================================================
+
+4. Transaction layer
 ====================
 
 The transaction layer raises a write-notify for a write to the window only
@@ -77,7 +185,7 @@ boundaries, with ``host_cpl_sop`` and ``host_cpl_eop`` around each piece and
 come back unchanged. ``host_cpl_ready`` may be held low at any time. Reads that
 arrive while the cache is disabled complete with Unsupported Request.
 
-3. NoC
+5. NoC
 ======
 
 Every miss is one AXI4 read of two 32-byte beats. The AR fields that are not
@@ -100,68 +208,56 @@ a fabric reset, so the NoC needs no buffering for the block. Beats of
 different IDs may return in any order and may interleave. An ID is not reused
 until both beats of its previous read have returned.
 
-4. Software
-===========
+Registers are reached by 32-bit AHB-Lite transfers, and the window may be
+moved only while the cache is disabled and idle, as the interface
+specification describes.
 
-4.1 Register access
--------------------
-
-Registers are reached by 32-bit AHB-Lite transfers on ``fab_clk``. Other sizes
-get the ERROR response. A transfer may start in any cycle, including the
-first cycle after ``fab_rst_n`` rises, because the block inserts wait states
-until its registers have left reset.
-
-4.2 Moving the window
----------------------
-
-The window base, window size and NoC base can be written only while the cache
-is disabled and idle. A write at any other time gets the ERROR response and
-changes nothing. The window is moved in these steps.
-
-1. Stop reads to the window at the transaction layer. Reads that still arrive
-   complete with Unsupported Request.
-2. Write ``CTRL.ENABLE`` = 0.
-3. Poll ``STATUS`` until ``IDLE`` reads 1.
-4. Write ``WIN_BASE_LO``, ``WIN_BASE_HI``, ``WIN_SIZE``, ``NOC_BASE_LO`` and
-   ``NOC_BASE_HI`` as needed.
-5. Write ``CTRL.ENABLE`` = 1. Every line is invalidated before the first read
-   is looked up.
-6. Resume reads to the window.
-
-5. Scan
+6. Scan
 =======
 
-The block has sixteen chains, from ``scan_in[i]`` on the west edge to
-``scan_out[i]`` on the east edge, with the lengths that the specification
-gives in section 9.4. Chains shift at up to 100 MHz with ``scan_en`` at 1 and
-every clock port driven from the shift clock. ``scan_en`` is 0 in functional operation. While ``scan_en`` is
-1 the SRAM chip enables are held low, so shifting leaves the macro contents
-unchanged. Constraints are delivered for the functional and shift modes.
+Every flop is a scan flop. The sixteen chains run from ``scan_in[i]`` on the
+west edge to ``scan_out[i]`` on the east edge, each through a segment of top
+flops and one chain of one slice. A chain changes clock tree at a lock-up
+latch (``DLLx1``), so chains mix host, core and fabric flops. Chains shift at
+up to 100 MHz with ``scan_en`` at 1 and every clock port driven from the
+shift clock. While ``scan_en`` is 1 the SRAM chip enables are held low, so
+shifting leaves the memory contents unchanged. Constraints are delivered for
+the functional and shift modes.
 
-6. Power
+.. include:: generated/scan_chains.inc
+
+7. Power
 ========
 
-The block's IR analysis assumes supply sources at points on its M9 straps at a
-50 um pitch, one set for each rail. That is the chip's bump plan as the
-analysis expects it, and the integrator must provide it. A plan with a wider
-pitch or gaps over the block needs the analysis to be run again. The block's
-static drop is then at most 3% per rail. The power is estimated at 150 to
-170 mW (est.), of which the 19 SRAM macros take 60 mW.
+The block has one supply and one ground rail, ``VDD`` and ``VSS``, with its
+pins on the M9 mesh. Its static IR analysis assumes the bump points below,
+which must be the chip's bump plan over the block. A plan with a wider pitch
+or with gaps over the block needs the analysis to be run again.
 
-7. Hand-off views
+.. include:: generated/power_sources.inc
+
+The whole sign-off run of the routed top (TO1) measured 180.9 mW in the
+testbench's workload run, 154.7 mW of it in the SRAMs (estimate, from the
+SRAM power above), and a static drop of 2.92% on ``VDD`` and 5.64% on
+``VSS`` against the top's 2.0% share of the 3% limit. These figures are not
+met yet and change with the final layout. ``make signoff`` measures them
+again.
+
+8. Hand-off views
 =================
 
-The Makefile builds these views of the signed-off block.
+``make handoff`` builds the views below from the final databases of both
+levels into ``build/handoff/cmb_slice/`` and ``build/handoff/cmb_cache/``,
+each with a manifest of the make target, corner or mode, commit, run and a
+digest of every file. The slice's LEF and timing models are the very files
+that the top's flow read, which the manifest of the top checks against the
+input record of the top's final stage. The kit's rules give one extraction
+for all corners, so one SPEF per level serves SS, TT and FF. The kit's SRAM
+abstracts have no layout, so the SRAM cells in the merged GDS of the top are
+empty. Each level has two sets of constraints. Those named by mode hold the
+port delays resolved against the final layout's mean clock arrival and stand
+alone, and the views set (``views.sdc``) is the functional set without
+driving cells from which the timing models were written. The slice's tree
+report gives the insertion delay to which the top balances its branches.
 
-=========  ===============================================================
-View       Contents
-=========  ===============================================================
-GDS        Merged layout of ``cmb_cache`` with its eight slices
-LEF        Abstract of ``cmb_cache``, with pins, obstructions and supply
-           pins
-Liberty    Timing model of ``cmb_cache`` for each corner (SS, TT, FF)
-Netlist    Verilog netlists of ``cmb_cache`` and ``cmb_slice``, scan
-           chains included
-SPEF       Parasitics of the top and of the slice for each corner
-SDC        Constraints of each mode (``func``, ``shift``)
-=========  ===============================================================
+.. include:: generated/handoff_views.inc

@@ -1055,6 +1055,76 @@ takes about 50 us at 100 MHz. Shift has 10 ns for setup, and hold across a
 change of tree is covered by the lock-up latch. The routed slice meets shift
 setup by +4,483 ps at SS (SO1).
 
+9.5 Hold closure
+----------------
+
+Hold is repaired at both levels by hold buffers that the repair names
+``hold<N>``. The slice repairs at its clock stage on placement wires and
+again on the global routes, each time to a margin of 6 ps. The top repairs
+at its clock stage (2 ps), on the global routes (4 ps) and on the extracted
+detailed routes (8 ps), and only at ends that miss the margin. Every stage
+repairs at SS and FF in both modes at once.
+
+Each endpoint belongs to one hold class, the first in the tables below whose
+start points reach it. The host inputs, the AXI4 and AHB-Lite inputs, the
+slice's macro read data and the spine are known by the ports or pins where
+their paths start, and their slack is that of the worst path from those
+starts. Every other class takes the endpoint's worst path. Scan hops end on a scan input, a lock-up latch or a
+scan output and are judged in shift mode. The functional ends, timed in
+shift mode with the scan clock on every tree, form a class of their own. On
+the slice, the macro read data are the ends reached from ``mem0_rdata`` and
+``mem1_rdata``, and the spine covers its ``sp_`` ports of both clocks, among
+them the fabric ports of the miss reads and fills. On the top, the macro
+read data are the slices' ``mem0_rdata`` and ``mem1_rdata`` pins, and the
+spine covers every other slice pin and the ends that the slices' outputs
+reach. The slice has no host, AXI4 or AHB-Lite ports.
+
+The figures before repair come from the clock stage's database as its trees
+were built, timed on placement wires as that stage prices them. The figures
+after repair come from the final database with its SPEF. Each level and
+corner is timed in a session of its own, so the port budgets count from the
+mean clock arrival at that corner alone. The stages' own reports, which
+choose one reference register for all their corners, read the same paths up
+to about 4 ps apart. The sign-off command extracts the top again and read its
+worst hold 7 ps lower (+1.0 ps in TO1).
+
+A hold buffer is needed at a corner when the worst path through it, in
+either mode, would miss hold at that corner without the delay of the hold
+buffers on it. That figure is given per corner against the budget, next to
+the area of all hold buffers, which is what the layout spends and which
+every corner's figure stays below. Figures marked (est.) rest on the SRAMs'
+timing view, which is typical only and serves every corner. On the slice
+they are the budgets of its macro ports (section 11.2), which were derived
+from the same view.
+
+``make hold-report`` writes the tables below from the final databases, and
+``make doc-tables`` refreshes them with every other generated table. The
+column of misses counts the ends of the class below zero slack before and
+after repair.
+
+.. include:: generated/hold_closure.inc
+
+In the slice of SL4, the misses before repair are on the spine inputs at SS,
+most of them the fill data from ``sp_fill_data``, and on scan hops at every
+corner, the worst being the first flop after ``scan_in``. Of its 2,578 hold
+buffers, 2,045 sit on scan hops, and fewer than a hundred of them are needed
+at any one corner of the final layout. The rest were placed for the 6 ps
+margin. After its setup repair the clock stage found 1,048 ends under that
+margin on placement wires, and on the routed layout most of those paths meet
+hold without their buffers.
+
+In the top of T9, the host outputs (-40 ps minimum output delay) took the
+most hold buffers, 214 ends missing by up to 20.0 ps at FF before repair,
+against the estimate of section 11.1 that insertion and clock-to-output
+alone would meet them. The host inputs (60 ps minimum input delay) missed
+only at SS, by 3.2 ps at 24 ends, and took 223 buffers (0.23%), against the
+estimate of about 400 buffers and 1% in section 11.1. The AXI4 inputs missed
+at FF (173 ends). The macro read data met hold at every corner before repair, at
+both levels, by at least 56 ps (est.), and no buffer was placed on them.
+Those figures rest on the SRAM view and on the macro clock lead of
+section 9.2, and the paths across the hierarchy are timed flat by
+``make check-flat-timing``.
+
 10. Power grid
 ==============
 

@@ -32,6 +32,9 @@ set clock_skew    40.0
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers -max_skew $clock_skew
 report_cts -out_file $dir/clock.cts.rpt
 
+# Trees as built, before any repair, for the hold-closure report
+write_db $dir/clock.trees.odb
+
 # ----------------------------------------------------------------------------
 # Constraints on the built trees
 # ----------------------------------------------------------------------------
