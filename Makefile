@@ -12,7 +12,7 @@ THREADS ?= 8
 # The default target rebuilds every result: tests, both layouts to GDS,
 # the sign-off runs with the own checks, and the hand-off views
 .PHONY: all test test-ref
-all: test signoff
+all: test signoff handoff
 
 # Fragments by area
 include tools/sim.mk
