@@ -152,9 +152,10 @@ P5    The request credit loop takes five        Medium    ``REQ_QUEUE_DEPTH`` is
       cycles, so four credits allow 0.8 lines             section 3.5.                              four credits, 100.0 with five)
       per core cycle into one slice.
 
-P6    The overlapped pipeline was not           Medium    The pipeline model steps the start and    ``make model``; unit ``overlap_*`` runs,
-      model-checked, and a model of one set               decision stages with their corrections.   one per correction
-      cannot show a race between two sets.
+P6    The overlapped pipeline was not           Medium    The pipeline model steps the start and    ``make model``, in which each dropped
+      model-checked, and a model of one set               decision stages with exactly the stated   correction fails; unit ``overlap_*`` runs,
+      cannot show a race between two sets.                corrections. It has one set, so the set   one per correction, across two sets
+                                                          compare is left to the unit runs.
 
 P7    The specification and the interface       Medium    Sections 4.2, 6.2 and 6.4 and interface   ``+test=workload``
       still promised 0.56 beats for one                   section 4.4 state the one-slice rate.

@@ -518,13 +518,17 @@ host write with its notify, fills of either response returned in any ID
 order, and one disable, window move and enable, which the splitter and each
 slice see at independent times. A message that its receiver's state does not
 expect is an error. The pipeline model (``model/cmb_slice_pipe.m``) steps the
-slice one core cycle per rule with its tag array, miss entries, reader lists,
-fill buffer, macro contents and return queue, and only the stalls of section
-4.2. Both check data (every line is its own, from the NoC mapping of its
-split and no older than a notify sent before the read), ownership (one live
-miss entry per line, no line installed twice, no AXI ID issued while
-outstanding), order (pieces of a request in address order, each read
-returned exactly once) and deadlock.
+slice one core cycle per rule with its tag array, the lookup pipeline of
+section 3.6 with the results registered in the start cycle, its back-to-back
+starts and their corrections, the miss entries with their reader lists, the
+fill buffer, the data pair, the macro contents and the return queue, and
+only the stalls of sections 3.6 and 4.2. Both check data (every line is its
+own, from the NoC mapping of its split and no older than a notify sent before
+the read), ownership (one live miss entry per line, no line installed twice,
+no AXI ID issued while outstanding, and in the pipeline model no hit, notify,
+merge or victim on a way or entry that the tables no longer give it), order
+(pieces of a request in address order, each read returned exactly once) and
+deadlock.
 
 Each model failed on the plan as first written, and each fault added a rule
 to this section. A constant at the head of the model restores the plan as
@@ -554,24 +558,48 @@ installed. A read merged in that cycle
 was never returned (pipeline model)
 ========================================  ==========================================  ==========================================
 
+The lookup pipeline of section 3.6 passes the pipeline model with exactly the
+corrections stated there. With every correction removed, by a second constant
+at the head of the model, two one-beat reads of one line in consecutive
+cycles took two miss entries and one way. Each correction removed alone fails
+a check, with three exceptions. The victim pointer's correction follows from
+the fill-pending one, because the search from the old pointer then ends where
+a search from the way after the victim would. The fill-pending correction is
+needed, but only with more miss entries than the model has: a copy with three
+entries failed without it in six steps, when the second miss took the way of
+the first. A notify behind a miss of its own
+line need not see the new entry as a match, because that entry's AR is issued
+after the miss decision and so reads the line after the notify's write. A
+third constant restores the earlier plan of one lookup every second cycle,
+which also passes. The model also needed the wait of a lookup in the cycle of
+an enable rise (section 3.6). Without it, a read queued before a disable hit
+a way that the enable had just cleared. These counterexamples are requests in
+consecutive cycles with the same outcome at transaction level, so they have
+no directed case.
+
 Writing the models also forced these decisions, which the plan left open.
 A read never merges into a stale entry, whatever made it stale. Every enable
 change is seen by every slice, because the enable is a level held for at
-least one core cycle. A fill's data is returned from the fill buffer, and its
-entry is released only after its last return and its macro writes, with the
-fill's writes taking the data port before a hit's reads. A read that is not
-ordered after a write may return a line whose two beats lie on either side
-of that write.
+least one core cycle. A miss entry is released only after its line has been
+written to the macros and its readers have taken the data. A read that is
+not ordered after a write may return a line whose two beats lie on either
+side of that write.
 
 The models leave out resets, reuse of a host tag, the per-tag macro, the
 reorder-buffer bypass and the beat timing of the completion port. The message
 model has one line per slice, so victim choice and the reader limit are
 exercised only in the pipeline model. The pipeline model is cut to one set of
-two ways and two miss entries of two readers, so its third reader stands for
-the fifth. It has no splitter or reorder buffer, sends both beats of a return
-in one step, and lets a clock crossing take any number of core cycles,
-including none. It stops at three reads, because four ran past 40 million
-states without finishing in five minutes.
+two ways, which starts empty or with two lines installed, two miss entries of
+two readers and three reads of two lines, so its third reader stands for the
+fifth. With one set it does not exercise the set compare that gates the
+corrections, and with two miss entries it cannot leave a third way pending.
+It has no splitter, reorder buffer or NoC error response, counts return room
+in lines, sends both beats of a return in one step, completes a fill in one
+decision cycle because every lookup start is stopped during the fill's steps,
+and lets a clock crossing take any number of core cycles, including none.
+These cuts keep its run under five minutes. With error responses it had 7.7
+million states and ran 261 s, and with reads of all three lines it had 9.8
+million states.
 
 5. Completions
 ==============

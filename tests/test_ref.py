@@ -361,6 +361,48 @@ def test_reused_tag_waits_and_holds_requests_behind_it():
 
 
 # ----------------------------------------------------------------------------
+# Lookups back to back in one slice
+# ----------------------------------------------------------------------------
+
+# Requests that reach one slice together act in queue order, each seeing the
+# writes of the one before, as the lookup pipeline's corrections provide
+
+def test_read_behind_a_miss_of_its_line_merges():
+    ref = make(auto_fill=False)
+    first = ref.read(0, BASE, 32, tag=1)
+    second = ref.read(0, BASE + 32, 32, tag=2)
+    ref.flush()
+    assert ref.counters == {"hits": 0, "misses": 1, "merges": 1}
+    assert len(ref.outstanding) == 1
+    ref.fill(10, BASE)
+    assert first.status == second.status == SC
+    assert versions(first) == versions(second) == [(0, 0)]
+
+
+def test_read_behind_a_miss_that_evicts_its_line_misses():
+    ref = make()
+    step = 8 * 32 * 64
+    for i in range(4):
+        ref.read(10 * i, BASE + step * i, 64, tag=i)
+    ref.flush()
+    ref.read(50, BASE + step * 4, 32, tag=4)
+    again = ref.read(50, BASE, 32, tag=5)
+    ref.flush()
+    assert ref.counters == {"hits": 0, "misses": 6, "merges": 0}
+    assert again.status == SC and versions(again) == [(0, 0)]
+
+
+def test_two_misses_in_a_row_take_two_ways():
+    ref = make(auto_fill=False)
+    step = 8 * 32 * 64
+    ref.read(0, BASE, 32, tag=1)
+    ref.read(0, BASE + step, 32, tag=2)
+    ref.flush()
+    ways = [e.way for e in ref.slices[0].entries if e is not None]
+    assert sorted(ways) == [0, 1]
+
+
+# ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 
