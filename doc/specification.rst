@@ -291,6 +291,9 @@ in ``u_rob_ram1``, and a slot is written and read whole in one cycle. Each slot
 has a present bit and a status bit in flops. Slots are allocated in request
 order from a circular pointer and reclaimed in order.
 
+A macro's chip enable is 1 only in a cycle that reads or writes it for a line
+in flight. No macro is enabled while the cache holds no request, miss or fill.
+
 3.4 Per-tag state and line metadata
 -----------------------------------
 
@@ -677,9 +680,11 @@ column, which takes the core cycle that the first budget kept spare. The slice
 offers a hit line to the return net in the cycle after the macro read of its
 first beat, so the registered grant arrives together with the beat in the
 read data register and costs no cycle of its own. The testbench's workload run
-measured a worst uncontended hit latency of 20.000 ns over 8 probes, against
-the limit of 21.222 ns. Before the return stage offered lines a cycle earlier,
-the same run measured 21.000 ns.
+holds each first piece to its own row of the table and measured a worst
+uncontended hit latency of 20.000 ns for a first piece of two lines (limit
+21.222 ns) and 16.000 ns for a first piece of one line (limit 13 core plus 7
+host cycles, 18.556 ns). Before the return stage offered lines a cycle
+earlier, the same run measured 21.000 ns for two lines.
 
 6.2 Throughput
 --------------
@@ -761,11 +766,28 @@ while its reader stays busy (est.).
 6.4 Measurement
 ---------------
 
-The testbench measures the rate on back-to-back hit reads of 512, 64 and 32
-bytes with ``host_cpl_ready`` held at 1 and the slices finishing in a
-staggered order. It prints ``FIGURE sustained_hit_beats_pct`` as the lowest of
-the three (completion beats per 100 host cycles in each steady window) and each
-size's figure beside it. The goal is 100.
+The testbench's workload run measures the rate on back-to-back hit reads with
+``host_cpl_ready`` held at 1. A rate is the number of completion beats per 100
+host cycles over the middle half of a stream's beats. The streams are these,
+and each prints its figure as ``FIGURE sustained_hit_beats_pct_<name>``.
+
+============  ===================================================================
+Name          Reads
+============  ===================================================================
+512           512-byte reads of 32 blocks, the slices finishing in a staggered
+              order
+64            64-byte reads of 256 lines in every slice
+32            32-byte reads of 512 halves of lines in every slice
+64_one_slice  64-byte reads of lines eight apart, in each slice in turn
+32_one_slice  32-byte reads in each slice in turn, of the two halves of one
+              line and of lines eight apart
+============  ===================================================================
+
+A one-slice figure is the lowest over the slices and, for 32 bytes, over both
+streams. ``FIGURE sustained_hit_beats_pct`` is the lowest of the five. The goal
+of every figure is 100. The run fails when the 64-byte one-slice figure is
+below 99. The others fail no run, and sign-off holds the lowest figure and the
+32-byte one-slice figure to the goal.
 
 7. Ports
 ========
