@@ -308,21 +308,24 @@ module cmb_host_if
   assign main_load = host_open ? (skid_valid_q | fifo_pop) : tail_due;
   assign main_d    = !host_open ? tail_beat : (skid_valid_q ? skid_q : fifo_beat);
 
-  // host_cpl_ready has little of its cycle left after the port's input delay,
-  // so it drives only a clock gate and a few flops, and the port's outputs
-  // come straight from flops
+  // The output registers' clock gate opens on flops alone, because the gate
+  // clocks well ahead of its registers and host_cpl_ready arrives late in the
+  // cycle. host_cpl_ready instead selects, at each register, between the next
+  // beat and the one held, and the port's outputs stay on flops.
   assign main_free = ~main_valid_q | host_cpl_ready;
 
   cmb_clock_gate u_main_gate (
     .clk     (host_clk),
-    .enable  (main_free & main_load),
+    .enable  (main_load),
     .scan_en (scan_en),
     .gclk    (main_clk)
   );
 
   always_ff @(posedge main_clk) begin
-    main_q  <= main_d;
-    block_q <= main_d.sop ? main_d.lower[6:5] : block_q + 2'd1;
+    if (main_free) begin
+      main_q  <= main_d;
+      block_q <= main_d.sop ? main_d.lower[6:5] : block_q + 2'd1;
+    end
   end
 
   always_ff @(posedge host_clk) begin

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Top macro leads and timing repair on the extracted routes
+# Top macro leads, host output pads and repair on routes
 # ----------------------------------------------------------------------------
 
 set stage_corners {SS FF}
@@ -22,6 +22,44 @@ set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 extract_parasitics {*}$extraction -for_timing
 report_corner_slack $dir/eco.corners.before.rpt
 report_top_clock_trees $dir/eco.tree.before.rpt
+
+# ----------------------------------------------------------------------------
+# Host output pads
+# ----------------------------------------------------------------------------
+
+# The clock stage pads the host outputs for hold on placement wires, against
+# trees that later stages still move. On the routes the completion outputs
+# keep 30 to 50 ps of hold at FF and as little as 5 ps of setup at SS, and
+# flat timing of both levels, with another reference register, reads their
+# setup up to 25 ps lower. Every output under 40 ps of setup therefore loses
+# its hold buffers, and the repair below pads it again only as far as hold
+# needs. The cell right in front of a port buffer stays, since the repair
+# keeps a buffer that drives a kept one.
+set setup_goal 40.0
+set block [ord::get_db_block]
+set host_outputs {}
+foreach bterm [$block getBTerms] {
+  if {[string match host_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+    lappend host_outputs $bterm
+  }
+}
+
+set pads {}
+foreach bterm $host_outputs {
+  if {[get_property [get_ports [$bterm getName]] slack_max] >= $setup_goal} {
+    continue
+  }
+  set port_buffer [net_driver [$bterm getNet]]
+  set inst [net_driver [[$port_buffer findITerm A] getNet]]
+  while {$inst ne "NULL" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    set inst [net_driver [[$inst findITerm A] getNet]]
+    if {$inst ne "NULL" && [string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend pads [$inst getName]
+    }
+  }
+}
+set pads [lsort -unique $pads]
+puts "eco: [llength $pads] hold buffers to come off [llength $host_outputs] host outputs"
 
 # ----------------------------------------------------------------------------
 # Macro leads on the routes
@@ -46,6 +84,24 @@ dict for {owner buffer} [existing_macro_buffers] {
 global_route -start_incremental
 set touched [retune_routed_leads $buffers $leads 25.0 100.0]
 close $leads
+
+# Host output pads chosen above
+if {[llength $pads] > 0} {
+  remove_buffers [get_cells $pads]
+}
+
+foreach bterm $host_outputs {
+  set inst [net_driver [$bterm getNet]]
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    lappend touched $net
+    set inst [net_driver $net]
+    if {$inst eq "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      break
+    }
+  }
+}
+
 detailed_placement
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {

@@ -109,6 +109,27 @@ foreach port [get_ports {scan_en scan_in*}] {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] \
     -buffer_name port_$name -net_name port_${name}_net
 }
+
+# Setup repair took the buffers of 24 ahb_hwdata ports out and left those
+# ports on logic, while sign-off wants a buffer at every port. A port net
+# with its one buffer is therefore kept as it is, and the buffer's output
+# net stays open to repair. Clock ports have no buffer here and stay free.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  $buffer setDoNotTouch 1
+  incr kept
+}
+puts "place: $kept port buffers kept through repair"
+
 repair_design -case_ports -max_wire_length $longest_wire
 detailed_placement
 
