@@ -6,10 +6,11 @@
 
 """Writes the [power] sources of a level from its routed DEF.
 
-Each rail is fed from bumps at a fixed pitch. A bump lands on the nearest
-strap of its rail on the given layer, and the feed point is that strap's
-centre line at the bump's position along it. The points replace the lines
-between the markers in the sign-off configuration.
+Each rail is fed from square bump pads on a regular array. A pad feeds every
+strap of its rail on the given layer that lies wholly under it, at points
+spaced along the strap's centre line within the pad. A pad over no strap of
+its rail is an error, because the grid then misses the bump plan. The points
+replace the lines between the markers in the sign-off configuration.
 """
 
 import argparse
@@ -21,6 +22,9 @@ END = "# ir-sources end"
 
 STRIPE = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+"
                     r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)")
+
+# Feed points along a strap under a pad, as fractions of the pad's width
+ALONG = (-0.4, -0.2, 0.0, 0.2, 0.4)
 
 
 def read_def(path, layer):
@@ -48,44 +52,73 @@ def read_def(path, layer):
                 match = STRIPE.search(text)
                 if match is None or match.group(1) != layer:
                     continue
+                width = float(match.group(2)) / units
                 x1, y1 = float(match.group(3)), float(match.group(4))
                 x2 = x1 if match.group(5) == "*" else float(match.group(5))
                 y2 = y1 if match.group(6) == "*" else float(match.group(6))
-                straps.setdefault(net, []).append(tuple(value / units for value in (x1, y1, x2, y2)))
+                ends = tuple(value / units for value in (x1, y1, x2, y2))
+                straps.setdefault(net, []).append(ends + (width,))
     if die is None:
         raise SystemExit(f"ir_sources: no DIEAREA in {path}")
-    return die, straps
+    return die, {net: merge(pieces) for net, pieces in straps.items()}
 
 
-def feed_points(die, straps, pitch, offset):
-    """One point per bump site of the rail, on its nearest strap."""
+def merge(pieces):
+    """Joins the pieces of each strap that touch along its length."""
+    lines = {}
+    for x1, y1, x2, y2, width in pieces:
+        vertical = abs(x1 - x2) < 1e-6
+        position = x1 if vertical else y1
+        low, high = sorted((y1, y2) if vertical else (x1, x2))
+        lines.setdefault((vertical, position, width), []).append([low, high])
+    straps = []
+    for (vertical, position, width), spans in lines.items():
+        spans.sort()
+        joined = [spans[0]]
+        for low, high in spans[1:]:
+            if low <= joined[-1][1]:
+                joined[-1][1] = max(joined[-1][1], high)
+            else:
+                joined.append([low, high])
+        for low, high in joined:
+            ends = (position, low, position, high) if vertical else (low, position, high, position)
+            straps.append(ends + (width,))
+    return straps
+
+
+def bump_sites(die, pitch, pad, x_offset, y_offset):
+    """Pad centres of one rail whose pads lie wholly on the die."""
     x_low, y_low, x_high, y_high = die
-    vertical = all(abs(x1 - x2) < 1e-6 for x1, _, x2, _ in straps)
+    sites = []
+    y = y_low + y_offset
+    while y + pad / 2 <= y_high:
+        x = x_low + x_offset
+        while x + pad / 2 <= x_high:
+            if x - pad / 2 >= x_low and y - pad / 2 >= y_low:
+                sites.append((x, y))
+            x += pitch
+        y += pitch
+    return sites
+
+
+def feed_points(site, straps, pad):
+    """Points on the straps of one rail that lie wholly under one pad."""
+    x, y = site
     points = []
-    along = y_low + offset if vertical else x_low + offset
-    end = y_high if vertical else x_high
-    sites_across = []
-    across = x_low + offset if vertical else y_low + offset
-    across_end = x_high if vertical else y_high
-    while across < across_end:
-        sites_across.append(across)
-        across += pitch
-    while along < end:
-        for site in sites_across:
-            best = None
-            for x1, y1, x2, y2 in straps:
-                position = x1 if vertical else y1
-                low, high = (min(y1, y2), max(y1, y2)) if vertical else (min(x1, x2), max(x1, x2))
-                if not low <= along <= high:
-                    continue
-                distance = abs(position - site)
-                if best is None or distance < best[0]:
-                    best = (distance, position)
-            if best is not None and best[0] <= pitch / 2:
-                point = (best[1], along) if vertical else (along, best[1])
-                if point not in points:
-                    points.append(point)
-        along += pitch
+    for x1, y1, x2, y2, width in straps:
+        vertical = abs(x1 - x2) < 1e-6
+        across, along = (x, y) if vertical else (y, x)
+        position = x1 if vertical else y1
+        low, high = sorted((y1, y2) if vertical else (x1, x2))
+        if abs(position - across) + width / 2 > pad / 2:
+            continue
+        if low > along - pad / 2 or high < along + pad / 2:
+            continue
+        for fraction in ALONG:
+            step = along + fraction * pad
+            point = (position, step) if vertical else (step, position)
+            if point not in points:
+                points.append(point)
     return points
 
 
@@ -94,22 +127,30 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--layer", required=True)
     parser.add_argument("--pitch", type=float, required=True, help="bump pitch of one rail in um")
-    parser.add_argument("--nets", nargs="+", required=True, help="rail names, each with its offset: VDD:25 VSS:50")
+    parser.add_argument("--pad", type=float, required=True, help="side of a square bump pad in um")
+    parser.add_argument("--nets", nargs="+", required=True,
+                        help="rail names, each with its first pad centre from the die corner: VDD:35,25")
     parser.add_argument("--config", required=True, help="sign-off configuration to update")
     args = parser.parse_args()
 
     die, straps = read_def(args.def_file, args.layer)
     lines = [BEGIN]
     for item in args.nets:
-        net, offset = item.split(":")
+        net, offsets = item.split(":")
+        x_offset, y_offset = (float(value) for value in offsets.split(","))
         if net not in straps:
             raise SystemExit(f"ir_sources: net {net} has no strap on {args.layer}")
-        points = feed_points(die, straps[net], args.pitch, float(offset))
-        if not points:
-            raise SystemExit(f"ir_sources: no bump of {net} lands on a strap")
+        sites = bump_sites(die, args.pitch, args.pad, x_offset, y_offset)
+        points = []
+        for site in sites:
+            under = feed_points(site, straps[net], args.pad)
+            if not under:
+                raise SystemExit(f"ir_sources: the {net} pad at ({site[0]:.3f}, {site[1]:.3f}) "
+                                 f"covers no {net} strap on {args.layer}")
+            points.extend(under)
         text = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{text}]")
-        print(f"ir_sources: {net} {len(points)} points on {len(straps[net])} {args.layer} straps")
+        print(f"ir_sources: {net} {len(sites)} pads, {len(points)} points on {len(straps[net])} {args.layer} straps")
     lines.append(END)
 
     with open(args.config) as handle:

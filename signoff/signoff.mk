@@ -42,7 +42,7 @@ early-top: synth-top
 .PHONY: ir-sources
 
 ir-sources: $(SIGNOFF_BUILD)/cmb_cache/final/cmb_cache.def
-	python3 scripts/ir_sources.py --def $< --layer M9 --pitch 50 --nets VDD:25 VSS:50 \
+	python3 scripts/ir_sources.py --def $< --layer M9 --pitch 50 --pad 16 --nets VDD:35,50 VSS:10,25 \
 	  --config signoff/cmb_cache.toml
 
 # ----------------------------------------------------------------------------
