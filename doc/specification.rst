@@ -1182,42 +1182,95 @@ section 9.2, and the paths across the hierarchy are timed flat by
 --------------
 
 The slice runs M1 rails with M2 and straps up to M6, and its supply pins are
-on M6. The top adds M7 straps over the slices and a mesh on M8 and M9. The
-macros' M4 supply stripes run horizontally in the upright orientations, so the
-top's macro grids use vertical M5 straps across them, with vias down to the
-stripes. The supply connection of every macro is checked on the routed top.
+on M6. The top's own cells are fed by M1 and M2 rails, M5 straps every 5.4 um
+and M6 straps every 10.8 um. M7 straps every 10.8 um run over the whole die
+and are the only grid layer that crosses the slices. A mesh on M8 and M9
+brings the current from the bumps of section 10.3 down to M7. The macros' M4
+supply stripes run horizontally in the upright orientations, so each memory
+has a grid of its own, with vertical M5 straps across the stripes and
+horizontal M6 straps above them, both every 2.7 um, joined to the M7 straps
+that cross the memory. The supply connection of every macro is checked on the
+routed top.
+
+The mesh straps are 1.6 um wide. Each rail has two straps on every row and
+every column of its bumps, 6.25 um either side of the bump's centre, so that
+each bump lands on four crossings of its own rail and the mesh keeps an even
+pitch of 12.5 um in the order VDD, VDD, VSS, VSS.
+
+The M5 straps of the top's cells run at half the M6 pitch because a memory's
+grid keeps the core straps out of a 1 um margin around it. In a trial with
+M5 every 10.8 um, the rows beside the north-east corner of the southern
+reorder memory ran 10 um of rail to their first strap, and a clock buffer
+there dropped 14 mV on VSS. A 16.7 um memory is crossed by one or two M7 straps of each
+rail, and the dense M5 and M6 over it shorten the runs to them.
 
 10.2 IR-drop budget
 -------------------
 
-The 3% static drop per rail is shared out, 2.0% to the top, from its sources
-to the slice and macro pins, and 1.0% to the slice, from its M6 pins to its
+The 3% static drop per rail is shared out, 2.0% to the top, from its bumps to
+the slice and macro pins, and 1.0% to the slice, from its M6 pins to its
 cells. The drops add, because the slice is fed through the top's grid. The
 top takes the larger share because its current crosses the die from discrete
-sources, while each slice is fed over its whole area from the M7 straps above
-it. The design review estimated about 150 to 170 mW in all, a drop of about
-2.0 to 2.2% across the top on a die of 0.127 mm2, and about 0.2% in the slice
-(finding R11). The die of T3 to T5 (0.221 mm2) has about 88 sources per rail
-instead of about 51, so each carries about 58% of the current, and the top's
-drop is expected near 1.2% (est.).
+bumps, while each slice is fed over its whole area from the M7 straps above
+it.
 
-The slice's drop is 0.52% (3.66 mV) at the power of the workload run in SO1,
-against its 1.0% share. The top's drop in TO1 is 2.92% on VDD and 5.64% on
-VSS against its 2.0% share, worst at the per-tag SRAM on the west edge, and is
-listed as open. The estimate above did not count the weak joints between the
-west memories' grids and the mesh.
+The drops below are those of the sign-off IR analysis at the power of the
+testbench's workload run (section 10.4). The slice's drop adds to the top's
+at the slice pins.
 
-10.3 Sources and macro power
-----------------------------
+========================  =======  =======  =================================
+Level                     VDD      VSS      Worst instance
+========================  =======  =======  =================================
+Slice (SO3)               0.49%    0.51%    slice clock buffers
+Top, TO1                  2.92%    5.64%    ``u_tag_ram`` on both rails
+Top, present grid         1.54%    1.03%    ``u_tag_ram`` (VDD), ``u_slice6``
+Top and slice, summed     2.03%    1.54%    against 3%
+========================  =======  =======  =================================
 
-The top's sources are points on the M9 straps at the 50 um bump pitch, one set
-per rail, as the integration notes state. IR analysis adds the macro power
-below to the cell power from the activity of the testbench's workload run.
-The slice draws 4.26 mW at TT in that run (SO1), so the eight slices draw
-about 34 mW. The top draws 180.9 mW in TO1, 154.7 mW of it in the SRAMs
-(estimate). The macro figures below
-are fixed for the analysis rather than taken from the SRAM models, and are
-estimates.
+In TO1 every VSS bump site fell on a column of VDD straps. Each VSS source
+was moved 12.4 um sideways onto the nearest VSS strap, where it fed one M9
+strap midway between two VSS M8 straps, while every VDD source sat on a VDD
+crossing. An analysis of the same layout with the VSS sources on VSS
+crossings gave 3.49% on VSS instead of 5.64%. The rest of the drop was in the
+west memories, whose grids reached the mesh through M5 straps every 5.4 um,
+M6 straps every 10.8 um and a single M7 strap of a rail on some memories.
+
+10.3 Bump plan
+--------------
+
+Each rail is fed from square pads of at least 16 um on an array of 50 um, the
+chip's bump pitch for this block. The VSS array is offset from the VDD one by
+half a pitch in both axes, so both rails have the same pattern and count, and
+the nearest neighbours of every pad are pads of the other rail, 35.4 um away.
+The phase puts a column of VSS pads over the west memories (x from 2 to
+35 um), where two 5 mW reorder memories and the per-tag memory draw the
+densest current of the die, and a row of VDD pads across the middle of the
+per-tag memory. Every pad lies at least 2 um inside the die.
+
+The arrays are given in the following table, in um from the die's lower-left
+corner.
+
+======  ================  =======  =======  ======
+Rail    First pad centre  Pitch    Columns  Pads
+======  ================  =======  =======  ======
+VDD     (35, 50)          50       12       84
+VSS     (10, 25)          50       12       84
+======  ================  =======  =======  ======
+
+The IR analysis feeds each pad at five points, 3.2 um apart, on each of the
+two M9 straps of its rail that lie under it, which is 10 points a pad. A pad
+narrower than 14.1 um covers neither strap, and a plan with other positions
+or a wider pitch needs the analysis to be run again.
+
+10.4 Power in the analysis
+--------------------------
+
+The IR analysis takes the power of every cell from the activity of the
+testbench's workload run, at TT. The slice draws 4.04 mW in that run (SO3),
+so the eight slices draw about 32 mW. The analysis adds the memory power of
+the requirements, given below, to each memory's own power from its Liberty
+model (3.2 to 3.4 mW in the workload run), so the memories are analyzed at 5.2
+to 8.4 mW each and the top at 179 mW. These memory figures are estimates.
 
 ======================  ==========  =========  =======
 Macro                   Each        Instances  Total
@@ -1255,6 +1308,12 @@ needs about 50 ps of delay, about two hold buffers, some 400 buffers and about
 1% of the top's standard-cell area against its 10% budget (est.). The host
 outputs' -40 ps minimum is met by the insertion delay and clock-to-output
 alone.
+
+``host_cpl_ready`` reaches the 296 completion output registers through a
+buffer tree and a hold multiplexer at each register. Their clock gate opens on
+registered state alone, because the gate clocks about 200 ps ahead of the
+registers, and its clock-gating check could not take an input that arrives
+650 ps into the cycle.
 
 11.2 Slice
 ----------
