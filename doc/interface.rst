@@ -191,10 +191,13 @@ Each slice holds 128 lines in four ways of 32 sets, with a valid bit and a tag
 per way. A read of a valid line is a hit. A read of a line with a miss
 outstanding merges into that miss entry, up to four readers an entry. Any other
 read allocates one of ``MISS_ENTRIES`` miss entries and issues one AXI read.
-Its victim is a way whose line has no fill outstanding, and it is chosen round
-robin within the set. A read that finds no free miss entry, a pending line with
-four readers, or a set whose four ways all have fills outstanding, waits at the
-slice input and stalls the requests behind it in that slice.
+Its victim is chosen round robin within the set. Each set keeps a pointer to
+the way after its last victim, and the victim is the first way from the
+pointer whose line has no fill outstanding, whether that line is valid or not.
+Misses of one set looked up in consecutive cycles take their ways in the same
+order as misses further apart. A read that finds no free miss entry, a pending
+line with four readers, or a set whose four ways all have fills outstanding,
+waits at the slice input and stalls the requests behind it in that slice.
 
 6.2 Fills
 ---------

@@ -629,6 +629,11 @@ when their second beat arrives and read when their piece is sent, so a piece
 of two lines always passes through the buffer. The scheduler reads a request's
 per-tag entry once, before its first piece.
 
+The return net grants a line only while the completion FIFO has a free entry
+for it and for every line already granted that has not yet landed. Once the
+completion port stops and the FIFO fills, lines wait in the return stages of
+their slices until ``host_cpl_ready`` rises again.
+
 5.3 Status-only beats
 ---------------------
 
