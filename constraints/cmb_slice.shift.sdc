@@ -9,11 +9,22 @@
 # Clock
 # ----------------------------------------------------------------------------
 
-# The SoC clock controller drives both clock ports from the shift clock
-create_clock -name scan_clk -period 10000.0 [get_ports {core_clk fab_clk}]
+# The SoC clock controller drives both clock ports from the shift clock. The
+# fabric port's copy has a name of its own, so that it can carry the lag of
+# the top's fabric tree.
+create_clock -name scan_clk     -period 10000.0 [get_ports core_clk]
+create_clock -name scan_fab_clk -period 10000.0 [get_ports fab_clk]
 
-set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
-set_clock_uncertainty -hold  8.0   [get_clocks scan_clk]
+set_clock_uncertainty -setup 300.0 [get_clocks {scan_clk scan_fab_clk}]
+set_clock_uncertainty -hold  8.0   [get_clocks {scan_clk scan_fab_clk}]
+
+# At the top the slice's two clock pins are reached by trees from separate
+# ports, with no common path to credit, and the fab_clk pin lags the
+# core_clk pin by -37 to +68 ps over the corners, derates included. The
+# fabric copy takes that lag, so that hold repair covers the paths between
+# the trees as the top times them.
+set_clock_latency -source -min -37.0 [get_clocks scan_fab_clk]
+set_clock_latency -source -max 68.0  [get_clocks scan_fab_clk]
 
 # Every scan flop takes its scan input while shifting
 set_case_analysis 1 [get_ports scan_en]
@@ -42,7 +53,8 @@ set_output_delay {*}$scan_edge -min 0.0    [get_ports scan_out]
 # Functional ports
 # ----------------------------------------------------------------------------
 
-# The same trees carry the shift clock, so the functional budgets still hold
+# The same trees carry the shift clock, so the functional budgets still hold.
+# They count from the core tree's mean arrival.
 
 set spine_core_in  [get_ports -filter "direction == input" {core_rst sp_req_* sp_ret_* sp_cfg_*}]
 set spine_core_out [get_ports -filter "direction == output" {sp_req_* sp_ret_* sp_evt_* sp_cfg_*}]

@@ -23,6 +23,14 @@ sdc  = ["constraints/cmb_slice.func.sdc"]
 name = "shift"
 sdc  = ["constraints/cmb_slice.shift.sdc"]
 
+# In shift the fabric port's copy of the scan clock carries the lag of the
+# top's fabric tree behind its core tree, with the scan clock's own bars
+[[timing.clock]]
+name           = "scan_fab_clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
