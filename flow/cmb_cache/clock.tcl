@@ -110,17 +110,23 @@ set common [common_target {core_clk fab_clk host_clk}]
 foreach clock {core_clk fab_clk host_clk} {
   balance_clock $clock [expr {$common + [dict get $clock_offsets $clock]}] $balance
 }
+
+# The core clock's slice branches are trimmed, because the spread of their
+# pins adds to the skew through the hierarchy. The fabric branches stay as
+# balanced: their lag behind the core pins sets the window that the slice's
+# shift constraints carry.
+trim_slice_branches core_clk [expr {$common + [dict get $clock_offsets core_clk]}] $balance
 close $balance
 
-# The memories lead their registers by 25 to 100 ps: at least 25 at FF,
-# where the slice's tree is fastest against the top's wires, and at most
-# 100 at SS. On the routes a pair's clock came up to 10 ps earlier at FF and
-# 19 ps at SS against its slice's pin than the placement wires price it, so
-# the chains aim at 15 to 80 ps here.
+# The memories lead their registers by lead_low at FF to lead_high at SS
+# (trees.tcl). On the routes a pair's clock came about 11 ps earlier at FF
+# and 21 ps at SS against its slice's pin than the placement wires price a
+# chain with a slow buffer, so the chains aim that much lower here, and the
+# repair stage sizes them again on the routes.
 hang_macro_buffers core_clk $core_memories $core_junctions
 set leads [open $dir/clock.leads.rpt w]
 puts $leads [format "%-16s %-22s %6s %8s %8s %8s %8s" owner step buffers ss_min ss_max ff_min ff_max]
-tune_macro_leads $core_memories $leads 15.0 80.0
+tune_macro_leads $core_memories $leads [expr {$lead_low - 11.0}] [expr {$lead_high - 21.0}]
 close $leads
 
 # The hand-built parts keep their cells and places from here on

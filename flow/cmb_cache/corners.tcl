@@ -150,6 +150,19 @@ proc macro_lead {memory corner} {
   return [list [expr {$low - $time}] [expr {$high - $time}]]
 }
 
+# How far the earliest memory of a macro group leads the latest register at
+# SS, which is its part of the skew through the hierarchy
+proc owner_skew {owner latest} {
+  set times {}
+  foreach memory [memories] {
+    if {$memory eq $owner || ([regexp {^u_slice([0-9])$} $owner -> slice] &&
+                              [regexp "^u_sdata${slice}_\[01\]\\." $memory])} {
+      lappend times [clock_arrival [get_pins $memory/clk] SS]
+    }
+  }
+  return [expr {$latest - [tcl::mathfunc::min {*}$times]}]
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

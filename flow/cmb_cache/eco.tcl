@@ -82,7 +82,7 @@ dict for {owner buffer} [existing_macro_buffers] {
   }
 }
 global_route -start_incremental
-set touched [retune_routed_leads $buffers $leads 25.0 100.0]
+set touched [retune_routed_leads $buffers $leads $lead_low $lead_high $skew_high]
 close $leads
 
 # Host output pads chosen above

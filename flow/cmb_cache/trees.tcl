@@ -15,11 +15,39 @@ set delay_master  BUFx4_ASAP7_75t_R
 set shift_master  BUFx4_ASAP7_75t_SL
 set macro_master  BUFx16f_ASAP7_75t_R
 
+# A slow delay buffer for the macro chains. Driving the first stretch of a
+# strip in place of a plain one, it delays the memories' clock by about
+# 16 ps more at FF and 50 ps more at SS on placement wires. Its delay grows
+# more from FF to SS than the slice's tree does, which narrows the spread of
+# the lead over the corners.
+set slow_master   HB1xp67_ASAP7_75t_R
+
 # Delay of one shift buffer at SS, in ps, to size a shift chain from
 set shift_delay 20.0
 
+# Drives that a slice branch buffer is trimmed over, and that the last
+# buffer of a macro chain is sized over
+set trim_sizes  {24 16f 12f 12 10 8 6f 5 4f 4}
+set front_sizes {24 16f 12f 12 10 8 6f 5 4f 4 3 2}
+
+# Drives of a data pair's entry buffer, which drives the first stretch of
+# its chain. They move the lead by a few ps, between the steps that the
+# chain's last buffer gives.
+set entry_sizes {16f 12 10 8 6f 5 4f 4}
+
 # Repeater spacing on the trunks, in um
 set trunk_step 150.0
+
+# Lead of the data pairs' clocks over their slice's macro-edge registers on
+# the routes, in ps: at least lead_low at FF and at most lead_high at SS.
+# The flow reads the lead at FF up to 3 ps above flat timing of both levels,
+# so lead_low keeps 4 ps over the 25 ps bound. No memory may lead the latest
+# register of core_clk through the hierarchy at SS by more than skew_high,
+# which keeps 5 ps of the 100 ps limit. The latest register follows a pair's
+# latest one by up to 13 ps, which lead_high leaves.
+set lead_low  29.0
+set lead_high 82.0
+set skew_high 95.0
 
 # Parasitics that the balance reads, and whether new cells of the trees are
 # kept from repair as the standing ones are
@@ -298,8 +326,9 @@ proc source_means {clock} {
 # ----------------------------------------------------------------------------
 
 # Replaces the delay buffers in front of an instance's input A with count
-# new ones, beside it or spread evenly between a start point and it
-proc set_chain {inst count {start {}} {master {}}} {
+# new ones, beside it or spread evenly between a start point and it, the
+# first slow of them slow ones
+proc set_chain {inst count {start {}} {master {}} {slow 0}} {
   if {$master eq ""} {
     set master $::delay_master
   }
@@ -324,7 +353,7 @@ proc set_chain {inst count {start {}} {master {}}} {
   lassign $start from_x from_y
   for {set step 0} {$step < $count} {incr step} {
     set share [expr {$from_x == $x && $from_y == $y ? 1.0 : double($step + 1) / ($count + 1)}]
-    set net [clock_buffer $master clkdelay_[$inst getName]_$step \
+    set net [clock_buffer [expr {$step < $slow ? $::slow_master : $master}] clkdelay_[$inst getName]_$step \
                [expr {$from_x + ($x - $from_x) * $share}] [expr {$from_y + ($y - $from_y) * $share}] $net]
     [net_driver $net] setDoNotTouch $::clock_frozen
   }
@@ -342,6 +371,27 @@ proc chain_length {inst} {
       return $count
     }
     incr count
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# A macro chain of two buffers or more starts with a slow one
+proc least_slow {count} {
+  return [expr {$count >= 2 ? 1 : 0}]
+}
+
+# Slow delay buffers now in front of an instance's input A
+proc chain_slow {inst} {
+  set count 0
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkdelay_[$inst getName]_* [$driver getName]]} {
+      return $count
+    }
+    if {[[$driver getMaster] getName] eq $::slow_master} {
+      incr count
+    }
     set net [[$driver findITerm A] getNet]
   }
 }
@@ -441,6 +491,42 @@ proc balance_clock {clock common report {tolerance 6.0}} {
     }
     estimate_parasitics $::estimate_source
   }
+}
+
+# A delay buffer moves a branch by about 26 ps at SS, so a slice can stay up
+# to half of that off the target. Each slice branch buffer of a clock is then
+# sized for the mean nearest the target, which puts the slices' clock pins
+# within a few ps of one another. Their spread adds to the lead of the
+# memories in the skew through the hierarchy.
+proc trim_slice_branches {clock common report} {
+  set block [ord::get_db_block]
+  set inner [lindex [dict get $::slice_tree $clock SS] 1]
+  foreach pin [slice_clock_pins $clock] {
+    set slice  [get_full_name [get_cells -of_objects $pin]]
+    set branch [$block findInst clkbranch_${clock}_$slice]
+    set best_master [[$branch getMaster] getName]
+    set best_mean   [expr {[clock_arrival $pin SS] + $inner}]
+    foreach size $::trim_sizes {
+      if {abs($best_mean - $common) <= 1.0} {
+        break
+      }
+      set master BUFx${size}_ASAP7_75t_R
+      if {$master eq [[$branch getMaster] getName]} {
+        continue
+      }
+      $branch swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics $::estimate_source
+      set mean [expr {[clock_arrival $pin SS] + $inner}]
+      if {abs($mean - $common) < abs($best_mean - $common)} {
+        set best_mean   $mean
+        set best_master $master
+      }
+    }
+    $branch swapMaster [[ord::get_db] findMaster $best_master]
+    puts $report [format "%-9s %-34s %6s %10.1f %10.1f %8s" $clock [$branch getName] trim $best_mean $common \
+                    [string range $best_master 0 [string first _ $best_master]-1]]
+  }
+  estimate_parasitics $::estimate_source
 }
 
 # ----------------------------------------------------------------------------
@@ -575,8 +661,10 @@ proc lead_margin {owner lead_low lead_high} {
 # registers that face it by at most lead_high at SS and at least lead_low at
 # FF. The count of delay buffers follows the measured lead from one count to
 # the next. A delay buffer costs twice as much at SS as at FF, and the
-# window needs a finer step than one: the buffer that drives the chain is
-# then sized for the most margin to both bounds.
+# window needs a finer step than one. A chain of two buffers or more starts
+# with a slow one, a second may be made slow too, and the last buffer,
+# which drives the memories' buffer, and the entry buffer are sized, for the
+# most margin to both bounds.
 proc tune_macro_leads {buffers report lead_low lead_high} {
   set block [ord::get_db_block]
   dict for {owner buffer} $buffers {
@@ -586,7 +674,7 @@ proc tune_macro_leads {buffers report lead_low lead_high} {
     set slope 30.0
     set previous {}
     for {set round 0} {$round < 10 && ![dict exists $tried $count]} {incr round} {
-      set_chain $buffer $count $start
+      set_chain $buffer $count $start {} [least_slow $count]
       set result [lead_margin $owner $lead_low $lead_high]
       dict set tried $count $result
       puts $report [format "%-16s %-22s %6d %8.1f %8.1f %8.1f %8.1f" $owner chain $count {*}[lrange $result 1 end]]
@@ -608,84 +696,154 @@ proc tune_macro_leads {buffers report lead_low lead_high} {
       set count [expr {max(0, $count + $step)}]
     }
     set best [lindex [lsort -real -decreasing -index 1 [lmap {count result} $tried {list $count [lindex $result 0]}]] 0 0]
-    set_chain $buffer $best $start
-
-    set driver [net_driver [[$buffer findITerm A] getNet]]
-    $driver setDoNotTouch 0
-    set best_master [[$driver getMaster] getName]
     set best_margin [lindex [dict get $tried $best] 0]
-    foreach size {24 16f 12f 12 10 8 6f 5 4f 4 3 2} {
-      set master BUFx${size}_ASAP7_75t_R
-      if {$master eq $best_master} {
-        continue
+    set best_choice [list [least_slow $best] ""]
+    for {set slow [least_slow $best]} {$slow <= max(0, min(2, $best - 1))} {incr slow} {
+      set_chain $buffer $best $start {} $slow
+      set driver [net_driver [[$buffer findITerm A] getNet]]
+      $driver setDoNotTouch 0
+      foreach size $::front_sizes {
+        set master BUFx${size}_ASAP7_75t_R
+        $driver swapMaster [[ord::get_db] findMaster $master]
+        set result [lead_margin $owner $lead_low $lead_high]
+        puts $report [format "%-16s %-22s %6d %8.1f %8.1f %8.1f %8.1f" $owner "$master/$slow" $best \
+                        {*}[lrange $result 1 end]]
+        if {[lindex $result 0] > $best_margin} {
+          set best_margin [lindex $result 0]
+          set best_choice [list $slow $master]
+        }
       }
-      $driver swapMaster [[ord::get_db] findMaster $master]
+    }
+    lassign $best_choice slow best_master
+    set_chain $buffer $best $start {} $slow
+    set driver [net_driver [[$buffer findITerm A] getNet]]
+    if {$best_master ne ""} {
+      $driver swapMaster [[ord::get_db] findMaster $best_master]
+    }
+    $driver setDoNotTouch $::clock_frozen
+    set result [lead_margin $owner $lead_low $lead_high]
+    puts $report [format "%-16s %-22s %6d %8.1f %8.1f %8.1f %8.1f" $owner \
+                    "kept [[$driver getMaster] getName]/$slow" $best {*}[lrange $result 1 end]]
+
+    set entry [$block findInst clkmacro_${owner}_entry]
+    if {$entry eq "NULL"} {
+      continue
+    }
+    set best_margin [lindex $result 0]
+    set best_master [[$entry getMaster] getName]
+    foreach size $::entry_sizes {
+      set master BUFx${size}_ASAP7_75t_R
+      $entry swapMaster [[ord::get_db] findMaster $master]
       set result [lead_margin $owner $lead_low $lead_high]
-      puts $report [format "%-16s %-22s %6d %8.1f %8.1f %8.1f %8.1f" $owner $master $best {*}[lrange $result 1 end]]
+      puts $report [format "%-16s %-22s %6d %8.1f %8.1f %8.1f %8.1f" $owner "entry $master" $best \
+                      {*}[lrange $result 1 end]]
       if {[lindex $result 0] > $best_margin} {
         set best_margin [lindex $result 0]
         set best_master $master
       }
     }
-    $driver swapMaster [[ord::get_db] findMaster $best_master]
-    $driver setDoNotTouch $::clock_frozen
-    set result [lead_margin $owner $lead_low $lead_high]
-    puts $report [format "%-16s %-22s %6d %8.1f %8.1f %8.1f %8.1f" $owner "kept $best_master" $best {*}[lrange $result 1 end]]
+    $entry swapMaster [[ord::get_db] findMaster $best_master]
+    puts $report [format "%-16s %-22s %6d %8s %8s %8s %8s" $owner "kept entry $best_master" $best - - - -]
   }
 }
 
 # Retunes the macro chains of a routed design. The lead on the extracted
-# routes stands for each group's chain as it is; each other chain, of one
-# buffer more or less and another drive in front, is priced by the change
-# that placement wires give it against the chain as it is. The chain with
-# the most margin to both bounds is kept, and the nets of every changed
-# chain lose their wires for the router to lay again. Returns those nets.
-proc retune_routed_leads {buffers report lead_low lead_high} {
+# routes stands for each group's chain as it is; each other chain is priced
+# by the change that placement wires give it against the chain as it is.
+# The others keep the length and take one slow buffer more or less and
+# another drive at the end, or take one buffer more or less. The margin of a
+# chain is the least of those to both bounds of the lead and to skew_high,
+# the most that a memory may lead the latest register of core_clk through
+# the hierarchy at SS. A chain of another length is taken only for 3 ps more,
+# because the placement wires price its moved wires less well. The nets of
+# every changed chain lose their wires for the router to lay again. Returns
+# those nets.
+proc retune_routed_leads {buffers report lead_low lead_high skew_high} {
+  set latest [lindex [clock_spread_at core_clk SS] 2]
   set routed {}
   dict for {owner buffer} $buffers {
     lassign [owner_lead $owner SS] ss_min ss_max
     lassign [owner_lead $owner FF] ff_min ff_max
-    dict set routed $owner [list $ss_max $ff_min]
+    dict set routed $owner [list $ss_max $ff_min [owner_skew $owner $latest]]
   }
   estimate_parasitics -placement
   set touched {}
   dict for {owner buffer} $buffers {
-    lassign [dict get $routed $owner] ss_routed ff_routed
+    lassign [dict get $routed $owner] ss_routed ff_routed skew_routed
     lassign [owner_lead $owner SS] ss_min ss_base
     lassign [owner_lead $owner FF] ff_base ff_max
     set count  [chain_length $buffer]
+    set slow   [chain_slow $buffer]
     set driver [net_driver [[$buffer findITerm A] getNet]]
     set master [[$driver getMaster] getName]
-    set best [list $count $master [expr {min($lead_high - $ss_routed, $ff_routed - $lead_low)}]]
-    puts $report [format "%-16s %-22s %6d %8.1f %8.1f %8.1f" $owner "routed $master" $count $ss_routed $ff_routed \
-                    [lindex $best 2]]
-    foreach try [list [expr {$count - 1}] $count [expr {$count + 1}]] {
-      if {$try < 0} {
-        continue
-      }
-      foreach size {16f 8 4 2} {
-        set_chain $buffer $try $::chain_start($owner)
-        set front [net_driver [[$buffer findITerm A] getNet]]
-        $front setDoNotTouch 0
-        $front swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_R]
-        estimate_parasitics -placement
-        lassign [owner_lead $owner SS] ss_min ss_est
-        lassign [owner_lead $owner FF] ff_est ff_max
-        set ss [expr {$ss_routed + $ss_est - $ss_base}]
-        set ff [expr {$ff_routed + $ff_est - $ff_base}]
-        set margin [expr {min($lead_high - $ss, $ff - $lead_low)}]
-        if {$margin > [lindex $best 2] + 1.0} {
-          set best [list $try BUFx${size}_ASAP7_75t_R $margin]
+    set margin [expr {min($lead_high - $ss_routed, $ff_routed - $lead_low, $skew_high - $skew_routed)}]
+    set best   [list $count $slow $master $margin]
+    puts $report [format "%-16s %-22s %6s %8.1f %8.1f %8.1f" $owner "routed $master" $count/$slow $ss_routed \
+                    $ff_routed $margin]
+
+    set candidates {}
+    foreach try [list [expr {$slow - 1}] $slow [expr {$slow + 1}]] {
+      if {$try >= [least_slow $count] && $try <= max(0, min(2, $count - 1))} {
+        foreach size $::front_sizes {
+          lappend candidates [list $count $try $size 1.0]
         }
       }
     }
-    lassign $best count size margin
-    set_chain $buffer $count $::chain_start($owner)
+    foreach try [list [expr {$count - 1}] [expr {$count + 1}]] {
+      if {$try >= 0} {
+        foreach size {16f 8 4 2} {
+          lappend candidates [list $try [expr {max([least_slow $try], min($slow, $try - 1))}] $size 3.0]
+        }
+      }
+    }
+    foreach candidate $candidates {
+      lassign $candidate try_count try_slow size gain
+      set_chain $buffer $try_count $::chain_start($owner) {} $try_slow
+      set front [net_driver [[$buffer findITerm A] getNet]]
+      $front setDoNotTouch 0
+      $front swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_R]
+      estimate_parasitics -placement
+      lassign [owner_lead $owner SS] ss_min ss_est
+      lassign [owner_lead $owner FF] ff_est ff_max
+      set ss   [expr {$ss_routed + $ss_est - $ss_base}]
+      set ff   [expr {$ff_routed + $ff_est - $ff_base}]
+      set skew [expr {$skew_routed + $ss_est - $ss_base}]
+      set margin [expr {min($lead_high - $ss, $ff - $lead_low, $skew_high - $skew)}]
+      if {$margin > [lindex $best 3] + $gain} {
+        set best [list $try_count $try_slow BUFx${size}_ASAP7_75t_R $margin]
+      }
+    }
+    lassign $best count slow size margin
+    set_chain $buffer $count $::chain_start($owner) {} $slow
     set front [net_driver [[$buffer findITerm A] getNet]]
     $front setDoNotTouch 0
     $front swapMaster [[ord::get_db] findMaster $size]
     $front setDoNotTouch 1
-    puts $report [format "%-16s %-22s %6d %8s %8s %8.1f" $owner "kept $size" $count - - $margin]
+    puts $report [format "%-16s %-22s %6s %8s %8s %8.1f" $owner "kept $size" $count/$slow - - $margin]
+
+    set entry [[ord::get_db_block] findInst clkmacro_${owner}_entry]
+    if {$entry ne "NULL"} {
+      $entry setDoNotTouch 0
+      set best_master [[$entry getMaster] getName]
+      foreach size $::entry_sizes {
+        $entry swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_R]
+        estimate_parasitics -placement
+        lassign [owner_lead $owner SS] ss_min ss_est
+        lassign [owner_lead $owner FF] ff_est ff_max
+        set ss   [expr {$ss_routed + $ss_est - $ss_base}]
+        set ff   [expr {$ff_routed + $ff_est - $ff_base}]
+        set skew [expr {$skew_routed + $ss_est - $ss_base}]
+        set entry_margin [expr {min($lead_high - $ss, $ff - $lead_low, $skew_high - $skew)}]
+        if {$entry_margin > $margin + 1.0} {
+          set margin $entry_margin
+          set best_master BUFx${size}_ASAP7_75t_R
+        }
+      }
+      $entry swapMaster [[ord::get_db] findMaster $best_master]
+      $entry setDoNotTouch 1
+      puts $report [format "%-16s %-22s %6s %8s %8s %8.1f" $owner "entry $best_master" $count/$slow - - $margin]
+      lappend touched [[$entry findITerm A] getNet] [[$entry findITerm Y] getNet]
+    }
 
     # Every net from the chain's start to the memories
     set net [[$buffer findITerm Y] getNet]
