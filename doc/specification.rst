@@ -67,8 +67,10 @@ Clock         Frequency  Period     Setup unc.   Hold unc.    Drives
 
 There are two modes, ``func`` and ``shift``. In ``shift`` the SoC clock
 controller drives every clock port of the block from the shift clock, so the
-shift constraints create one clock ``scan_clk`` whose sources are all clock
-ports of the level, and hold ``scan_en`` at 1 by case analysis. In ``func``
+top's shift constraints create one clock ``scan_clk`` whose sources are all
+its clock ports, and hold ``scan_en`` at 1 by case analysis. The slice's
+shift constraints name the same clock ``scan_fab_clk`` at its ``fab_clk``
+port (section 9.4). In ``func``
 ``scan_en`` is held at 0. Setup and hold close at SS with 5% OCV, and hold
 also closes at TT and FF, in both modes.
 
@@ -1022,25 +1024,42 @@ The sign-off run of the routed slice (SO1) reports a clock skew of 55.4 ps
 against the slice's limit of 80 ps, and a clock slew of 25.8 ps against 60 ps.
 The slowest slice register leaves about 350 ps of the 600 ps insertion budget
 at SS for the top's trunk and branch. The trunk to the east column is about
-520 um long and takes about 210 ps at about 40 ps per 100 um (est.). The
-On the routed top (T9, ``make check-clocks``) ``core_clk`` reaches every
-register and macro within 570.9 ps at SS and 352.0 ps at FF. Skew through the
-hierarchy, the macro clock pins included, is 110.6 ps at SS, 76.9 ps at TT and
-63.9 ps at FF, against 100 ps, because the macro pins lead the slices'
-macro-edge registers by design. This is listed as open.
+520 um long and takes about 210 ps at about 40 ps per 100 um (est.).
+
+Each branch is balanced with delay buffers of about 26 ps at SS, so a branch
+can stay up to half of that off its target. The ``core_clk`` branches to the
+slices are then trimmed by the drive of their last buffer, because the spread
+of the slices' clock pins adds to the macro lead in the skew through the
+hierarchy (section 9.2). The ``fab_clk`` branches are not trimmed, because
+their lag behind the ``core_clk`` pins sets the shift window of section 9.4.
 
 Each macro pair's clock comes from a buffer in its strip, placed at the far
 end next to both clock pins and reached from the trunk over the slice on M7.
 The clock pins are then driven over a short wire and meet the 60 ps
-clock-slew limit. A second buffer at the strip's slice end is added where the
-M7 run over the slice needs one. The reorder-buffer and per-tag macros are
-clocked from the west end of the trunk.
+clock-slew limit. An entry buffer at the strip's far edge and a chain of
+delay buffers along the strip set the pair's lead (section 9.2). The
+reorder-buffer and per-tag macros are clocked from the west end of the trunk.
+
+The routed top is measured by ``make check-clocks`` in both levels at once.
+The table gives T9 and T13, which has the trimmed branches and the macro
+chains of section 9.2.
+
+=======================================  ========  ========  ========  ========
+Figure                                   T9        T13       Limit     Corner
+=======================================  ========  ========  ========  ========
+``core_clk`` insertion                   570.9 ps  565.6 ps  600 ps    SS
+Skew through the hierarchy, with macros  110.6 ps  95.4 ps   100 ps    SS
+Skew through the hierarchy, with macros  72.6 ps   74.2 ps   100 ps    TT
+Skew through the hierarchy, with macros  58.8 ps   64.6 ps   100 ps    FF
+Macro clock lead, least                  24.3 ps   28.0 ps   25 ps     FF
+Macro clock lead, most                   98.7 ps   72.6 ps   100 ps    SS
+=======================================  ========  ========  ========  ========
 
 9.2 Macro clock lead
 --------------------
 
 The macro clock pins lead the slice's macro-edge registers by at least 25 ps
-at FF and at most 100 ps at SS. The macro branch is mostly M7 wire, whose
+at FF and at most 100 ps at SS. The macro branch is partly M7 wire, whose
 delay does not scale with the corner, while the slice's tree is made of cells,
 whose delay does. The lead is therefore smallest at FF and largest at SS, and
 it is measured at every corner. The macro figures come from the abstracts (50
@@ -1065,22 +1084,55 @@ The lower bound takes no credit for wire, although the nearest write-data pins
 lie about 40 um from the slice. It assumes RVT flops at the macro edge, and an
 LVT or SLVT flop there (about 29 or 25 ps at FF) raises it by 4 or 8 ps.
 
-The slice's macro-edge registers have these mean insertion delays in SL4. The
-window that they give the macro clock pins is measured, like them, from the
-slice's clock port.
+The upper bound is shared with the registers. The earliest clock pin of
+``core_clk`` is a macro pin, so the skew through the hierarchy at SS is a
+pair's largest lead plus the spread of the registers above that pair's latest
+macro-edge register. On T9 that spread was 0.9 to 11.8 ps, and u_slice4's
+lead of 98.7 ps gave a skew of 110.6 ps. The chains are therefore built to a
+narrower window, which the table derives from flat figures of the routed
+top.
 
-==============================================  ==================  ================
-Registers                                       SS                  FF
-==============================================  ==================  ================
-Launch, driving the macro inputs                232.4 ps            122.4 ps
-Capture, taking the read data                   225.9 ps            118.3 ps
-Macro clock pins                                at least 132.4 ps   at most 93.3 ps
-==============================================  ==================  ================
+==============  ===============================================  ========
+Window bound    Derivation                                       Value
+==============  ===============================================  ========
+Least, at FF    25 ps bound, plus 4 ps, because the flow's own   29 ps
+                measure of the lead read up to 2.6 ps above
+                flat timing
+Most, at SS     100 ps skew limit, less 5 ps margin, less the    82 ps
+                13 ps by which the latest register (a
+                ``u_tag_state`` register of the top) followed
+                the latest macro-edge register of u_slice0
+                after the branches were trimmed
+Skew, at SS     100 ps limit less 5 ps margin; it binds a pair   95 ps
+                whose slice has the earliest clock pin
+==============  ===============================================  ========
 
-The SS bound is the later mean less 100 ps, and the FF bound the earlier mean
-less 25 ps. ``make check-clocks`` measures the lead and the macro clock slew
-on the routed top at every corner, and the top's figures are not measured
-yet.
+A pair's lead at SS exceeds its lead at FF by the spread of the macro-edge
+registers at SS (27 ps) and by the growth of the lead itself from FF to SS.
+With plain delay buffers that difference was 57 to 59 ps on T9, and a lead
+of 27 ps at FF came with about 85 ps at SS, beyond the window. Two parts of
+the branch narrow it. The first buffer of the chain is a slow one
+(``HB1xp67_ASAP7_75t_R``) driving the first stretch of the strip, whose delay
+grows more from FF to SS than the slice's tree does, and the entry buffer
+and the chain's last buffer are sized. On the routes of a trial run of this
+scheme the difference was 41 to 49 ps, so a lead of 29 ps at FF comes with at most 78 ps at SS. One
+delay buffer moves the lead by about 16 ps at FF, which is more than the
+window leaves, so the slow buffer and the sizes give the finer steps.
+
+The chains are sized at the clock-tree stage on placement wires, to a window
+lowered by 11 ps at FF and 21 ps at SS, because the routes moved the leads
+of chains with a slow buffer by about that much. The repair stage sizes them
+again from the extracted leads, to the window and to the skew bound, and a
+chain changes its length there only for 3 ps more margin. T13 gives these
+leads and skews (``make check-clocks``).
+
+=======  ==============  ==============  =====================
+Corner   Least lead      Most lead       Skew, with macros
+=======  ==============  ==============  =====================
+SS       45.6 ps         72.6 ps         95.4 ps
+TT       35.4 ps         53.8 ps         74.2 ps
+FF       28.0 ps         47.0 ps         64.6 ps
+=======  ==============  ==============  =====================
 
 9.3 Host and fabric clocks
 --------------------------
@@ -1109,6 +1161,62 @@ A slice chain holds about 4,460 flops, half of the slice's 8,916 registers
 takes about 50 us at 100 MHz. Shift has 10 ns for setup, and hold across a
 change of tree is covered by the lock-up latch. The routed slice meets shift
 setup by +4,483 ps at SS (SO1).
+
+The scan flop checks hold on its data input whatever ``scan_en`` is, so in
+shift the functional paths between a slice's two trees are hold paths of
+``scan_clk`` too. They are the Gray pointers of the miss request queue and of
+the completed-fill queue into their synchronizers, and the fill buffer words
+into the pipeline's write data register. At the top the slice's ``core_clk`` and ``fab_clk`` pins hang on trees
+from two clock ports, with no common path, so the 5% derates act on the whole
+of both. The slice alone sees both ports at the same time. On T9 flat timing
+in shift therefore missed hold by 14.8 ps at FF (40 ends) and 5.8 ps at TT (9
+ends), all of them on those paths.
+
+The slice's shift constraints name the scan clock at its ``fab_clk`` port
+``scan_fab_clk``, with the period and uncertainty of ``scan_clk``, and give
+it the lag of the top's ``fab_clk`` pin behind its ``core_clk`` pin as source
+latency, so that the slice's own hold repair covers those paths. The two
+clocks are timed together, with no exception between them. The table gives the lag measured
+on T9 in flat timing with derates, over the eight slices, and the window that
+the constraints carry, which adds 6 ps, the balance tolerance of the top's
+branches, and is rounded to whole ps.
+
+======================  =====================  =====================
+Corner                  Latest lag             Earliest lag
+======================  =====================  =====================
+SS                      62.2 ps (u_slice7)     -31.0 ps (u_slice1)
+TT                      51.7 ps (u_slice7)     -19.8 ps (u_slice1)
+FF                      46.1 ps (u_slice7)     -15.2 ps (u_slice0)
+Window (-max, -min)     68 ps                  -37 ps
+======================  =====================  =====================
+
+The latest lag is the ``fab_clk`` pin's late arrival less the ``core_clk``
+pin's early one, and the earliest lag the reverse. One window serves every
+corner, because a mode has one set of constraints, so the fast corners are
+padded for the slow corner's lag. The port budgets count from the mean
+arrival of ``scan_clk``, whose registers are those of the ``core_clk`` tree.
+The fabric ports are therefore timed as if their far ends kept to the
+``core_clk`` tree, and the fabric inputs take about 1,300 hold buffers that
+the top's common ``fab_clk`` trunk does not need. The slice keeps its
+6 ps hold margin for the 4 to 6 ps by which flat timing reads its hold paths
+worse than the slice alone.
+
+The table gives the result in flat timing in shift, worst hold slack per
+corner, and the slice's own hold buffers.
+
+============================  ===================  ===================
+Figure                        T9 and SL4           T13 and SL6
+============================  ===================  ===================
+Flat hold in shift, SS        +8.9 ps              +13.6 ps
+Flat hold in shift, TT        -5.8 ps (9 ends)     +9.6 ps
+Flat hold in shift, FF        -14.8 ps (40 ends)   -0.8 ps (2 ends)
+Slice hold in shift, FF       +6.5 ps              +1.1 ps
+Slice hold buffers            2,578 (3.9%)         3,630 (5.8%)
+============================  ===================  ===================
+
+Every path between a slice's two trees meets hold in flat timing on T13.
+The two ends that miss at FF are listed as open with their cause in the
+README.
 
 9.5 Hold closure
 ----------------
@@ -1370,9 +1478,9 @@ of 0 ps asks the slice to hold its outputs only up to its own clock edge. Of
 the balancing error between the top's branch and the slice, up to 20 ps of
 the hierarchy skew, the budgets therefore cover about 13 ps on inputs and none
 on outputs. Hold on the spine paths is closed by flat timing across the
-hierarchy (``make check-flat-timing``). On T9 it meets hold in the
-functional mode at every corner and misses in shift mode by up to 14.8 ps at
-FF (40 ends), which is listed as open.
+hierarchy (``make check-flat-timing``). On T13 every path into or inside a
+slice meets hold in both modes at every corner, shift included with the lag
+of section 9.4.
 
 The macro budgets follow from the lead window of section 9.2 and the
 abstracts, and are estimates. Read data arrives at most 218 ps after a macro
