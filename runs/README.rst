@@ -32,4 +32,10 @@ T10  top    t9_t10_top_route  sign-off timing  -7.4    -7.4   +1.0  --        0 
 TO1  top    to1_so2_signoff   sign-off         -7.4    -7.4   +1.0  --        0    8,023
 SO2  slice  to1_so2_signoff   sign-off         +42.6   0      +5.9  --        0    4,938
 SO3  slice  to1_so2_signoff   sign-off         +42.6   0      +5.9  --        0    4,938
+SL5  slice  sl5_so4_slice     GDS, views       +40.9   0      +5.6  0         0    4,886
+SL6  slice  sl5_so4_slice     GDS, views       +39.0   0      +1.1  0         0    5,038
+SO4  slice  sl5_so4_slice     sign-off         +35.7   0      +2.8  --        0    5,038
+T11  top    t11_t13_top       GDS, views       -4.5    -4.5   +8.1  117       0    8,036
+T12  top    t11_t13_top       GDS, views       +1.4    0      0.0   1,164     0    8,065
+T13  top    t11_t13_top       GDS, views       +15.4   0      +8.3  1,051     0    8,108
 ===  =====  ================  ===============  ======  =====  ====  ========  ===  =====
