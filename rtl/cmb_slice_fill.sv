@@ -147,9 +147,9 @@ module cmb_slice_fill
     end
   end
 
-  // Checks run from the first reset cycle on. The flag is two-state, so it
-  // starts at 0 in every simulator, also with a random start.
-  bit reset_seen_q;
+  // Checks run from the first reset cycle on. The flag starts at 0 even
+  // where the simulator fills every register with random values or ones.
+  bit reset_seen_q = 1'b0;
 
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin

@@ -370,9 +370,9 @@ module cmb_slice_ret
 
   assign empty = (held_q == 3'd0) & ~granted_q & ~valid_q;
 
-  // Checks run from the first reset cycle on. The flag is two-state, so it
-  // starts at 0 in every simulator, also with a random start.
-  bit reset_seen_q;
+  // Checks run from the first reset cycle on. The flag starts at 0 even
+  // where the simulator fills every register with random values or ones.
+  bit reset_seen_q = 1'b0;
   bit more_seen_q;
 
   always_ff @(posedge clk) begin

@@ -131,7 +131,7 @@ proc chain_element {net} {
         lappend found [list latch $inst]
       } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[?([0-9]*)\]?$} $pin -> index]} {
         lappend found [list slice [list $inst [expr {$index eq "" ? 0 : $index}]]]
-      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend frontier $output
