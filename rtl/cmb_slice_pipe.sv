@@ -562,12 +562,19 @@ module cmb_slice_pipe
 
   assign idle = ~d_valid_q & (fill_state_q == FILL_IDLE) & ~done_valid & ~second_q;
 
-  // Checks run from the first reset cycle on. The flag starts at 0 even
-  // where the simulator fills every register with random values or ones.
-  bit reset_seen_q = 1'b0;
+  // Checks run once the reset has held for 15 cycles in a row. The random
+  // start of a gate-level run can pulse the reset for a cycle or two before
+  // the first real reset reaches the slice, and must arm none of them.
+  bit [3:0] reset_cycles_q = '0;
+  bit       reset_seen_q   = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst) begin
+      reset_cycles_q <= '0;
+    end else if (reset_cycles_q != 4'd15) begin
+      reset_cycles_q <= reset_cycles_q + 4'd1;
+    end
+    if (reset_cycles_q == 4'd15) begin
       reset_seen_q <= 1'b1;
     end
   end

@@ -871,10 +871,11 @@ module cmb_slice_unit_tb;
     return int'(reads[id].return_cycle - reads[id].sent_cycle);
   endfunction
 
+  // The slice's checks arm after 15 reset cycles in a row
   task automatic reset_both();
     core_rst = 1'b1;
     fab_rst  = 1'b1;
-    cycles(12);
+    cycles(20);
     core_rst = 1'b0;
     fab_rst  = 1'b0;
   endtask
