@@ -10,7 +10,7 @@ the table gives the failing case, its severity, the fix, and the test or run
 that covers it. Bench runs are runs of the top-level testbench
 ``tb/cmb_cache_tb.sv``, chosen with ``+test=NAME``, and the two Murphi models
 run with ``make model``. Every bench run in the table passed in the whole
-sign-off runs SO2 and TO1 (runs table).
+sign-off runs SO5 and TO3 (runs table).
 
 ====  ========================================  ========  ========================================  ==================================
 No.   Failing case                              Severity  Fix                                       Covered by
@@ -65,18 +65,18 @@ R8    A core reset let two requests in before   Medium    Ports close at once on
 R9    The clock branch to a macro pair crossed  High      Each macro pair has a clock buffer in     ``make check-clocks`` (macro clock
       the slice on M7 unbuffered, about 76 um,            its strip. The lead over the macro-edge   lead and slew per corner) and the
       giving about 65 ps of slew at the outer             registers is held between 25 ps at FF     sign-off clocks check of
-      clock pin against a 60 ps limit, and                and 100 ps at SS, measured at every       ``cmb_cache`` (TO1 pass);
-      less lead at FF.                                    corner.                                   FF lead 24.3 ps in one slice, open
+      clock pin against a 60 ps limit, and                and 100 ps at SS, measured at every       ``cmb_cache`` (TO3 pass);
+      less lead at FF.                                    corner.                                   FF lead 28.0 ps (T13)
 
 R10   Macros turned by 90 degrees had their M4  Medium    Replaced by the fix of S3. Upright        Sign-off grid check of
-      supply stripes parallel to M5, and a 5.4            macros have horizontal stripes, which     ``cmb_cache`` (TO1, pass)
+      supply stripes parallel to M5, and a 5.4            macros have horizontal stripes, which     ``cmb_cache`` (TO3, pass)
       um M5 strap pitch missed the VDD stripes            the top's vertical M5 straps cross.
       of about one macro in four.
 
 R11   About 150 to 170 mW on 0.127 mm2, fed     Medium    The 3% is split 2.0% to the top and 1.0%  Sign-off ir checks of both levels.
-      from points at a 50 um bump pitch,                  to the slice. The integration notes       Slice 0.51% (SO2), top 5.64%
-      dropped about 2.0 to 2.2% across the top            state the top's sources.                  (TO1), open
-      against a 1.5% share, while the slice
+      from points at a 50 um bump pitch,                  to the slice. The integration notes       Slice 0.52% (SO5), top 1.54%
+      dropped about 2.0 to 2.2% across the top            state the top's sources.                  (TO3), with the bump plan of the
+      against a 1.5% share, while the slice                                                         specification, section 10.3
       dropped about 0.2%.
 
 S1    Two tags each read 512 aligned bytes.     High      Completions leave in 128-byte pieces,     ``+test=misses``,

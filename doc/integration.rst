@@ -236,12 +236,12 @@ or with gaps over the block needs the analysis to be run again.
 
 .. include:: generated/power_sources.inc
 
-The whole sign-off run of the routed top (TO1) measured 180.9 mW in the
-testbench's workload run, 154.7 mW of it in the SRAMs (estimate, from the
-SRAM power above), and a static drop of 2.92% on ``VDD`` and 5.64% on
-``VSS`` against the top's 2.0% share of the 3% limit. These figures are not
-met yet and change with the final layout. ``make signoff`` measures them
-again.
+The whole sign-off run of the routed top (TO3) measured 180.9 mW in the
+testbench's workload run, 154.6 mW of it in the SRAMs (estimate, from the
+SRAM power above), and a static drop of 1.54% on ``VDD`` and 1.08% on ``VSS``
+against the top's 2.0% share of the 3% limit. The slice's own drop is 0.52%
+(SO5), so the drops add to at most 2.06% at the worst slice. The
+specification, section 10.3, derives the bump plan.
 
 8. Hand-off views
 =================

@@ -1542,31 +1542,32 @@ out above, mostly through storage in flops that the estimate did not count,
 namely the completion FIFO (16 beats of 298 bits, 4,768 flops), the command
 FIFO and the slot state of the reorder buffer.
 
-The slice on commit 8bd3158 (SL4) synthesizes to 19,301 cells, 8,916 of them
-registers, and is routed with 24,779 placed cells (section 8.2). The top's
-own logic synthesizes to 33,297 cells on commit 77cecb2, and all levels
-together hold 187,679 cells (TO1).
+The slice of the final RTL (SL6) synthesizes to 19,590 cells, 8,846 of them
+registers, and is routed with 26,099 placed cells. The top's own logic
+synthesizes to 33,802 cells, 12,464 of them registers, and is routed with
+49,223 placed cells (T13). All levels together hold 190,469 cells (TO3).
 
 13. Sign-off status
 ===================
 
-Both levels have a whole sign-off run on their routed layouts, SO2 for the
-slice on the layout of SL4 and TO1 for the top on T9, with the RTL frozen at
-commit 77cecb2. The table gives the results.
+Both levels have a whole sign-off run on their final layouts from one commit,
+SO5 for the slice on SL6 and TO3 for the top on T13. The table gives the
+results.
 
 ==========================  =====================  ===============================
-Check                       Slice (SO2)            Top (TO1)
+Check                       Slice (SO5)            Top (TO3)
 ==========================  =====================  ===============================
-Setup, hold                 +42.6 ps, +5.9 ps      -7.4 ps (1 end), +1.0 ps
-Line and branch coverage    99.5%, 99.4%           99.9%, 99.8%
+Verdict                     SIGNOFF PASS           SIGNOFF PASS
+Setup, hold                 +35.7 ps, +2.8 ps      +24.4 ps, +6.0 ps
+Line and branch coverage    99.6%, 99.6%           99.9 %, 99.8 %
 DRC, router                 0, 0                   0, 0
 LVS                         Pass                   Pass
-Equivalence, RTL            Proved                 Proved in a rerun of the checks
-Mutants caught              93.3%                  90.0%
-Static IR drop              0.51%                  5.64% (VSS)
-Port buffers                Pass                   24 ports without a buffer
+Equivalence, RTL            Proved                 Proved
+Mutants caught              93.3%                  93.3 %
+Static IR drop              0.52%                  1.54% (VDD), 1.08% (VSS)
+Port buffers                Pass                   Pass
 ==========================  =====================  ===============================
 
 LVS traces the metal to the cell pins, because the kit has no device
-extraction. The open items of the top are listed in the sign-off
-configuration's pending list with their figures.
+extraction. The project's own checks that do not pass are listed in the
+sign-off configuration's pending list with their figures.

@@ -38,4 +38,8 @@ SO4  slice  sl5_so4_slice     sign-off         +35.7   0      +2.8  --        0 
 T11  top    t11_t13_top       GDS, views       -4.5    -4.5   +8.1  117       0    8,036
 T12  top    t11_t13_top       GDS, views       +1.4    0      0.0   1,164     0    8,065
 T13  top    t11_t13_top       GDS, views       +15.4   0      +8.3  1,051     0    8,108
+TO2  top    so5_to3_signoff   sign-off         --      --     --    --        --   8,108
+SO5  slice  so5_to3_signoff   sign-off         +35.7   0      +2.8  --        0    5,038
+TO3  top    so5_to3_signoff   sign-off         +24.4   0      +6.0  --        0    8,108
+RS1  slice  so5_to3_signoff   release          +35.7   0      +2.8  --        0    5,038
 ===  =====  ================  ===============  ======  =====  ====  ========  ===  =====
