@@ -42,4 +42,5 @@ TO2  top    so5_to3_signoff   sign-off         --      --     --    --        --
 SO5  slice  so5_to3_signoff   sign-off         +35.7   0      +2.8  --        0    5,038
 TO3  top    so5_to3_signoff   sign-off         +24.4   0      +6.0  --        0    8,108
 RS1  slice  so5_to3_signoff   release          +35.7   0      +2.8  --        0    5,038
+RT1  top    so5_to3_signoff   release          +24.4   0      +6.0  --        0    8,108
 ===  =====  ================  ===============  ======  =====  ====  ========  ===  =====

@@ -68,3 +68,6 @@ met.
 RS1 is the slice's release run (``make release-slice``) on the same commit,
 which ended in ``SIGNOFF PASS cmb_slice: 28 passed`` with the record check
 passing, so its figures lie within 2 % of SO5's.
+
+RT1 is the top's release run (``make release-top``) on the same commit, which
+ended in ``SIGNOFF PASS cmb_cache: 30 passed`` with the record check passing.
