@@ -9,11 +9,20 @@
 # Clock
 # ----------------------------------------------------------------------------
 
-# The SoC clock controller drives every clock port from the shift clock
-create_clock -name scan_clk -period 10000.0 [get_ports {core_clk host_clk fab_clk}]
+# The SoC clock controller drives every clock port from the shift clock.
+# Each port's copy has a name of its own, so that the port budgets count from
+# the mean arrival of their own tree, as in the functional mode. With one
+# clock on all three ports the mean ran over every register, and in a flat
+# session the slices' registers moved it about 39 ps behind the host tree at
+# FF (T13). The copies have one waveform and no source latency, so the paths
+# between the trees are timed as with one clock.
+create_clock -name scan_clk      -period 10000.0 [get_ports core_clk]
+create_clock -name scan_host_clk -period 10000.0 [get_ports host_clk]
+create_clock -name scan_fab_clk  -period 10000.0 [get_ports fab_clk]
 
-set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
-set_clock_uncertainty -hold  8.0   [get_clocks scan_clk]
+set scan_clocks [get_clocks {scan_clk scan_host_clk scan_fab_clk}]
+set_clock_uncertainty -setup 300.0 $scan_clocks
+set_clock_uncertainty -hold  8.0   $scan_clocks
 
 # Every scan flop takes its scan input while shifting
 set_case_analysis 1 [get_ports scan_en]
@@ -27,46 +36,55 @@ set_load 10.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-set scan_edge [at_mean_arrival scan_clk]
+set host_edge [at_mean_arrival scan_host_clk]
+set fab_edge  [at_mean_arrival scan_fab_clk]
 
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}$scan_edge -max 5000.0 [get_ports scan_in]
-set_input_delay  {*}$scan_edge -min 0.0    [get_ports scan_in]
-set_output_delay {*}$scan_edge -max 5000.0 [get_ports scan_out]
-set_output_delay {*}$scan_edge -min 0.0    [get_ports scan_out]
+# The scan ports count from the host tree. It is the one tree whose
+# registers all lie in the top level, so its mean arrival is the same
+# whether the slices are read as blocks, as the flow and the sign-off command
+# read them, or flat. The core tree's mean takes in the slices' registers
+# when read flat, and lay 17 ps earlier there at FF (T16), where scan_in[0]
+# then missed hold by 7.6 ps on a path that met it against the top's own
+# registers. Most chains start on a host flop at the west edge.
+set_input_delay  {*}$host_edge -max 5000.0 [get_ports scan_in]
+set_input_delay  {*}$host_edge -min 0.0    [get_ports scan_in]
+set_output_delay {*}$host_edge -max 5000.0 [get_ports scan_out]
+set_output_delay {*}$host_edge -min 0.0    [get_ports scan_out]
 
 # ----------------------------------------------------------------------------
 # Functional ports
 # ----------------------------------------------------------------------------
 
-# The same trees carry the shift clock, so the functional budgets still hold
+# The same trees carry the shift clock, so the functional budgets still hold,
+# each from its own tree's mean arrival
 
 set host_in  [get_ports -filter "direction == input" {host_req_* host_wn_* host_cpl_*}]
 set host_out [get_ports -filter "direction == output" host_*]
 
-set_input_delay  {*}$scan_edge -max 650.0 $host_in
-set_input_delay  {*}$scan_edge -min 60.0  $host_in
-set_output_delay {*}$scan_edge -max 650.0 $host_out
-set_output_delay {*}$scan_edge -min -40.0 $host_out
+set_input_delay  {*}$host_edge -max 650.0 $host_in
+set_input_delay  {*}$host_edge -min 60.0  $host_in
+set_output_delay {*}$host_edge -max 650.0 $host_out
+set_output_delay {*}$host_edge -min -40.0 $host_out
 
 set axi_in  [get_ports -filter "direction == input" axi_*]
 set axi_out [get_ports -filter "direction == output" axi_*]
 
-set_input_delay  {*}$scan_edge -max 560.0 $axi_in
-set_input_delay  {*}$scan_edge -min 0.0   $axi_in
-set_output_delay {*}$scan_edge -max 560.0 $axi_out
-set_output_delay {*}$scan_edge -min 0.0   $axi_out
+set_input_delay  {*}$fab_edge -max 560.0 $axi_in
+set_input_delay  {*}$fab_edge -min 0.0   $axi_in
+set_output_delay {*}$fab_edge -max 560.0 $axi_out
+set_output_delay {*}$fab_edge -min 0.0   $axi_out
 
 set ahb_in  [get_ports -filter "direction == input" ahb_*]
 set ahb_out [get_ports -filter "direction == output" ahb_*]
 
-set_input_delay  {*}$scan_edge -max 625.0 $ahb_in
-set_input_delay  {*}$scan_edge -min 0.0   $ahb_in
-set_output_delay {*}$scan_edge -max 625.0 $ahb_out
-set_output_delay {*}$scan_edge -min 0.0   $ahb_out
+set_input_delay  {*}$fab_edge -max 625.0 $ahb_in
+set_input_delay  {*}$fab_edge -min 0.0   $ahb_in
+set_output_delay {*}$fab_edge -max 625.0 $ahb_out
+set_output_delay {*}$fab_edge -min 0.0   $ahb_out
 
 # ----------------------------------------------------------------------------
 # Resets
@@ -74,7 +92,7 @@ set_output_delay {*}$scan_edge -min 0.0   $ahb_out
 
 set raw_resets [get_ports {host_rst_n core_rst_n fab_rst_n}]
 
-# The resets count from the shift clock's edge at its ports, so that every
+# The resets count from the shift clock's edge at the core port, so that every
 # path from them starts somewhere. The bound below replaces the period on
 # all of them and ignores clock latency, so no reference pin is given.
 set_input_delay 0.0 -clock scan_clk $raw_resets

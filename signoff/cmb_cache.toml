@@ -24,6 +24,25 @@ name = "shift"
 sdc  = ["constraints/cmb_cache.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Shift-mode clocks
+# ----------------------------------------------------------------------------
+
+# In shift the scan clock reaches the host and fabric ports under names of
+# their own, so that those ports count from their own trees, with the scan
+# clock's period and bars
+[[timing.clock]]
+name           = "scan_host_clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.clock]]
+name           = "scan_fab_clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# ----------------------------------------------------------------------------
 # Shift-mode port budgets
 # ----------------------------------------------------------------------------
 

@@ -62,6 +62,110 @@ set pads [lsort -unique $pads]
 puts "eco: [llength $pads] hold buffers to come off [llength $host_outputs] host outputs"
 
 # ----------------------------------------------------------------------------
+# Slew on the scan_en tree
+# ----------------------------------------------------------------------------
+
+# Both modes hold scan_en constant, so no repair sees the slew on its tree,
+# whose cells keep the sizes that placement gave them on estimated wires.
+# On the routes of T15 sign-off read 358 ps at SS on the eight loads of an
+# INVx1 (limit 320 ps, the libraries' own). The case analysis is lifted
+# here, each tree cell whose output reads over 90 % of the limit on the
+# extracted wires takes the next drive strength of its kind, until none
+# does, and the case analysis of each mode is set again. This is timed on the
+# extracted routes, before the incremental routing below starts, and the
+# nets of the resized cells are routed again with the others.
+set slew_limit 320.0
+set slew_goal  [expr {0.9 * $slew_limit}]
+set drive_steps {
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+}
+set enable_values {func 0 shift 1}
+
+proc worst_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# The worst slew at a cell's output and at every load of its net
+proc output_slew {inst} {
+  set net [[$inst findITerm Y] getNet]
+  set worst [worst_slew [get_pins [$inst getName]/Y]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set worst [expr {max($worst, [worst_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
+    }
+  }
+  return $worst
+}
+
+# The next drive of the cell's kind and flavour, or "" at the last
+proc next_drive {master_name} {
+  if {![regexp {^(INV|BUF)(x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master_name -> kind drive flavour]} {
+    return ""
+  }
+  set steps [dict get $::drive_steps $kind]
+  set at [lsearch -exact $steps $kind$drive]
+  if {$at < 0 || $at == [llength $steps] - 1} {
+    return ""
+  }
+  return [lindex $steps [expr {$at + 1}]]_$flavour
+}
+
+foreach mode $::stage_modes {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode [lindex $::stage_modes 0]
+
+set enable_tree [buffer_tree [[$block findBTerm scan_en] getNet]]
+set resized {}
+set worst_before 0.0
+foreach inst $enable_tree {
+  set worst_before [expr {max($worst_before, [output_slew $inst])}]
+}
+for {set round 1} {$round <= 6} {incr round} {
+  set over {}
+  foreach inst $enable_tree {
+    if {[output_slew $inst] > $slew_goal} {
+      lappend over $inst
+    }
+  }
+  if {[llength $over] == 0} {
+    break
+  }
+  foreach inst $over {
+    set larger [next_drive [[$inst getMaster] getName]]
+    if {$larger eq ""} {
+      puts "eco: [$inst getName] has no larger drive"
+      continue
+    }
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    $inst setDoNotTouch 1
+    dict set resized [$inst getName] $larger
+  }
+}
+set worst_after 0.0
+foreach inst $enable_tree {
+  set worst_after [expr {max($worst_after, [output_slew $inst])}]
+}
+puts [format "eco: scan_en tree of %d cells, %d resized, worst slew %.1f -> %.1f ps" \
+  [llength $enable_tree] [dict size $resized] $worst_before $worst_after]
+set enable_nets {}
+dict for {name master} $resized {
+  set inst [$block findInst $name]
+  foreach pin {A Y} {
+    lappend enable_nets [[$inst findITerm $pin] getNet]
+  }
+}
+
+foreach mode $::stage_modes {
+  set_mode $mode
+  set_case_analysis [dict get $enable_values $mode] [get_ports scan_en]
+}
+set_mode [lindex $::stage_modes 0]
+
+# ----------------------------------------------------------------------------
 # Macro leads on the routes
 # ----------------------------------------------------------------------------
 
@@ -102,8 +206,9 @@ foreach bterm $host_outputs {
   }
 }
 
+lappend touched {*}$enable_nets
 detailed_placement
-foreach net $touched {
+foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -133,6 +133,18 @@ puts "place: $kept port buffers kept through repair"
 repair_design -case_ports -max_wire_length $longest_wire
 detailed_placement
 
+# The same case analysis hides the tree from every later repair, which then
+# sizes its cells for area alone: in T14 the clock stage took one of its
+# inverters down to INVx1 with eight inverters and 23 fF on its output, and
+# sign-off read 354 ps of slew at SS (limit 320). The buffers and inverters
+# of the scan_en tree therefore keep the sizes chosen here, and the ECO
+# stage sizes them up on the routes where their slew needs it.
+set scan_enable_cells [buffer_tree [[$block findBTerm scan_en] getNet]]
+foreach inst $scan_enable_cells {
+  $inst setDoNotTouch 1
+}
+puts "place: [llength $scan_enable_cells] cells of the scan_en tree kept at their sizes"
+
 estimate_parasitics -placement
 repair_timing -setup -copy_registers off
 detailed_placement

@@ -86,6 +86,23 @@ proc set_top_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# The buffers and inverters that a net feeds, and the ones that those feed
+proc buffer_tree {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend cells $inst
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} {
+      lappend cells {*}[buffer_tree $out]
+    }
+  }
+  return $cells
+}
+
 # The top routes on M1 to M7, and only M7 crosses the slices. M1 holds the
 # cells' pins and rails, so the global-route settings leave it little room.
 set top_signal_layers M1-M7
