@@ -234,6 +234,18 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold
   -skip_antennas
 
 # ----------------------------------------------------------------------------
+# Deck markers
+# ----------------------------------------------------------------------------
+
+# The route stage blocked M1 at the deck's markers (drc_hotspots.txt), and
+# every route of this stage kept off them too. The blockages go now.
+set blockages [hotspot_blockages]
+puts "eco: [llength $blockages] M1 blockages at deck markers removed"
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 

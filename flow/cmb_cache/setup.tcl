@@ -3,7 +3,8 @@
 # Top libraries, slice views, layers and flow settings
 # ----------------------------------------------------------------------------
 
-set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
+set top_flow_dir [file dirname [file normalize [info script]]]
+set flow_lib [file normalize [file join $top_flow_dir .. lib]]
 source $flow_lib/setup.tcl
 source $flow_lib/scan.tcl
 source $flow_lib/report.tcl
@@ -101,6 +102,53 @@ proc buffer_tree {net} {
     }
   }
   return $cells
+}
+
+# The router keeps the kit's routing rules but not the deck's rules on the
+# cells' own cuts. The sign-off deck found one marker of V0.M1.AUX.3 on T17
+# (run TO4): net _31178_ changed M2 tracks by a 36 nm M1 jog between two V1
+# cuts on the B pin of an OR2x2, right over the cell's V0, whose M1 the deck
+# then read at another width than the cut. Each marker listed in
+# drc_hotspots.txt gets an M1 blockage of its box for the detailed routes.
+proc read_hotspots {} {
+  set spots {}
+  set file [open [file join $::top_flow_dir drc_hotspots.txt]]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line ne ""} {
+      lappend spots $line
+    }
+  }
+  close $file
+  return $spots
+}
+
+proc hotspot_box {spot} {
+  lassign $spot rule x1 y1 x2 y2
+  return [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+}
+
+proc add_hotspot_blockages {} {
+  set block [ord::get_db_block]
+  set m1 [[ord::get_db_tech] findLayer M1]
+  foreach spot [read_hotspots] {
+    odb::dbObstruction_create $block $m1 {*}[hotspot_box $spot]
+  }
+  puts "hotspots: [llength [read_hotspots]] M1 blockages at deck markers"
+}
+
+# The M1 blockages that add_hotspot_blockages placed
+proc hotspot_blockages {} {
+  set boxes [lmap spot [read_hotspots] {hotspot_box $spot}]
+  set found {}
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M1"
+        && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes} {
+      lappend found $obstruction
+    }
+  }
+  return $found
 }
 
 # The top routes on M1 to M7, and only M7 crosses the slices. M1 holds the
