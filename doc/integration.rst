@@ -124,7 +124,10 @@ delay is the time from the clock edge at the block's mean arrival to the
 signal at the pin. An output delay is the time that the logic outside needs
 before the next edge (max) and its hold need (min). Each input is driven by
 a ``BUFx4_ASAP7_75t_R`` and each output loaded with 10 fF. The same budgets
-hold in shift mode, where the scan clock drives the same trees.
+hold in shift mode, where the scan clock drives the same trees. Its
+constraints create the shift clock on each clock port under a name of its
+own (``scan_clk``, ``scan_host_clk``, ``scan_fab_clk``), so that each port
+group counts from its own tree's mean arrival in both modes.
 
 ==================  ============  ================  ================  ===========
 Ports               Clock         Input max, min    Output max, min   Left inside
@@ -236,11 +239,13 @@ or with gaps over the block needs the analysis to be run again.
 
 .. include:: generated/power_sources.inc
 
-The whole sign-off run of the routed top (TO3) measured 180.9 mW in the
-testbench's workload run, 154.6 mW of it in the SRAMs (estimate, from the
-SRAM power above), and a static drop of 1.54% on ``VDD`` and 1.08% on ``VSS``
+The whole sign-off run of the routed top (TO6) measured 180.7 mW in the
+testbench's workload run: 120.6 mW in the SRAMs (estimate, 60.6 mW from
+their Liberty views and 60.0 mW of the SRAM power above), 34.0 mW in the
+eight slices (4.256 mW each, SO7) and 26.1 mW in the top's own cells. It
+found a static drop of 1.54% on ``VDD`` and 1.08% on ``VSS``
 against the top's 2.0% share of the 3% limit. The slice's own drop is 0.52%
-(SO5), so the drops add to at most 2.06% at the worst slice. The
+(SO7), so the drops add to at most 2.06% at the worst slice. The
 specification, section 10.3, derives the bump plan.
 
 8. Hand-off views

@@ -25,6 +25,10 @@ Clock          Frequency   Ports timed
 ``scan_clk``   100 MHz     ``scan_*`` (shift mode only, on every clock port)
 =============  ==========  ==========================================
 
+In shift mode the constraints name the shift clock ``scan_host_clk`` at
+``host_clk`` and ``scan_fab_clk`` at ``fab_clk``, so that the host, AXI4 and
+AHB-Lite ports keep their functional budgets against their own clock trees.
+
 Each domain has an active-low reset input (``host_rst_n``, ``core_rst_n``,
 ``fab_rst_n``) that may assert and release at any time, asynchronously to every
 clock. A reset pulse must be at least four cycles of its own domain's clock

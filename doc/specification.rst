@@ -59,17 +59,22 @@ Clock         Frequency  Period     Setup unc.   Hold unc.    Drives
                                                               completion FIFOs
 ``fab_clk``   800 MHz    1250 ps    37.5 ps      8 ps         AXI4 and AHB-Lite ports, fabric ends of
                                                               the slice queues
-``scan_clk``  100 MHz    10 ns      300 ps       8 ps         Scan shift only
+``scan_clk``  100 MHz    10 ns      300 ps       8 ps         Scan shift only; at the top also
+                                                              ``scan_host_clk`` and ``scan_fab_clk``
 ============  =========  =========  ===========  ===========  ==========================================
 
 1.3 Modes
 ---------
 
 There are two modes, ``func`` and ``shift``. In ``shift`` the SoC clock
-controller drives every clock port of the block from the shift clock, so the
-top's shift constraints create one clock ``scan_clk`` whose sources are all
-its clock ports, and hold ``scan_en`` at 1 by case analysis. The slice's
-shift constraints name the same clock ``scan_fab_clk`` at its ``fab_clk``
+controller drives every clock port of the block from the shift clock, and
+the constraints hold ``scan_en`` at 1 by case analysis. The top's shift
+constraints create the shift clock once on each clock port, ``scan_clk`` on
+``core_clk``, ``scan_host_clk`` on ``host_clk`` and ``scan_fab_clk`` on
+``fab_clk``, with one waveform and no source latency, so that the paths
+between the trees are timed as with one clock and each port group's budget
+counts from its own tree's mean arrival, as in ``func`` (section 11.1). The
+slice's shift constraints name the clock ``scan_fab_clk`` at its ``fab_clk``
 port (section 9.4). In ``func``
 ``scan_en`` is held at 0. Setup and hold close at SS with 5% OCV, and hold
 also closes at TT and FF, in both modes.
@@ -1041,19 +1046,19 @@ delay buffers along the strip set the pair's lead (section 9.2). The
 reorder-buffer and per-tag macros are clocked from the west end of the trunk.
 
 The routed top is measured by ``make check-clocks`` in both levels at once.
-The table gives T9 and T13, which has the trimmed branches and the macro
-chains of section 9.2.
+The table gives T9, T13, which has the trimmed branches and the macro chains
+of section 9.2, and the final layout T18.
 
-=======================================  ========  ========  ========  ========
-Figure                                   T9        T13       Limit     Corner
-=======================================  ========  ========  ========  ========
-``core_clk`` insertion                   570.9 ps  565.6 ps  600 ps    SS
-Skew through the hierarchy, with macros  110.6 ps  95.4 ps   100 ps    SS
-Skew through the hierarchy, with macros  72.6 ps   74.2 ps   100 ps    TT
-Skew through the hierarchy, with macros  58.8 ps   64.6 ps   100 ps    FF
-Macro clock lead, least                  24.3 ps   28.0 ps   25 ps     FF
-Macro clock lead, most                   98.7 ps   72.6 ps   100 ps    SS
-=======================================  ========  ========  ========  ========
+=======================================  ========  ========  ========  ========  ========
+Figure                                   T9        T13       T18       Limit     Corner
+=======================================  ========  ========  ========  ========  ========
+``core_clk`` insertion                   570.9 ps  565.6 ps  562.0 ps  600 ps    SS
+Skew through the hierarchy, with macros  110.6 ps  95.4 ps   91.3 ps   100 ps    SS
+Skew through the hierarchy, with macros  72.6 ps   74.2 ps   72.6 ps   100 ps    TT
+Skew through the hierarchy, with macros  58.8 ps   64.6 ps   66.0 ps   100 ps    FF
+Macro clock lead, least                  24.3 ps   28.0 ps   28.3 ps   25 ps     FF
+Macro clock lead, most                   98.7 ps   72.6 ps   74.4 ps   100 ps    SS
+=======================================  ========  ========  ========  ========  ========
 
 9.2 Macro clock lead
 --------------------
@@ -1123,15 +1128,15 @@ The chains are sized at the clock-tree stage on placement wires, to a window
 lowered by 11 ps at FF and 21 ps at SS, because the routes moved the leads
 of chains with a slow buffer by about that much. The repair stage sizes them
 again from the extracted leads, to the window and to the skew bound, and a
-chain changes its length there only for 3 ps more margin. T13 gives these
+chain changes its length there only for 3 ps more margin. T18 gives these
 leads and skews (``make check-clocks``).
 
 =======  ==============  ==============  =====================
 Corner   Least lead      Most lead       Skew, with macros
 =======  ==============  ==============  =====================
-SS       45.6 ps         72.6 ps         95.4 ps
-TT       35.4 ps         53.8 ps         74.2 ps
-FF       28.0 ps         47.0 ps         64.6 ps
+SS       46.5 ps         74.4 ps         91.3 ps
+TT       35.9 ps         54.8 ps         72.6 ps
+FF       28.3 ps         47.0 ps         66.0 ps
 =======  ==============  ==============  =====================
 
 9.3 Host and fabric clocks
@@ -1204,19 +1209,22 @@ worse than the slice alone.
 The table gives the result in flat timing in shift, worst hold slack per
 corner, and the slice's own hold buffers.
 
-============================  ===================  ===================
-Figure                        T9 and SL4           T13 and SL6
-============================  ===================  ===================
-Flat hold in shift, SS        +8.9 ps              +13.6 ps
-Flat hold in shift, TT        -5.8 ps (9 ends)     +9.6 ps
-Flat hold in shift, FF        -14.8 ps (40 ends)   -0.8 ps (2 ends)
-Slice hold in shift, FF       +6.5 ps              +1.1 ps
-Slice hold buffers            2,578 (3.9%)         3,630 (5.8%)
-============================  ===================  ===================
+============================  ===================  ===================  ===================
+Figure                        T9 and SL4           T13 and SL6          T18 and SL6
+============================  ===================  ===================  ===================
+Flat hold in shift, SS        +8.9 ps              +13.6 ps             +16.8 ps
+Flat hold in shift, TT        -5.8 ps (9 ends)     +9.6 ps              +14.7 ps
+Flat hold in shift, FF        -14.8 ps (40 ends)   -0.8 ps (2 ends)     +6.4 ps
+Slice hold in shift, FF       +6.5 ps              +1.1 ps              +1.1 ps
+Slice hold buffers            2,578 (3.9%)         3,630 (5.8%)         3,630 (5.8%)
+============================  ===================  ===================  ===================
 
-Every path between a slice's two trees meets hold in flat timing on T13.
-The two ends that miss at FF are listed as open with their cause in the
-README.
+Every path between a slice's two trees meets hold in flat timing on T13 and
+T18. The two ends that missed at FF on T13 were host outputs, whose shift
+budget counted from the mean of every tree's registers. Read flat, that mean
+takes in the slices' registers and lay about 32 ps later than the top's own
+at FF. The top's shift constraints now count each port group from its own
+tree (section 11.1), and T18 meets hold flat at every corner.
 
 9.5 Hold closure
 ----------------
@@ -1422,6 +1430,18 @@ needs about 50 ps of delay, about two hold buffers, some 400 buffers and about
 outputs' -40 ps minimum is met by the insertion delay and clock-to-output
 alone.
 
+In shift mode the same budgets hold, each from the same tree's mean arrival
+as in ``func``: the constraints name the shift clock ``scan_host_clk`` at
+``host_clk`` and ``scan_fab_clk`` at ``fab_clk``. The scan ports, 0 ps
+minimum and 5 ns maximum each side, count from the host tree as well. The
+host tree is the one tree whose registers all lie in the top, so its mean
+arrival is the same whether the slices are timed as blocks, as the flow and
+the sign-off command time them, or flat. The core tree's mean read flat
+takes in the slices' registers and lay 17 ps earlier at FF on T16, which
+cost a scan input 7.6 ps of hold in flat timing; the fabric tree's mean
+differs in the same way, and its ports meet hold flat at every corner on
+T18 (runs T14 to T18).
+
 ``host_cpl_ready`` reaches the 296 completion output registers through a
 buffer tree and a hold multiplexer at each register. Their clock gate opens on
 registered state alone, because the gate clocks about 200 ps ahead of the
@@ -1478,8 +1498,8 @@ of 0 ps asks the slice to hold its outputs only up to its own clock edge. Of
 the balancing error between the top's branch and the slice, up to 20 ps of
 the hierarchy skew, the budgets therefore cover about 13 ps on inputs and none
 on outputs. Hold on the spine paths is closed by flat timing across the
-hierarchy (``make check-flat-timing``). On T13 every path into or inside a
-slice meets hold in both modes at every corner, shift included with the lag
+hierarchy (``make check-flat-timing``). On T13 and T18 every path into or
+inside a slice meets hold in both modes at every corner, shift included with the lag
 of section 9.4.
 
 The macro budgets follow from the lead window of section 9.2 and the
@@ -1545,20 +1565,21 @@ FIFO and the slot state of the reorder buffer.
 The slice of the final RTL (SL6) synthesizes to 19,590 cells, 8,846 of them
 registers, and is routed with 26,099 placed cells. The top's own logic
 synthesizes to 33,802 cells, 12,464 of them registers, and is routed with
-49,223 placed cells (T13). All levels together hold 190,469 cells (TO3).
+49,143 placed cells (T18). All levels together hold 190,469 cells (TO3, with
+the same synthesized netlists).
 
 13. Sign-off status
 ===================
 
 Both levels have a whole sign-off run on their final layouts from one commit,
-SO5 for the slice on SL6 and TO3 for the top on T13. The table gives the
+SO7 for the slice on SL6 and TO6 for the top on T18. The table gives the
 results.
 
 ==========================  =====================  ===============================
-Check                       Slice (SO5)            Top (TO3)
+Check                       Slice (SO7)            Top (TO6)
 ==========================  =====================  ===============================
 Verdict                     SIGNOFF PASS           SIGNOFF PASS
-Setup, hold                 +35.7 ps, +2.8 ps      +24.4 ps, +6.0 ps
+Setup, hold                 +35.7 ps, +2.8 ps      +44.9 ps, +4.3 ps
 Line and branch coverage    99.6%, 99.6%           99.9 %, 99.8 %
 DRC, router                 0, 0                   0, 0
 LVS                         Pass                   Pass
@@ -1569,5 +1590,5 @@ Port buffers                Pass                   Pass
 ==========================  =====================  ===============================
 
 LVS traces the metal to the cell pins, because the kit has no device
-extraction. The project's own checks that do not pass are listed in the
-sign-off configuration's pending list with their figures.
+extraction. Every one of the project's own checks passes on T18 and SL6
+(``make checks``), and the sign-off configuration's pending list is empty.

@@ -8,7 +8,7 @@ the other clocks in the record. Hold is the worst hold slack of any corner
 where the stage reports one. Overflow is global-route overflow in tracks, DRC
 the detailed router's violation count, and area the standard-cell area in
 um2 without taps and fill. A dash marks a figure that the stage does not
-give. Each run has a short record beside this file.
+give, or one that was not kept. Each run has a short record beside this file.
 
 ===  =====  ================  ===============  ======  =====  ====  ========  ===  =====
 Run  Level  Record            Stage reached    WNS     TNS    Hold  Overflow  DRC  Area
@@ -43,4 +43,14 @@ SO5  slice  so5_to3_signoff   sign-off         +35.7   0      +2.8  --        0 
 TO3  top    so5_to3_signoff   sign-off         +24.4   0      +6.0  --        0    8,108
 RS1  slice  so5_to3_signoff   release          +35.7   0      +2.8  --        0    5,038
 RT1  top    so5_to3_signoff   release          +24.4   0      +6.0  --        0    8,108
+T14  top    t14_t17_top       GDS, views       +42.8   0      +8.1  --        0    7,988
+T15  top    t14_t17_top       GDS, views       --      --     +8.2  --        0    8,011
+T16  top    t14_t17_top       GDS, views       --      --     +8.2  --        0    8,011
+T17  top    t14_t17_top       GDS, views       +37.8   0      +8.1  2,316     0    8,016
+SO6  slice  to4_to5_signoff   sign-off         +35.7   0      +2.8  --        0    5,038
+TO4  top    to4_to5_signoff   sign-off         +44.9   0      +5.8  --        1    8,016
+T18  top    to4_to5_signoff   GDS, views       +37.8   0      +8.1  2,316     0    8,016
+SO7  slice  to4_to5_signoff   sign-off         +35.7   0      +2.8  --        0    5,038
+TO5  top    to4_to5_signoff   sign-off         +44.9   0      +4.3  --        0    8,016
+TO6  top    to4_to5_signoff   sign-off         +44.9   0      +4.3  --        0    8,016
 ===  =====  ================  ===============  ======  =====  ====  ========  ===  =====
