@@ -14,8 +14,7 @@
 # the mean arrival of their own tree, as in the functional mode. With one
 # clock on all three ports the mean ran over every register, and in a flat
 # session the slices' registers moved it about 39 ps behind the host tree at
-# FF (T13). The copies have one waveform and no source latency, so the paths
-# between the trees are timed as with one clock.
+# FF (T13).
 create_clock -name scan_clk      -period 10000.0 [get_ports core_clk]
 create_clock -name scan_host_clk -period 10000.0 [get_ports host_clk]
 create_clock -name scan_fab_clk  -period 10000.0 [get_ports fab_clk]
@@ -23,6 +22,18 @@ create_clock -name scan_fab_clk  -period 10000.0 [get_ports fab_clk]
 set scan_clocks [get_clocks {scan_clk scan_host_clk scan_fab_clk}]
 set_clock_uncertainty -setup 300.0 $scan_clocks
 set_clock_uncertainty -hold  8.0   $scan_clocks
+
+# The chip may drive its three clock ports up to 100 ps apart in shift, in
+# either order. Paths between two trees take that skew as uncertainty, on
+# top of the 8 ps and 300 ps of either clock, for each direction.
+foreach launch {scan_clk scan_host_clk scan_fab_clk} {
+  foreach capture {scan_clk scan_host_clk scan_fab_clk} {
+    if {$launch ne $capture} {
+      set_clock_uncertainty -hold  108.0 -from [get_clocks $launch] -to [get_clocks $capture]
+      set_clock_uncertainty -setup 400.0 -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}
 
 # Every scan flop takes its scan input while shifting
 set_case_analysis 1 [get_ports scan_en]
@@ -102,6 +113,37 @@ set_input_delay 0.0 -clock scan_clk $raw_resets
 # functional bound of one core period, and hold has no meaning for them.
 set_max_delay 888.9 -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
+
+# ----------------------------------------------------------------------------
+# Functional inputs of scan flops between the trees
+# ----------------------------------------------------------------------------
+
+# The scan flop's next state is (SE ? SI : D), inverted at QN: with SE at 1
+# the D term drops out of its Liberty function, so nothing that reaches D is
+# stored while shifting. Only the hold and setup checks on D stay, because
+# the cell's unconditional arcs ignore SE. Paths from one tree to the D pins
+# of another tree's scan flops are therefore false in this mode. Scan
+# inputs, lock-up latches, ports, the slices' pins and every path within one
+# tree stay timed. The first stages of the raw resets' synchronizers are
+# left out, so that the raw resets keep their bound.
+proc scan_data_pins {clock} {
+  set pins {}
+  foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
+    if {![string match SDFH* [get_property $cell ref_name]]} continue
+    if {[string match {u_reset.g_domain\[*\].g_raw\[*\].u_sync.sync_stage\[0\]*} [get_full_name $cell]]} continue
+    lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+  }
+  return $pins
+}
+
+# Into the core tree
+set_false_path -from [get_clocks {scan_host_clk scan_fab_clk}] -to [scan_data_pins scan_clk]
+
+# Into the host tree
+set_false_path -from [get_clocks {scan_clk scan_fab_clk}] -to [scan_data_pins scan_host_clk]
+
+# Into the fabric tree
+set_false_path -from [get_clocks {scan_clk scan_host_clk}] -to [scan_data_pins scan_fab_clk]
 
 # ----------------------------------------------------------------------------
 # On-chip variation

@@ -23,6 +23,16 @@ proc failing_endpoints {clock delay} {
   return $count
 }
 
+# Worst hold slack of the paths from one clock to another, or "none"
+proc pair_hold_slack {launch capture} {
+  set paths [find_timing_paths -path_delay min -from [get_clocks $launch] -to [get_clocks $capture] \
+               -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return none
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
 run_check flat_timing {
   set corner [setting CHECK_CORNER]
   set mode   [setting CHECK_MODE]
@@ -50,5 +60,16 @@ run_check flat_timing {
     }
     check ${label}_${clock}_hold [expr {$hold eq "none" || $hold >= 0}] \
       "WNS $hold ps, $hold_failing endpoints failing"
+  }
+
+  # Paths between two clocks, each way, with the skew the constraints allow
+  # between their ports
+  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  foreach launch $clocks {
+    foreach capture $clocks {
+      if {$launch ne $capture} {
+        figure ${label}_${launch}_to_${capture}_hold_wns_ps [pair_hold_slack $launch $capture]
+      }
+    }
   }
 }

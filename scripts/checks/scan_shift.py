@@ -195,6 +195,7 @@ def check(args, report):
     outputs = [[] for _ in range(CHAINS)]
     started = ended = False
     expected_cycles = None
+    lags = None
     with open(args.log) as log:
         for line in log:
             if not line.startswith("SCAN"):
@@ -205,6 +206,8 @@ def check(args, report):
                 expected_cycles = int(words[3])
             elif words[1] == "END" and len(words) == 2:
                 ended = True
+            elif words[1] == "LAGS" and len(words) == 9 and words[2::2] == ["core", "host", "fab", "ps"]:
+                lags = {name: int(value) for name, value in zip(("core", "host", "fab"), words[3:9:2])}
             elif len(words) == 4 and words[1].isdigit() and len(words[2]) == CHAINS and len(words[3]) == CHAINS:
                 for chain in range(CHAINS):
                     inputs[chain].append(words[2][CHAINS - 1 - chain])
@@ -213,6 +216,10 @@ def check(args, report):
                 raise CheckError(f"{args.log}: unread line '{line.strip()}'")
     if not started or not ended or len(inputs[0]) != expected_cycles:
         raise CheckError(f"{args.log}: the bench did not finish ({len(inputs[0])} cycles)")
+    if lags is None:
+        raise CheckError(f"{args.log}: the bench did not give its clock lags")
+    for name, value in lags.items():
+        report.figure(f"scan_{name}_clock_lag_ps", value)
     code = checklib.read_status(args.status)
     if code != 0:
         raise CheckError(f"simulator exit {code}")

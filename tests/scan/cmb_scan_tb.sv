@@ -9,11 +9,18 @@ module cmb_scan_tb;
 
   import cmb_pkg::*;
 
-  // Every clock port runs from the one scan clock in shift mode
+  // Every clock port runs from the one scan clock in shift mode, each after
+  // its own lag in ps (+core_lag_ps, +host_lag_ps, +fab_lag_ps)
   localparam realtime HALF   = 5.0;
   localparam int      CHAINS = 16;
 
   logic                     scan_clk;
+  logic                     core_clk;
+  logic                     host_clk;
+  logic                     fab_clk;
+  int                       core_lag_ps;
+  int                       host_lag_ps;
+  int                       fab_lag_ps;
   logic                     scan_en = 1'b1;
   logic [CHAINS-1:0]        scan_in = '0;
   logic [CHAINS-1:0]        scan_out;
@@ -42,11 +49,11 @@ module cmb_scan_tb;
   logic                     ahb_hresp;
 
   cmb_cache dut (
-    .host_clk            (scan_clk),
+    .host_clk            (host_clk),
     .host_rst_n          (1'b1),
-    .core_clk            (scan_clk),
+    .core_clk            (core_clk),
     .core_rst_n          (1'b1),
-    .fab_clk             (scan_clk),
+    .fab_clk             (fab_clk),
     .fab_rst_n           (1'b1),
     .host_req_valid      (1'b0),
     .host_req_ready      (host_req_ready),
@@ -96,6 +103,18 @@ module cmb_scan_tb;
     scan_clk = 1'b0;
     forever #(HALF) scan_clk = ~scan_clk;
   end
+
+  // Clock ports
+  initial begin
+    if (!$value$plusargs("core_lag_ps=%d", core_lag_ps)) core_lag_ps = 0;
+    if (!$value$plusargs("host_lag_ps=%d", host_lag_ps)) host_lag_ps = 0;
+    if (!$value$plusargs("fab_lag_ps=%d", fab_lag_ps)) fab_lag_ps = 0;
+    $display("SCAN LAGS core %0d host %0d fab %0d ps", core_lag_ps, host_lag_ps, fab_lag_ps);
+  end
+
+  always @(scan_clk) core_clk <= #(core_lag_ps * 1ps) scan_clk;
+  always @(scan_clk) host_clk <= #(host_lag_ps * 1ps) scan_clk;
+  always @(scan_clk) fab_clk  <= #(fab_lag_ps * 1ps) scan_clk;
 
   // One 16-bit LFSR a chain, each from its own seed
   logic [15:0] lfsr [CHAINS];
