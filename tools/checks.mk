@@ -125,6 +125,35 @@ check-scan-shift:
 	$(call check_sim,$(CHECK_DIR)/scan_shift,cmb_scan_tb,-nospecify)
 	$(call check_run,scan_shift,python3 $(CHECK_SCRIPT)/scan_shift.py check --log $(CHECK_DIR)/scan_shift/bench.log \
 	  --chains $(CHECK_DIR)/scan_shift/chains.txt --status $(CHECK_DIR)/scan_shift/status)
+	@status=0; for lag in $(SCAN_SKEW_RUNS) beyond; do $(CHECK_MAKE) check-scan-skew-$$lag || status=1; done; exit $$status
+
+# The same shift with one clock port late by the skew that the shift
+# constraints allow between the ports, each port in turn, so that every pair
+# of ports is skewed both ways
+SCAN_SKEW_PS   := 100
+SCAN_SKEW_RUNS := core host fab
+
+check-scan-skew-core check-scan-skew-host check-scan-skew-fab: check-scan-skew-%:
+	@rm -rf $(CHECK_DIR)/scan_skew_$*
+	@mkdir -p $(CHECK_DIR)/scan_skew_$*
+	@{ cat $(CHECK_DIR)/scan_shift/files.f; echo "+$*_lag_ps=$(or $(SCAN_LAG_PS),$(SCAN_SKEW_PS))"; } \
+	  > $(CHECK_DIR)/scan_skew_$*/files.f
+	$(call check_sim,$(CHECK_DIR)/scan_skew_$*,cmb_scan_tb,-nospecify)
+	$(call check_run,scan_skew_$*,python3 $(CHECK_SCRIPT)/scan_shift.py check --log $(CHECK_DIR)/scan_skew_$*/bench.log \
+	  --chains $(CHECK_DIR)/scan_shift/chains.txt --status $(CHECK_DIR)/scan_skew_$*/status)
+
+# With the fabric port 5.5 ns late, past the half period for which a
+# lock-up latch holds its data, the shift has to fail. A lag past half a
+# period on a tree that a chain enters and leaves again moves the bits one
+# cycle early and back, so not every such lag shows.
+check-scan-skew-beyond:
+	@rm -rf $(SELFTEST_DIR)/scan_skew_beyond
+	@mkdir -p $(SELFTEST_DIR)/scan_skew_beyond
+	@{ cat $(CHECK_DIR)/scan_shift/files.f; echo "+fab_lag_ps=5500"; } > $(SELFTEST_DIR)/scan_skew_beyond/files.f
+	$(call check_sim,$(SELFTEST_DIR)/scan_skew_beyond,cmb_scan_tb,-nospecify)
+	$(call check_must_fail,scan_skew_beyond,scan_chain_[0-9]*,python3 $(CHECK_SCRIPT)/scan_shift.py check \
+	  --log $(SELFTEST_DIR)/scan_skew_beyond/bench.log --chains $(CHECK_DIR)/scan_shift/chains.txt \
+	  --status $(SELFTEST_DIR)/scan_skew_beyond/status)
 
 # ----------------------------------------------------------------------------
 # Layout figures of each level
