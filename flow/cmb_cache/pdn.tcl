@@ -31,12 +31,17 @@ set bump_y     [dict create VDD 50.0 VSS 25.0]
 
 # Rails and M5/M6 straps feed the top's own cells. M5 runs at half the M6
 # pitch: rows that a macro's halo cuts short would otherwise run up to 11 um
-# of rail to their first strap. M7 straps run over the whole die and are the
-# only grid layer that crosses the slices.
+# of rail to their first strap. The VDD and VSS straps of M5 lie half a
+# pitch apart. Each drops a via stack to every rail of its net, and a pair
+# side by side took so many M2 and M4 tracks from the one global-route cell
+# column that held both that most of the spine band's overflow lay there.
+# Apart, the same inputs routed with 2,767 overflowed tracks against 3,841.
+# M7 straps run over the whole die and are the only grid layer that crosses
+# the slices.
 define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 2.7
+add_pdn_stripe -grid top_grid -layer M5 -width 0.12  -spacing 2.58  -pitch 5.4  -offset 2.7
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
 
