@@ -124,26 +124,36 @@ set_false_path -hold -from $raw_resets
 # the cell's unconditional arcs ignore SE. Paths from one tree to the D pins
 # of another tree's scan flops are therefore false in this mode. Scan
 # inputs, lock-up latches, ports, the slices' pins and every path within one
-# tree stay timed. The first stages of the raw resets' synchronizers are
-# left out, so that the raw resets keep their bound.
-proc scan_data_pins {clock} {
+# tree stay timed. The first stages of the synchronizers are crossings and
+# keep the functional bound of one core period instead, with no hold check.
+proc scan_data_pins {clock first_stages} {
   set pins {}
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
     if {![string match SDFH* [get_property $cell ref_name]]} continue
-    if {[string match {u_reset.g_domain\[*\].g_raw\[*\].u_sync.sync_stage\[0\]*} [get_full_name $cell]]} continue
-    lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    if {[string match {*sync_stage\[0\]*} [get_full_name $cell]] == $first_stages} {
+      lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no scan flop data pins on $clock with first_stages $first_stages"
   }
   return $pins
 }
 
 # Into the core tree
-set_false_path -from [get_clocks {scan_host_clk scan_fab_clk}] -to [scan_data_pins scan_clk]
+set_false_path -from [get_clocks {scan_host_clk scan_fab_clk}] -to [scan_data_pins scan_clk 0]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks {scan_host_clk scan_fab_clk}] -to [scan_data_pins scan_clk 1]
+set_false_path -hold -from [get_clocks {scan_host_clk scan_fab_clk}] -to [scan_data_pins scan_clk 1]
 
 # Into the host tree
-set_false_path -from [get_clocks {scan_clk scan_fab_clk}] -to [scan_data_pins scan_host_clk]
+set_false_path -from [get_clocks {scan_clk scan_fab_clk}] -to [scan_data_pins scan_host_clk 0]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks {scan_clk scan_fab_clk}] -to [scan_data_pins scan_host_clk 1]
+set_false_path -hold -from [get_clocks {scan_clk scan_fab_clk}] -to [scan_data_pins scan_host_clk 1]
 
 # Into the fabric tree
-set_false_path -from [get_clocks {scan_clk scan_host_clk}] -to [scan_data_pins scan_fab_clk]
+set_false_path -from [get_clocks {scan_clk scan_host_clk}] -to [scan_data_pins scan_fab_clk 0]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks {scan_clk scan_host_clk}] -to [scan_data_pins scan_fab_clk 1]
+set_false_path -hold -from [get_clocks {scan_clk scan_host_clk}] -to [scan_data_pins scan_fab_clk 1]
 
 # ----------------------------------------------------------------------------
 # On-chip variation
