@@ -122,38 +122,50 @@ set_false_path -hold -from $raw_resets
 # the D term drops out of its Liberty function, so nothing that reaches D is
 # stored while shifting. Only the hold and setup checks on D stay, because
 # the cell's unconditional arcs ignore SE. Paths from one tree to the D pins
-# of another tree's scan flops are therefore false in this mode. Scan
-# inputs, lock-up latches, ports, the slices' pins and every path within one
-# tree stay timed. The first stages of the synchronizers are crossings and
-# keep the functional bound of one core period instead, with no hold check.
-proc scan_data_pins {clock first_stages} {
+# of another tree's scan flops therefore lose their hold check in this
+# mode, and keep the crossing bounds of the functional mode. Scan inputs,
+# lock-up latches, ports, the slices' pins, and every path within one tree keep
+# their hold checks.
+proc scan_data_pins {clock} {
   set pins {}
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
-    if {![string match SDFH* [get_property $cell ref_name]]} continue
-    if {[string match {*sync_stage\[0\]*} [get_full_name $cell]] == $first_stages} {
+    if {[string match SDFH* [get_property $cell ref_name]]} {
       lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
     }
   }
   if {[llength $pins] == 0} {
-    error "no scan flop data pins on $clock with first_stages $first_stages"
+    error "no scan flop data pins on $clock"
   }
   return $pins
 }
 
-# Into the core tree
-set_false_path -from [get_clocks {scan_host_clk scan_fab_clk}] -to [scan_data_pins scan_clk 0]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks {scan_host_clk scan_fab_clk}] -to [scan_data_pins scan_clk 1]
-set_false_path -hold -from [get_clocks {scan_host_clk scan_fab_clk}] -to [scan_data_pins scan_clk 1]
+set core_ends   [scan_data_pins scan_clk]
+set host_ends   [scan_data_pins scan_host_clk]
+set fabric_ends [scan_data_pins scan_fab_clk]
 
-# Into the host tree
-set_false_path -from [get_clocks {scan_clk scan_fab_clk}] -to [scan_data_pins scan_host_clk 0]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks {scan_clk scan_fab_clk}] -to [scan_data_pins scan_host_clk 1]
-set_false_path -hold -from [get_clocks {scan_clk scan_fab_clk}] -to [scan_data_pins scan_host_clk 1]
+# Core to host tree
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks scan_clk] -to $host_ends
+set_false_path -hold -from [get_clocks scan_clk] -to $host_ends
 
-# Into the fabric tree
-set_false_path -from [get_clocks {scan_clk scan_host_clk}] -to [scan_data_pins scan_fab_clk 0]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks {scan_clk scan_host_clk}] -to [scan_data_pins scan_fab_clk 1]
-set_false_path -hold -from [get_clocks {scan_clk scan_host_clk}] -to [scan_data_pins scan_fab_clk 1]
+# Host to core tree
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks scan_host_clk] -to $core_ends
+set_false_path -hold -from [get_clocks scan_host_clk] -to $core_ends
+
+# Core to fabric tree
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks scan_clk] -to $fabric_ends
+set_false_path -hold -from [get_clocks scan_clk] -to $fabric_ends
+
+# Fabric to core tree
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks scan_fab_clk] -to $core_ends
+set_false_path -hold -from [get_clocks scan_fab_clk] -to $core_ends
+
+# Host to fabric tree
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks scan_host_clk] -to $fabric_ends
+set_false_path -hold -from [get_clocks scan_host_clk] -to $fabric_ends
+
+# Fabric to host tree
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks scan_fab_clk] -to $host_ends
+set_false_path -hold -from [get_clocks scan_fab_clk] -to $host_ends
 
 # ----------------------------------------------------------------------------
 # On-chip variation
