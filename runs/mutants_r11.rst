@@ -1,0 +1,156 @@
+Mutant survivors of the slice and top sign-off runs
+===================================================
+
+The mutant checks of the last whole sign-off runs left five survivors, two
+in the slice's draw and three in the top's, with the scores that SO7 and TO6
+recorded (93.3 % of the whole draw at both levels, 95 % of the top's control
+draw). Two of them, the read-pointer synchronizer of the miss request queue,
+are now caught by a test. The other three change no port behaviour that the
+interface allows and stay survivors, for the reasons below.
+
+Cause of the synchronizer survivors
+-----------------------------------
+
+Top mutant 13 holds bit 0 of the Gray read pointer at 0 after its first
+synchronizer stage (slice 5), and slice mutant 26 inverts it (slice 0). The
+writer then sees the read pointer one place behind at some pointer values
+and one place ahead at others. The queue has four places for four miss
+entries, so it never holds more reads than there are busy entries, and a
+pointer seen one place ahead cannot overflow it. A pointer seen one place
+behind refuses a push only when three reads that the reader has not yet
+taken are in the queue and a fourth miss finds a free entry. That happens
+only when four misses of one slice are looked up within the round trip of
+the pointers, about four core cycles, and the refusal lasts until the first
+read has been taken and its pointer has crossed back. The AR of the fourth
+miss is not delayed, because the slice presents its reads no faster than one
+every three fabric cycles. What is delayed is the lookup pipeline: the
+refused miss waits and is retried every second cycle, and the requests
+behind it wait with it. No earlier test looked up four misses of one slice
+in consecutive cycles, and none timed the requests behind misses, so both
+mutants passed every run.
+
+Filling the queue with arready held low does not show the fault, because the
+read held in the slice's output register belongs to a busy entry, and with
+three more reads queued all four entries are busy and no fifth miss can be
+looked up.
+
+Fix
+---
+
+The specification (section 3.5) now states that the queue has a place for the
+read of every miss entry, so a miss with a free entry never waits for the
+queue. The interface specification (section 4.4) gives the consequence at the
+ports: one-beat reads queued in one slice are looked up one per core cycle,
+hits and misses alike, so the *n*-th one-beat hit behind a read that waited
+sends its first beat within *n* core cycles plus one host cycle of that
+read's first beat.
+
+The ``misses`` run asserts it in every slice. A fifth reader of a held line
+waits at the slice input, with four 32-byte misses of new lines and a 32-byte
+hit of the held line queued behind it. Once the fill is released the four
+entries are free, and the hit must leave within five core cycles and one
+host cycle (5.444 ns) of the fifth reader. Each round reads five lines of the
+slice over AXI, so four rounds start the misses at every place of the queue,
+and odd rounds hold ``axi_arready`` low until the hit has left. The run also
+checks that no miss is read over AXI while the fifth reader waits and that
+each is read exactly once. Both beats leave on host clock edges, so the
+measured gap is a whole number of host cycles: 4 or 5 ns on the design, at
+least 6 ns when the refused miss is retried once. The ``misses`` run grew from
+51 us to 57 us of simulated time.
+
+.. code-block:: text
+
+   runs/13.log: BENCH FAIL at 46411.410 ns: slice 5 round 1: the hit behind four misses with free entries
+                sent its beat 6.000 ns after the fifth reader's, over five core and one host cycle (5.444 ns)
+   runs/26.log: BENCH FAIL at 43171.410 ns: slice 0 round 1: the hit behind four misses with free entries
+                sent its beat 8.000 ns after the fifth reader's, over five core and one host cycle (5.444 ns)
+
+Survivors that no legal stimulus reaches
+----------------------------------------
+
+Slice mutant 15 also writes reader slot 3 of miss entry 0 when the second
+reader merges. The fill engine reads slot *r* of an entry only for *r* below
+the entry's reader count, and the count reaches four only through the merge
+of the fourth reader, which writes slot 3 again in both designs, so the early
+write is never read. The only way to read slot 3 with fewer readers is a
+completed fill for an entry that no miss has taken since a reset, where the
+count is 0 and the fill steps cycle through every slot. That needs an R beat
+whose ID has no read outstanding, which AXI4 forbids and which the read
+master also drops for reads issued before a reset.
+
+Top mutant 27 drops the decision-stage and fill-sequence terms from the
+pipeline's idle output (slice 4). Those terms matter only while the input
+queue is empty, no miss entry is busy and the return stage is empty. A
+lookup keeps its request in the queue until its decision cycle, and a fill
+step runs only for an entry that stays busy until the decision of its last
+step, whose reader then holds a line in the return stage, so the terms are
+covered in every state that legal traffic reaches. As for mutant 15, only a
+fill for an entry that is not busy, from an R beat with no read outstanding,
+separates the two designs.
+
+Top mutant 93 holds the splitter's ready at 1, which removes the four-cycle
+hold-off after a core traffic reset. The hold-off covers the slices'
+registered copies of the reset. Every domain resets together, and the host
+port opens only after the host has seen the core leave reset through a
+synchronizer, so the first command can reach the splitter no sooner than
+about seven host cycles and three core cycles after the core's reset ends,
+about eleven core cycles at the stated frequencies. Only a host clock more
+than six times as fast as the core clock would let a command in during the
+hold-off, and even then it would leave a cycle earlier, since the slice is
+out of reset two cycles after the top.
+
+The equivalence checker gave no proof of the three. As units, each differs
+through an input that its neighbours never drive in that way (the reader
+select of ``cmb_slice_miss``, the idle inputs of the pipeline, the command
+valid of the splitter in the hold-off). On the slice, wrapped in a model that
+passes fill beats only for reads issued and not yet returned, with one reset
+for both domains, mutant 15 ran out of its 20-minute search twice with no
+relation between the registers found, and mutant 27 returned a difference whose trace
+starts from power-up states that the two designs do not share. That trace was
+not analysed further. No proof target was added.
+
+Results
+-------
+
+The table gives each survivor's verdict before and after, with the run or the
+reason that decides it.
+
+======  =====  =========  ========  ========  =================================================
+Mutant  Level  Draw       Before    After     Decided by
+======  =====  =========  ========  ========  =================================================
+13      top    all        survived  caught    ``test=misses``, slice 5, round 1
+26      slice  all        survived  caught    ``test=misses``, slice 0, round 1
+15      slice  all        survived  survived  needs an R beat with no read outstanding
+27      top    all        survived  survived  needs an R beat with no read outstanding
+93      top    control    survived  survived  needs a host clock six times the core clock
+======  =====  =========  ========  ========  =================================================
+
+No other mutant changed its verdict. Both draws are unchanged, with mutant 18
+of the slice and mutants 10 and 15 of the top proved equivalent as before.
+The scores are these.
+
+=====  ===========================  ===========================
+Level  Whole draw                   Control draw
+=====  ===========================  ===========================
+Slice  93.3 % -> 96.7 % (29 of 30)  100 % (20 of 20)
+Top    93.3 % -> 96.7 % (29 of 30)  95 % (19 of 20), unchanged
+=====  ===========================  ===========================
+
+Runs
+----
+
+All runs were made on 2026-12-23 from the working tree with the new bench and
+unchanged RTL, with three or two cores so that the checks beside them kept
+within four.
+
+======================================  ==========================  =========================================
+Out folder                              Checks                      Verdict
+======================================  ==========================  =========================================
+``/var/cache/mut_h/slice1``             bench, mutants (``-j 3``)   PARTIAL, 2 passed; bench 16 of 16
+``/var/cache/mut_h/top1``               bench, mutants (``-j 3``)   PARTIAL, 2 passed; bench 17 of 17
+``/var/cache/mut_h/top_cov1``           bench, coverage (``-j 2``)  PARTIAL, 2 passed; lines 99.88 %,
+                                                                    branches 99.85 %, as before
+======================================  ==========================  =========================================
+
+The twelve runs also pass in the team's simulator. The slice's coverage and
+the gate-level runs of the bench were not run, and no layout was rebuilt.
