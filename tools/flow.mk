@@ -15,6 +15,7 @@ PNR_TOOL     ?= laypnr
 EQUIV_TOOL   ?= eqcheck
 PICTURE_TOOL ?= openroad
 IMAGE_TOOL   ?= magick
+DRAW_TOOL    ?= python3
 STREAM_TOOL  ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 
@@ -676,7 +677,8 @@ picture-top: $(TOP_DIR)/place/place.odb
 	  PICTURE_FILE=$(TOP_DIR)/place/picture.png PICTURE_WIDTH=2400 \
 	  $(PICTURE_TOOL) -no_init flow/cmb_cache/picture.tcl > $(TOP_DIR)/place/picture.log 2>&1
 	$(IMAGE_TOOL) $(TOP_DIR)/place/picture.png -resize 900x -colors 64 doc/figures/cmb_cache_place.png
-# Routed layouts of both levels, drawn the same way from their final DEFs
+
+# Routed layouts of both levels, drawn from their final DEFs
 .PHONY: picture-slice-final picture-top-final
 
 picture-slice-final: $(SLICE_DIR)/final/cmb_slice.def
@@ -685,13 +687,14 @@ picture-slice-final: $(SLICE_DIR)/final/cmb_slice.def
 	  PICTURE_FILE=$(CURDIR)/doc/figures/cmb_slice_final.png PICTURE_WIDTH=640 \
 	  $(PICTURE_TOOL) -no_init flow/lib/picture.tcl > $(SLICE_DIR)/final/picture.log 2>&1
 
-picture-top-final: $(TOP_DIR)/final/cmb_cache.def
+# The routed top at the README's width: KLayout draws the regions, macros and
+# cells by unit, and the names and legend are laid over it from an MVG file
+picture-top-final: $(TOP_DIR)/final/cmb_cache.def flow/cmb_cache/picture.py
 	@mkdir -p doc/figures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< \
-	  PICTURE_LEFS="$(SLICE_DIR)/abstract/cmb_slice.lef $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)" \
-	  PICTURE_FILE=$(TOP_DIR)/final/picture.png PICTURE_WIDTH=2400 \
-	  $(PICTURE_TOOL) -no_init flow/cmb_cache/picture.tcl > $(TOP_DIR)/final/picture.log 2>&1
-	$(IMAGE_TOOL) $(TOP_DIR)/final/picture.png -resize 900x -colors 64 doc/figures/cmb_cache_final.png
+	$(DRAW_TOOL) flow/cmb_cache/picture.py --def $< --lef $(FLOORPLAN_LEFS) $(SLICE_DIR)/abstract/cmb_slice.lef \
+	  --image $(TOP_DIR)/final/picture.png --labels $(TOP_DIR)/final/picture.mvg > $(TOP_DIR)/final/picture.log 2>&1
+	$(IMAGE_TOOL) $(TOP_DIR)/final/picture.png -background none mvg:$(TOP_DIR)/final/picture.mvg -composite \
+	  doc/figures/cmb_cache_final.png
 
 # The routed slice with its units in colour and the wires of its macro
 # ports, drawn at about 0.08 um a pixel and scaled down for the documents
