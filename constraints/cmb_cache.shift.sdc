@@ -133,39 +133,28 @@ proc scan_data_pins {clock} {
       lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
     }
   }
-  if {[llength $pins] == 0} {
-    error "no scan flop data pins on $clock"
-  }
   return $pins
 }
 
-set core_ends   [scan_data_pins scan_clk]
-set host_ends   [scan_data_pins scan_host_clk]
-set fabric_ends [scan_data_pins scan_fab_clk]
-
-# Core to host tree
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks scan_clk] -to $host_ends
-set_false_path -hold -from [get_clocks scan_clk] -to $host_ends
-
-# Host to core tree
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks scan_host_clk] -to $core_ends
-set_false_path -hold -from [get_clocks scan_host_clk] -to $core_ends
-
-# Core to fabric tree
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks scan_clk] -to $fabric_ends
-set_false_path -hold -from [get_clocks scan_clk] -to $fabric_ends
-
-# Fabric to core tree
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks scan_fab_clk] -to $core_ends
-set_false_path -hold -from [get_clocks scan_fab_clk] -to $core_ends
-
-# Host to fabric tree
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks scan_host_clk] -to $fabric_ends
-set_false_path -hold -from [get_clocks scan_host_clk] -to $fabric_ends
-
-# Fabric to host tree
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks scan_fab_clk] -to $host_ends
-set_false_path -hold -from [get_clocks scan_fab_clk] -to $host_ends
+# A netlist from synthesis has no scan flops yet, and nothing to shift
+set ends [dict create scan_clk [scan_data_pins scan_clk] scan_host_clk [scan_data_pins scan_host_clk] \
+  scan_fab_clk [scan_data_pins scan_fab_clk]]
+set bounds {
+  scan_clk      scan_host_clk 888.9
+  scan_host_clk scan_clk      888.9
+  scan_clk      scan_fab_clk  888.9
+  scan_fab_clk  scan_clk      888.9
+  scan_host_clk scan_fab_clk  1000.0
+  scan_fab_clk  scan_host_clk 1000.0
+}
+foreach {launch capture bound} $bounds {
+  set to [dict get $ends $capture]
+  if {[llength $to]} {
+    # Functional crossing bound, and no hold check on D while shifting
+    set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to $to
+    set_false_path -hold -from [get_clocks $launch] -to $to
+  }
+}
 
 # ----------------------------------------------------------------------------
 # On-chip variation

@@ -107,19 +107,18 @@ proc scan_data_pins {clock} {
       lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
     }
   }
-  if {[llength $pins] == 0} {
-    error "no scan flop data pins on $clock"
-  }
   return $pins
 }
 
-# Core to fabric tree
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks scan_clk] -to [scan_data_pins scan_fab_clk]
-set_false_path -hold -from [get_clocks scan_clk] -to [scan_data_pins scan_fab_clk]
-
-# Fabric to core tree
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks scan_fab_clk] -to [scan_data_pins scan_clk]
-set_false_path -hold -from [get_clocks scan_fab_clk] -to [scan_data_pins scan_clk]
+# A netlist from synthesis has no scan flops yet, and nothing to shift
+foreach {launch capture} {scan_clk scan_fab_clk scan_fab_clk scan_clk} {
+  set to [scan_data_pins $capture]
+  if {[llength $to]} {
+    # Functional crossing bound, and no hold check on D while shifting
+    set_max_delay 888.9 -ignore_clock_latency -from [get_clocks $launch] -to $to
+    set_false_path -hold -from [get_clocks $launch] -to $to
+  }
+}
 
 # ----------------------------------------------------------------------------
 # On-chip variation
