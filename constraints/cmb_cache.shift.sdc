@@ -151,8 +151,10 @@ foreach {launch capture bound} $bounds {
   set to [dict get $ends $capture]
   if {[llength $to]} {
     # Functional crossing bound, and no hold check on D while shifting
-    set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to $to
-    set_false_path -hold -from [get_clocks $launch] -to $to
+    set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to $to \
+      -comment "functional crossing bound into scan flop D pins of another tree"
+    set_false_path -hold -from [get_clocks $launch] -to $to \
+      -comment "scan flop D pins store nothing while scan_en is 1"
   }
 }
 

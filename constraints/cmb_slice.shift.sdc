@@ -115,8 +115,10 @@ foreach {launch capture} {scan_clk scan_fab_clk scan_fab_clk scan_clk} {
   set to [scan_data_pins $capture]
   if {[llength $to]} {
     # Functional crossing bound, and no hold check on D while shifting
-    set_max_delay 888.9 -ignore_clock_latency -from [get_clocks $launch] -to $to
-    set_false_path -hold -from [get_clocks $launch] -to $to
+    set_max_delay 888.9 -ignore_clock_latency -from [get_clocks $launch] -to $to \
+      -comment "functional crossing bound into scan flop D pins of another tree"
+    set_false_path -hold -from [get_clocks $launch] -to $to \
+      -comment "scan flop D pins store nothing while scan_en is 1"
   }
 }
 
