@@ -127,7 +127,8 @@ a ``BUFx4_ASAP7_75t_R`` and each output loaded with 10 fF. The same budgets
 hold in shift mode, where the scan clock drives the same trees. Its
 constraints create the shift clock on each clock port under a name of its
 own (``scan_clk``, ``scan_host_clk``, ``scan_fab_clk``), so that each port
-group counts from its own tree's mean arrival in both modes.
+group counts from its own tree's mean arrival in both modes, and carry 100 ps
+of skew between any two of them (section 3.3).
 
 ==================  ============  ================  ================  ===========
 Ports               Clock         Input max, min    Output max, min   Left inside
@@ -154,8 +155,9 @@ The chip must provide the following at each group of ports.
 Ports                          Provided by the chip
 =============================  ===============================================================
 Clock ports                    The clocks of section 1.1 from a tree balanced to the mean
-                               insertion of section 1.2, and the shift clock on all three in
-                               shift mode
+                               insertion of section 1.2. In shift mode the shift clock on
+                               all three, with the edges at any two of them at most 100 ps
+                               apart, either way
 Reset ports                    Active-low pulses of at least the widths of section 2.2, in
                                any order; ``fab_rst_n`` shared with the NoC
 ``host_req_``, ``host_wn_``,   Flops of ``host_clk`` on both sides within the budgets of
@@ -170,6 +172,10 @@ Reset ports                    Active-low pulses of at least the widths of secti
                                internal flops and must not be used
 ``VDD``, ``VSS``               Supply at the bump points of section 7
 =============================  ===============================================================
+
+The shift constraints of both levels carry the 100 ps between the clock
+ports. The built block meets hold in shift with any two ports at least
+116.9 ps apart, either way, at every corner (specification, section 9.4).
 
 4. Transaction layer
 ====================
@@ -239,13 +245,13 @@ or with gaps over the block needs the analysis to be run again.
 
 .. include:: generated/power_sources.inc
 
-The whole sign-off run of the routed top (TO6) measured 180.7 mW in the
-testbench's workload run: 120.6 mW in the SRAMs (estimate, 60.6 mW from
-their Liberty views and 60.0 mW of the SRAM power above), 34.0 mW in the
-eight slices (4.256 mW each, SO7) and 26.1 mW in the top's own cells. It
-found a static drop of 1.54% on ``VDD`` and 1.08% on ``VSS``
-against the top's 2.0% share of the 3% limit. The slice's own drop is 0.52%
-(SO7), so the drops add to at most 2.06% at the worst slice. The
+The whole sign-off run of the routed top (TO7) measured 179.5 mW in the
+testbench's workload run: 120.6 mW in the SRAMs (estimate, from their
+Liberty views and the SRAM power above), 32.7 mW in the eight slices
+(4.085 mW each, SO10) and 26.2 mW in the top's own cells. It found a static
+drop of 1.54% on ``VDD`` and 1.04% on ``VSS`` against the top's 2.0% share
+of the 3% limit. The slice's own drop is 0.50% (SO10), so the drops add to
+at most 2.04% at the worst slice. The
 specification, section 10.3, derives the bump plan.
 
 8. Hand-off views

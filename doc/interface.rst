@@ -151,6 +151,14 @@ A read that hits in every line, with no other traffic in the cache and
 ``host_cpl_ready`` held at 1, sends its first beat no later than 16 core_clk
 cycles plus 7 host_clk cycles after its transfer on ``host_req_``.
 
+Within one slice, reads of one beat that wait behind one another are looked
+up one per core_clk cycle, hits and misses alike, and a miss that finds a free
+miss entry does not wait for its AXI read to be issued. So when a read that
+waited at the slice input (section 6.1) hits, the *n*-th one-beat read behind
+it in that slice, if it hits too, sends its first beat no later than *n*
+core_clk cycles plus one host_clk cycle after the first beat of the read that
+waited, with no reads in other slices and ``host_cpl_ready`` held at 1.
+
 Back-to-back reads that hit, of 512, 64 or 32 bytes each, naturally aligned
 to their size, with ``host_cpl_ready`` held at 1, leave one beat in every
 host_clk cycle in the steady state. This holds whichever slices the reads fall

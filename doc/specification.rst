@@ -71,11 +71,11 @@ controller drives every clock port of the block from the shift clock, and
 the constraints hold ``scan_en`` at 1 by case analysis. The top's shift
 constraints create the shift clock once on each clock port, ``scan_clk`` on
 ``core_clk``, ``scan_host_clk`` on ``host_clk`` and ``scan_fab_clk`` on
-``fab_clk``, with one waveform and no source latency, so that the paths
-between the trees are timed as with one clock and each port group's budget
-counts from its own tree's mean arrival, as in ``func`` (section 11.1). The
-slice's shift constraints name the clock ``scan_fab_clk`` at its ``fab_clk``
-port (section 9.4). In ``func``
+``fab_clk``, with one waveform, so that each port group's budget counts
+from its own tree's mean arrival, as in ``func`` (section 11.1). The chip may
+drive the three ports up to 100 ps apart, and the paths between two trees
+carry that skew as clock uncertainty (section 9.4). The slice's shift
+constraints name the clock ``scan_fab_clk`` at its ``fab_clk`` port. In ``func``
 ``scan_en`` is held at 0. Setup and hold close at SS with 5% OCV, and hold
 also closes at TT and FF, in both modes.
 
@@ -335,13 +335,15 @@ its read needs from the data pair, one beat a cycle, and the return stage holds
 them for the return net.
 
 A miss allocates one of ``MISS_ENTRIES`` miss entries and queues its read in
-the miss request queue, an asynchronous FIFO to the fabric domain. Fill beats
-are written into a two-beat buffer per miss entry in the fabric domain. Once
-both beats are in, the entry number crosses to the core in a second
-asynchronous FIFO, and the fill engine reads the buffer in the core domain,
-writes the line into the data pair unless the entry is stale, and returns it to
-each merged reader. The buffer is read only after its entry number has
-crossed, so the data needs no synchronizer.
+the miss request queue, an asynchronous FIFO to the fabric domain. The queue
+has a place for the read of every miss entry (section 12.1), so a miss that
+finds a free entry never waits for the queue, however long the AR channel
+stalls. Fill beats are written into a two-beat buffer per miss entry in the
+fabric domain. Once both beats are in, the entry number crosses to the core in
+a second asynchronous FIFO, and the fill engine reads the buffer in the core
+domain, writes the line into the data pair unless the entry is stale, and
+returns it to each merged reader. The buffer is read only after its entry
+number has crossed, so the data needs no synchronizer.
 
 A credit returns to the top five core cycles after it was spent when the
 request is looked up at once. The request is on the spine in the cycle after
@@ -992,6 +994,32 @@ port to the landing register, so every cut carries one return word. The
 worst cut of T6 carries 836 wires, and the band of the routed top is 57.5 um
 high, with a global-route overflow of 144 tracks at placement (T6).
 
+The routed top of T22 uses its die as follows. Standard cells are the top's
+own, without fill and taps. The keep-outs are the placement blockages over
+the macro rows beside each memory pair and over the channels.
+
+=============================  ==========  =========
+Part                           Area (um2)  Share
+=============================  ==========  =========
+Die                            221,318     100 %
+Slices (8 x 7,776.1)           62,208      28.1 %
+Memories (19)                  28,760      13.0 %
+Keep-outs                      70,758      32.0 %
+Standard cells                 7,968       3.6 %
+=============================  ==========  =========
+
+The cells lie in the spine band (5,034 um2 over 29,303 um2, 17 %), the west
+region (2,811 um2 over 25,207 um2, beside 6,288 um2 of memories), the strips
+(76 um2) and the east region (46 um2 over 12,590 um2). The white space is
+where the die's size comes from something other than cells. The band's
+height is set by the tracks of the wires across its worst cut, not by its
+cells, and its west half, next to the host and the reorder buffer, holds
+most of them. The macro rows are as tall as the memories (84 um) and as
+long as four slices, and beside each pair only the strip between its
+memories takes cells. The east region is as wide as the AXI4 and AHB-Lite
+pins need, and their logic sits in the band's east end, next to the slices'
+miss ports.
+
 8.5 Pins and layers
 -------------------
 
@@ -1036,7 +1064,8 @@ can stay up to half of that off its target. The ``core_clk`` branches to the
 slices are then trimmed by the drive of their last buffer, because the spread
 of the slices' clock pins adds to the macro lead in the skew through the
 hierarchy (section 9.2). The ``fab_clk`` branches are not trimmed, because
-their lag behind the ``core_clk`` pins sets the shift window of section 9.4.
+their lag behind the ``core_clk`` pins sets the slice's shift uncertainty of
+section 9.4.
 
 Each macro pair's clock comes from a buffer in its strip, placed at the far
 end next to both clock pins and reached from the trunk over the slice on M7.
@@ -1047,18 +1076,18 @@ reorder-buffer and per-tag macros are clocked from the west end of the trunk.
 
 The routed top is measured by ``make check-clocks`` in both levels at once.
 The table gives T9, T13, which has the trimmed branches and the macro chains
-of section 9.2, and the final layout T18.
+of section 9.2, T18, and the final layout T22.
 
-=======================================  ========  ========  ========  ========  ========
-Figure                                   T9        T13       T18       Limit     Corner
-=======================================  ========  ========  ========  ========  ========
-``core_clk`` insertion                   570.9 ps  565.6 ps  562.0 ps  600 ps    SS
-Skew through the hierarchy, with macros  110.6 ps  95.4 ps   91.3 ps   100 ps    SS
-Skew through the hierarchy, with macros  72.6 ps   74.2 ps   72.6 ps   100 ps    TT
-Skew through the hierarchy, with macros  58.8 ps   64.6 ps   66.0 ps   100 ps    FF
-Macro clock lead, least                  24.3 ps   28.0 ps   28.3 ps   25 ps     FF
-Macro clock lead, most                   98.7 ps   72.6 ps   74.4 ps   100 ps    SS
-=======================================  ========  ========  ========  ========  ========
+=======================================  ========  ========  ========  ========  ========  ========
+Figure                                   T9        T13       T18       T22       Limit     Corner
+=======================================  ========  ========  ========  ========  ========  ========
+``core_clk`` insertion                   570.9 ps  565.6 ps  562.0 ps  559.0 ps  600 ps    SS
+Skew through the hierarchy, with macros  110.6 ps  95.4 ps   91.3 ps   93.1 ps   100 ps    SS
+Skew through the hierarchy, with macros  72.6 ps   74.2 ps   72.6 ps   76.3 ps   100 ps    TT
+Skew through the hierarchy, with macros  58.8 ps   64.6 ps   66.0 ps   68.5 ps   100 ps    FF
+Macro clock lead, least                  24.3 ps   28.0 ps   28.3 ps   27.9 ps   25 ps     FF
+Macro clock lead, most                   98.7 ps   72.6 ps   74.4 ps   73.2 ps   100 ps    SS
+=======================================  ========  ========  ========  ========  ========  ========
 
 9.2 Macro clock lead
 --------------------
@@ -1128,15 +1157,15 @@ The chains are sized at the clock-tree stage on placement wires, to a window
 lowered by 11 ps at FF and 21 ps at SS, because the routes moved the leads
 of chains with a slow buffer by about that much. The repair stage sizes them
 again from the extracted leads, to the window and to the skew bound, and a
-chain changes its length there only for 3 ps more margin. T18 gives these
+chain changes its length there only for 3 ps more margin. T22 gives these
 leads and skews (``make check-clocks``).
 
 =======  ==============  ==============  =====================
 Corner   Least lead      Most lead       Skew, with macros
 =======  ==============  ==============  =====================
-SS       46.5 ps         74.4 ps         91.3 ps
-TT       35.9 ps         54.8 ps         72.6 ps
-FF       28.3 ps         47.0 ps         66.0 ps
+SS       46.4 ps         73.2 ps         93.1 ps
+TT       36.0 ps         54.1 ps         76.3 ps
+FF       27.9 ps         48.2 ps         68.5 ps
 =======  ==============  ==============  =====================
 
 9.3 Host and fabric clocks
@@ -1167,64 +1196,94 @@ takes about 50 us at 100 MHz. Shift has 10 ns for setup, and hold across a
 change of tree is covered by the lock-up latch. The routed slice meets shift
 setup by +4,483 ps at SS (SO1).
 
-The scan flop checks hold on its data input whatever ``scan_en`` is, so in
-shift the functional paths between a slice's two trees are hold paths of
-``scan_clk`` too. They are the Gray pointers of the miss request queue and of
-the completed-fill queue into their synchronizers, and the fill buffer words
-into the pipeline's write data register. At the top the slice's ``core_clk`` and ``fab_clk`` pins hang on trees
-from two clock ports, with no common path, so the 5% derates act on the whole
-of both. The slice alone sees both ports at the same time. On T9 flat timing
-in shift therefore missed hold by 14.8 ps at FF (40 ends) and 5.8 ps at TT (9
-ends), all of them on those paths.
+The chip drives the three clock ports from one shift clock, but from roots
+that are not balanced to each other, so the block must shift with the edges
+up to 100 ps apart at any two of its clock ports, either way (integration
+notes, section 3.3). Shift mode times four classes of path, and each
+tolerates that skew as follows.
 
-The slice's shift constraints name the scan clock at its ``fab_clk`` port
-``scan_fab_clk``, with the period and uncertainty of ``scan_clk``, and give
-it the lag of the top's ``fab_clk`` pin behind its ``core_clk`` pin as source
-latency, so that the slice's own hold repair covers those paths. The two
-clocks are timed together, with no exception between them. The table gives the lag measured
-on T9 in flat timing with derates, over the eight slices, and the window that
-the constraints carry, which adds 6 ps, the balance tolerance of the top's
-branches, and is rounded to whole ps.
+* Scan hops between two trees pass a lock-up latch (``DLLx1``), transparent
+  while the launching flop's clock is low. The latch holds the bit for the
+  half period in which that clock is high, so a hop meets hold while the
+  receiving tree lags by less than half the 10 ns period, less the latch's
+  delay, and setup while it leads by as much. The lock-up hops between the
+  core and fabric trees meet hold in flat timing with at least 4,882 ps to
+  spare beyond the 100 ps (FF).
+* The functional inputs of scan flops (``D``) store nothing in shift. The
+  scan flop's next state at ``QN`` is the inverse of ``SI`` when ``SE`` is 1
+  and of ``D`` when it is 0 (Liberty: ``(!D * !SE) + (!D * !SI) + (SE *
+  !SI)``, which reduces to ``!SI`` with ``SE`` at 1), but its setup and hold
+  arcs on ``D`` have no condition on ``SE``, so the timer checks them. The
+  shift constraints of both levels therefore take the hold check off the
+  paths from one tree into the ``D`` pins of another tree's scan flops, and
+  off nothing else. Those paths keep the crossing bounds of the functional
+  mode (888.9 ps, and 1000 ps between the host and fabric trees), because
+  the sign-off command asks for a bound on every crossing. Scan inputs,
+  lock-up latches, ports, the slices' pins and every path within one tree
+  keep their hold checks. The
+  scan shift check (``make check-scan-shift``) shifts every chain with each
+  clock port in turn 100 ps behind the other two, which skews every pair
+  both ways, and a run with the fabric port 5.5 ns late has to fail.
+* Ports count from their own tree's mean arrival, as in ``func``, and the
+  scan ports from the host tree. A path from a port to a register of another
+  tree, or from a register to a port that counts from another tree, carries
+  the 100 ps as clock uncertainty, and the flow repairs hold on it with the
+  rest. These are the scan inputs whose chain starts on a core flop and the
+  scan outputs whose chain ends on a fabric flop.
+* Paths within one tree do not see the skew between ports.
+
+The constraints carry the skew as clock uncertainty between the scan clock
+copies, on top of the 8 ps hold and 300 ps setup uncertainty of each clock,
+in both directions, so one timing run covers both signs. The top adds
+100 ps to every pair of ``scan_clk``, ``scan_host_clk`` and
+``scan_fab_clk``. The slice, which sees only its two pins, adds the lag of
+the top's ``fab_clk`` pin behind its ``core_clk`` pin as well. The table gives
+that lag measured on T18 in flat timing with derates, over the eight slices,
+widened by 6 ps each way and rounded to whole ps.
 
 ======================  =====================  =====================
 Corner                  Latest lag             Earliest lag
 ======================  =====================  =====================
-SS                      62.2 ps (u_slice7)     -31.0 ps (u_slice1)
-TT                      51.7 ps (u_slice7)     -19.8 ps (u_slice1)
-FF                      46.1 ps (u_slice7)     -15.2 ps (u_slice0)
-Window (-max, -min)     68 ps                  -37 ps
+SS                      85.2 ps (u_slice4)     -19.8 ps (u_slice7)
+TT                      64.0 ps (u_slice6)     -14.0 ps (u_slice7)
+FF                      53.3 ps (u_slice6)     -11.0 ps (u_slice7)
+Window                  92 ps                  -26 ps
 ======================  =====================  =====================
 
 The latest lag is the ``fab_clk`` pin's late arrival less the ``core_clk``
-pin's early one, and the earliest lag the reverse. One window serves every
-corner, because a mode has one set of constraints, so the fast corners are
-padded for the slow corner's lag. The port budgets count from the mean
-arrival of ``scan_clk``, whose registers are those of the ``core_clk`` tree.
-The fabric ports are therefore timed as if their far ends kept to the
-``core_clk`` tree, and the fabric inputs take about 1,300 hold buffers that
-the top's common ``fab_clk`` trunk does not need. The slice keeps its
-6 ps hold margin for the 4 to 6 ps by which flat timing reads its hold paths
-worse than the slice alone.
+pin's early one, and the earliest lag the reverse. The slice's paths from
+its core tree to its fabric tree therefore carry 200 ps of hold uncertainty
+(8 + 100 + 92) and 426 ps of setup uncertainty (300 + 100 + 26), and those
+from its fabric tree to its core tree 134 ps and 492 ps. The slice's fabric
+ports and scan outputs count from its fabric tree, its other ports from its
+core tree. The chains run from the core tree to the fabric tree, and the top
+times the hop from a chain's last flop to its own scan output.
 
-The table gives the result in flat timing in shift, worst hold slack per
-corner, and the slice's own hold buffers.
+The table gives the worst hold slack in flat timing in shift between each
+pair of trees, with the 100 ps included, on T22 and SL9 (``make checks``).
+The skew that a pair tolerates is that slack plus 100 ps. No timed path runs
+from the core tree to the host tree.
 
-============================  ===================  ===================  ===================
-Figure                        T9 and SL4           T13 and SL6          T18 and SL6
-============================  ===================  ===================  ===================
-Flat hold in shift, SS        +8.9 ps              +13.6 ps             +16.8 ps
-Flat hold in shift, TT        -5.8 ps (9 ends)     +9.6 ps              +14.7 ps
-Flat hold in shift, FF        -14.8 ps (40 ends)   -0.8 ps (2 ends)     +6.4 ps
-Slice hold in shift, FF       +6.5 ps              +1.1 ps              +1.1 ps
-Slice hold buffers            2,578 (3.9%)         3,630 (5.8%)         3,630 (5.8%)
-============================  ===================  ===================  ===================
+===========================  ==========  ==========  ==========  ====================
+Launch tree to capture tree  SS          TT          FF          Tolerated lag (FF)
+===========================  ==========  ==========  ==========  ====================
+Core to fabric               +4,921 ps   +4,897 ps   +4,883 ps   4,983 ps
+Fabric to core               +4,921 ps   +4,896 ps   +4,884 ps   4,984 ps
+Host to core                 +211.6 ps   +109.3 ps   +44.4 ps    144.4 ps
+Core to host                 none        none        none        no timed path
+Host to fabric               +332.4 ps   +186.7 ps   +98.3 ps    198.3 ps
+Fabric to host               +155.1 ps   +68.2 ps    +16.9 ps    116.9 ps
+===========================  ==========  ==========  ==========  ====================
 
-Every path between a slice's two trees meets hold in flat timing on T13 and
-T18. The two ends that missed at FF on T13 were host outputs, whose shift
-budget counted from the mean of every tree's registers. Read flat, that mean
-takes in the slices' registers and lay about 32 ps later than the top's own
-at FF. The top's shift constraints now count each port group from its own
-tree (section 11.1), and T18 meets hold flat at every corner.
+Every pair of clock ports therefore tolerates at least 116.9 ps either way
+in shift, at every corner. Setup in shift keeps over 3.3 ns of slack with the
+skew in its 400 ps uncertainty.
+
+Before the skew was carried, the paths into the ``D`` pins of another tree's
+scan flops were timed as hold paths with one clock on all trees. With
+100 ps added between the trees, T18 and SL6 missed hold on 912 top ends and
+595 slice ends at FF, and flat timing on 3,312, almost all of them on
+those pins (run record *SL7, SL8 and T21*).
 
 9.5 Hold closure
 ----------------
@@ -1241,8 +1300,9 @@ start points reach it. The host inputs, the AXI4 and AHB-Lite inputs, the
 slice's macro read data and the spine are known by the ports or pins where
 their paths start, and their slack is that of the worst path from those
 starts. Every other class takes the endpoint's worst path. Scan hops end on a scan input, a lock-up latch or a
-scan output and are judged in shift mode. The functional ends, timed in
-shift mode with the scan clock on every tree, form a class of their own. On
+scan output and are judged in shift mode. The functional ends in shift
+mode, where only paths within one tree reach them (section 9.4), form a
+class of their own. On
 the slice, the macro read data are the ends reached from ``mem0_rdata`` and
 ``mem1_rdata``, and the spine covers its ``sp_`` ports of both clocks, among
 them the fabric ports of the miss reads and fills. On the top, the macro
@@ -1440,7 +1500,8 @@ the sign-off command time them, or flat. The core tree's mean read flat
 takes in the slices' registers and lay 17 ps earlier at FF on T16, which
 cost a scan input 7.6 ps of hold in flat timing; the fabric tree's mean
 differs in the same way, and its ports meet hold flat at every corner on
-T18 (runs T14 to T18).
+T18 (runs T14 to T18). A path from a port to a register of another tree
+carries the 100 ps of skew between the clock ports (section 9.4).
 
 ``host_cpl_ready`` reaches the 296 completion output registers through a
 buffer tree and a hold multiplexer at each register. Their clock gate opens on
@@ -1498,8 +1559,8 @@ of 0 ps asks the slice to hold its outputs only up to its own clock edge. Of
 the balancing error between the top's branch and the slice, up to 20 ps of
 the hierarchy skew, the budgets therefore cover about 13 ps on inputs and none
 on outputs. Hold on the spine paths is closed by flat timing across the
-hierarchy (``make check-flat-timing``). On T13 and T18 every path into or
-inside a slice meets hold in both modes at every corner, shift included with the lag
+hierarchy (``make check-flat-timing``). On T22 every path into or inside a
+slice meets hold in both modes at every corner, shift included with the skew
 of section 9.4.
 
 The macro budgets follow from the lead window of section 9.2 and the
@@ -1562,33 +1623,36 @@ out above, mostly through storage in flops that the estimate did not count,
 namely the completion FIFO (16 beats of 298 bits, 4,768 flops), the command
 FIFO and the slot state of the reorder buffer.
 
-The slice of the final RTL (SL6) synthesizes to 19,590 cells, 8,846 of them
-registers, and is routed with 26,099 placed cells. The top's own logic
+The slice of the final RTL synthesizes to 19,590 cells, 8,846 of them
+registers, and is routed with 24,217 cells (SL9). The top's own logic
 synthesizes to 33,802 cells, 12,464 of them registers, and is routed with
-49,143 placed cells (T18). All levels together hold 190,469 cells (TO3, with
+48,475 cells (T22). All levels together hold 190,469 cells (TO3, with
 the same synthesized netlists).
 
 13. Sign-off status
 ===================
 
 Both levels have a whole sign-off run on their final layouts from one commit,
-SO7 for the slice on SL6 and TO6 for the top on T18. The table gives the
-results.
+63b266a: SO10 for the slice on SL9 and TO7 for the top on T22. The slice
+passes. The top failed one check, DRC, on one marker of rule
+``V0.M1.AUX.3``, which stands in the sign-off configuration's pending list.
+The table gives the results.
 
-==========================  =====================  ===============================
-Check                       Slice (SO7)            Top (TO6)
-==========================  =====================  ===============================
-Verdict                     SIGNOFF PASS           SIGNOFF PASS
-Setup, hold                 +35.7 ps, +2.8 ps      +44.9 ps, +4.3 ps
-Line and branch coverage    99.6%, 99.6%           99.9 %, 99.8 %
-DRC, router                 0, 0                   0, 0
-LVS                         Pass                   Pass
-Equivalence, RTL            Proved                 Proved
-Mutants caught              93.3%                  93.3 %
-Static IR drop              0.52%                  1.54% (VDD), 1.08% (VSS)
-Port buffers                Pass                   Pass
-==========================  =====================  ===============================
+========================  =================  ==========================
+Check                     Slice (SO10)       Top (TO7)
+========================  =================  ==========================
+Verdict                   SIGNOFF PASS       SIGNOFF FAIL (DRC, 1)
+Setup, hold               +34.8 ps, +4.1 ps  +46.8 ps, +5.7 ps
+Line and branch coverage  99.6 %, 99.6 %     99.9 %, 99.8 %
+DRC, router               0, 0               1, 0
+LVS                       Pass               Pass
+Equivalence, RTL          Proved             Proved
+Mutants caught            96.7 %             96.7 %
+Static IR drop            0.50 %             1.54 % (VDD), 1.04 % (VSS)
+Port buffers              Pass               Pass
+========================  =================  ==========================
 
 LVS traces the metal to the cell pins, because the kit has no device
-extraction. Every one of the project's own checks passes on T18 and SL6
-(``make checks``), and the sign-off configuration's pending list is empty.
+extraction. Every one of the project's own checks passes on T22 and SL9
+(``make checks``), and the sign-off configuration's pending list holds the
+top's DRC marker.

@@ -5,35 +5,35 @@ cmb_cache,bench_sustained_hit_beats_pct_32_one_slice,100
 cmb_cache,bench_sustained_hit_beats_pct_512,100
 cmb_cache,bench_sustained_hit_beats_pct_64,100
 cmb_cache,bench_sustained_hit_beats_pct_64_one_slice,100
-cmb_cache,cell_area_um2,8015.82
+cmb_cache,cell_area_um2,7967.52
 cmb_cache,core_area_um2,220577
 cmb_cache,die_area_um2,221318
-cmb_cache,excepted_endpoints,1980
-cmb_cache,exceptions,20
-cmb_cache,hold_slack_ns,0.004328
+cmb_cache,excepted_endpoints,3848
+cmb_cache,exceptions,22
+cmb_cache,hold_slack_ns,0.005684
 cmb_cache,max_delays_ns,1.8889
 cmb_cache,period_ns,0.8889
-cmb_cache,power_mw,180.741
-cmb_cache,setup_slack_ns,0.04492
+cmb_cache,power_mw,179.489
+cmb_cache,setup_slack_ns,0.046783
 cmb_cache,synth_cells,33775
 cmb_cache,timed_endpoints,65693
-cmb_cache,wire_length_um,1.29137e+06
+cmb_cache,wire_length_um,1.30662e+06
 cmb_slice,bench_sustained_hit_beats_pct,100
 cmb_slice,bench_sustained_hit_beats_pct_32,100
 cmb_slice,bench_sustained_hit_beats_pct_32_one_slice,100
 cmb_slice,bench_sustained_hit_beats_pct_512,100
 cmb_slice,bench_sustained_hit_beats_pct_64,100
 cmb_slice,bench_sustained_hit_beats_pct_64_one_slice,100
-cmb_slice,cell_area_um2,5037.91
+cmb_slice,cell_area_um2,4849.09
 cmb_slice,core_area_um2,7629.2
 cmb_slice,die_area_um2,7776.05
-cmb_slice,excepted_endpoints,608
-cmb_slice,exceptions,6
-cmb_slice,hold_slack_ns,0.002825
+cmb_slice,excepted_endpoints,1208
+cmb_slice,exceptions,8
+cmb_slice,hold_slack_ns,0.004062
 cmb_slice,max_delays_ns,0.8889
 cmb_slice,period_ns,0.8889
-cmb_slice,power_mw,4.25601
-cmb_slice,setup_slack_ns,0.035717
+cmb_slice,power_mw,4.08538
+cmb_slice,setup_slack_ns,0.034754
 cmb_slice,synth_cells,19590
 cmb_slice,timed_endpoints,36960
-cmb_slice,wire_length_um,148624
+cmb_slice,wire_length_um,143518

@@ -1,0 +1,61 @@
+DRC draws, release 1.1
+======================
+
+The sign-off command's DRC check runs the kit's deck on a sample of the die,
+in windows of at most 10 um a side: 36 of the slice's 91 windows and 459 of
+the top's 2,294 in one run, a fifth of the top. Another ``--seed`` draws
+other windows. The reports give the count of windows but not their places,
+so ``scripts/drc_coverage.py`` places each window by the clipped GDS that
+the run leaves for it in its ``drc`` folder: the die is cut into the same
+grid, and a window file falls on the cell that holds the middle of its
+shapes. Within each draw of the slice every file fell on a window of its
+own (36 files, 36 windows). At the top 459 files fell on 449 cells, because
+the slices and memories that stick out of a window pull the middle of its
+shapes, so the top's one draw is counted by the report's own figure.
+
+Draws
+-----
+
+The table lists the draws on the layouts of release 1.1 (SL9 and T22, commit
+63b266a), each with the windows it checked and the running count of distinct
+windows (``python3 scripts/drc_coverage.py --die W H`` over the draws'
+folders). The markers column counts those that the command judges.
+
+=====  ===================  ============  ====================  =======
+Level  Run                  Windows       Distinct so far       Markers
+=====  ===================  ============  ====================  =======
+Slice  SO10 (default draw)  36 of 91      36 (39.6 %)           0
+Slice  ``--seed 2``         36            58 (63.7 %)           0
+Slice  ``--seed 3``         36            68 (74.7 %)           0
+Slice  ``--seed 4``         36            74 (81.3 %)           0
+Slice  ``--seed 5``         36            79 (86.8 %)           0
+Slice  ``--seed 6``         36            82 (90.1 %)           0
+Top    TO7 (default draw)   459 of 2,294  459 (20.0 %, report)  1
+=====  ===================  ============  ====================  =======
+
+Markers
+-------
+
+The slice's six draws found no marker that the sign-off command judges. The
+stock markers, which the command counts and does not judge, were 13,936 in
+SO10's draw and 13,472 in the second. The top's draw found one:
+
+.. code-block:: text
+
+   fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along
+   the direction perpendicular to the M1 length' at (205.60, 201.56) in cmb_cache
+
+It is the rule of TO4's marker at a new place. The routes keep M1 off the
+listed places of earlier markers only (flow/cmb_cache/drc_hotspots.txt), so
+the cause, an M1 jog over a cell's pin cut that the router's rules allow,
+is not fixed. The marker stands in the pending list of the sign-off
+configuration.
+
+Not run
+-------
+
+The top's further draws were not run. One draw of the top took 2,683 s on
+eight cores in TO6, about six hours of one core, and this session's cores
+went to the layouts and their sign-off runs. About eight draws of the top
+would be needed to check 80 % of its windows. The top's DRC figure in the
+README therefore stands for a fifth of its windows.
