@@ -331,8 +331,7 @@ $(TOP_DIR)/grt/grt.odb: $(TOP_DIR)/grt/inputs.sha
 
 route-top: $(TOP_DIR)/route/route.odb
 
-$(TOP_DIR)/route/inputs.sha: $(TOP_DIR)/grt/grt.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) flow/cmb_cache/route.tcl \
-                             flow/cmb_cache/drc_hotspots.txt FORCE
+$(TOP_DIR)/route/inputs.sha: $(TOP_DIR)/grt/grt.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) flow/cmb_cache/route.tcl FORCE
 	$(call hash_inputs,$(PNR_VERSION) $(THREADS) $(ROUTE_THREADS))
 
 $(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/inputs.sha
@@ -344,8 +343,7 @@ $(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/inputs.sha
 # round routed again
 eco-top: $(TOP_DIR)/eco/eco.odb
 
-$(TOP_DIR)/eco/inputs.sha: $(TOP_DIR)/route/route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) flow/cmb_cache/eco.tcl \
-                           flow/cmb_cache/drc_hotspots.txt FORCE
+$(TOP_DIR)/eco/inputs.sha: $(TOP_DIR)/route/route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) flow/cmb_cache/eco.tcl FORCE
 	$(call hash_inputs,$(PNR_VERSION) $(THREADS) $(ROUTE_THREADS))
 
 $(TOP_DIR)/eco/eco.odb: $(TOP_DIR)/eco/inputs.sha
