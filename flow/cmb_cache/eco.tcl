@@ -173,7 +173,7 @@ set_mode [lindex $::stage_modes 0]
 # placement wires that the chains were sized on, so the chains are sized
 # again from the extracted leads, and their nets routed anew
 set route_limit 3600
-set route_layers [list -bottom_routing_layer M1 -top_routing_layer M7]
+set route_layers [list -bottom_routing_layer M2 -top_routing_layer M7]
 set clock_frozen 1
 read_columns
 
@@ -232,18 +232,6 @@ set setup_margin 5.0
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_args {-hold_missed_only} \
   -extract_args $extraction -route_args [concat $route_layers -droute_time_limit $route_limit] \
   -skip_antennas
-
-# ----------------------------------------------------------------------------
-# Deck markers
-# ----------------------------------------------------------------------------
-
-# The route stage blocked M1 at the deck's markers (drc_hotspots.txt), and
-# every route of this stage kept off them too. The blockages go now.
-set blockages [hotspot_blockages]
-puts "eco: [llength $blockages] M1 blockages at deck markers removed"
-foreach blockage $blockages {
-  odb::dbObstruction_destroy $blockage
-}
 
 # ----------------------------------------------------------------------------
 # Results

@@ -27,9 +27,8 @@ set_thread_count $::env(ROUTE_CORES)
 # with its violations left, and the stage fails on them below.
 set route_limit 5400
 
-add_hotspot_blockages
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_time_limit $route_limit -output_drc $dir/route.drc.rpt -verbose 1
 
 # ----------------------------------------------------------------------------

@@ -104,56 +104,14 @@ proc buffer_tree {net} {
   return $cells
 }
 
-# The router keeps the kit's routing rules but not the deck's rules on the
-# cells' own cuts. The sign-off deck found one marker of V0.M1.AUX.3 on T17
-# (run TO4): net _31178_ changed M2 tracks by a 36 nm M1 jog between two V1
-# cuts on the B pin of an OR2x2, right over the cell's V0, whose M1 the deck
-# then read at another width than the cut. Each marker listed in
-# drc_hotspots.txt gets an M1 blockage of its box for the detailed routes.
-proc read_hotspots {} {
-  set spots {}
-  set file [open [file join $::top_flow_dir drc_hotspots.txt]]
-  foreach line [split [read $file] "\n"] {
-    set line [string trim [lindex [split $line "#"] 0]]
-    if {$line ne ""} {
-      lappend spots $line
-    }
-  }
-  close $file
-  return $spots
-}
-
-proc hotspot_box {spot} {
-  lassign $spot rule x1 y1 x2 y2
-  return [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
-}
-
-proc add_hotspot_blockages {} {
-  set block [ord::get_db_block]
-  set m1 [[ord::get_db_tech] findLayer M1]
-  foreach spot [read_hotspots] {
-    odb::dbObstruction_create $block $m1 {*}[hotspot_box $spot]
-  }
-  puts "hotspots: [llength [read_hotspots]] M1 blockages at deck markers"
-}
-
-# The M1 blockages that add_hotspot_blockages placed
-proc hotspot_blockages {} {
-  set boxes [lmap spot [read_hotspots] {hotspot_box $spot}]
-  set found {}
-  foreach obstruction [[ord::get_db_block] getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M1"
-        && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes} {
-      lappend found $obstruction
-    }
-  }
-  return $found
-}
-
-# The top routes on M1 to M7, and only M7 crosses the slices. M1 holds the
-# cells' pins and rails, so the global-route settings leave it little room.
-set top_signal_layers M1-M7
+# The top routes on M2 to M7, as the slice does, and only M7 crosses the
+# slices. M1 holds the cells' pins, rails and V0 cuts, whose M1 the deck wants
+# at the cut's width across the pin: T17 (run TO4, net _31178_ on an OR2x2's
+# B pin) and T22 (run TO7, net _36342_ on an OAI21x1's A2 pin) each had one
+# V0.M1.AUX.3 marker where the router, free to use M1, changed M2 tracks by a
+# 36 nm M1 jog across a pin bar, right over the cell's V0. From M2 up the
+# router reaches M1 pins by V1 cuts only.
+set top_signal_layers M2-M7
 set top_clock_layers  M4-M7
 
 # Scan: sixteen chains, scan_in[2k+j] into a top segment and then into chain
