@@ -67,4 +67,5 @@ SO10  slice  sl7_t22_skew      sign-off          +34.8   0      +4.1   --       
 RS3   slice  sl7_t22_skew      release           +34.8   0      +4.1   --        0    4,849
 RT2   top    sl7_t22_skew      release, stopped  --      --     --     --        --   7,968
 TO7   top    sl7_t22_skew      sign-off          +46.8   0      +5.7   --        1    7,968
+T23   top    t23_m2_routes     GDS, views        +38.8   0      +8.4   3,859     0    7,953
 ====  =====  ================  ================  ======  =====  =====  ========  ===  =====

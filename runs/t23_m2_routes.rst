@@ -1,0 +1,84 @@
+T23: top signal routes from M2 up
+==================================
+
+TO4 on T17 and TO7 on T22 each failed the DRC deck on one marker of rule
+``V0.M1.AUX.3`` (a V0 cut whose M1 is not of the cut's width across the M1
+length). T18 kept M1 off the box of TO4's marker by a blockage, and TO7 then
+found the same rule at a new place:
+
+.. code-block:: text
+
+   fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along
+   the direction perpendicular to the M1 length' at (205.60, 201.56) in cmb_cache
+
+Cause
+-----
+
+The marker's box (205.593 to 205.611, 201.547 to 201.565 um) is the V0 cut
+of the A2 pin of the OAI21x1 ``_57633_``, whose M1 bar runs horizontally
+across the cell, 18 nm high like the cut. Net ``_36342_`` came along the M2
+track at y = 201.573 um and left on the track at y = 201.537 um, and the
+router joined the two by a 36 nm M1 wire at x = 205.605 um with a V1 cut at
+each end and two M1 patches beside it, crossing the pin bar over the cut:
+
+.. code-block:: text
+
+   - _36342_ ( _57640_ B ) ( _57635_ C ) ( _57633_ A2 ) ...
+     + ROUTED M1 ( 205605 201537 ) RECT ( -16 28 -9 47 )
+     NEW M1 ( 205605 201537 ) RECT ( -16 -11 -9 10 )
+     NEW M1 ( 205605 201556 ) ( * 201573 )
+     NEW M1 ( 205605 201537 ) ( * 201556 )
+     NEW M1 ( 205605 201573 ) VIA12
+     NEW M1 ( 205605 201537 ) VIA12
+
+The merged M1 then stands above and below the cut, so no edge of the cut
+meets an edge of its M1. TO4's marker had the same shape on an OR2x2's B
+pin. The router knows the kit's routing rules but not the deck's rules on
+the cells' own cuts, so it drew this wherever M1 was a routing layer. The
+top routed on M1 to M7, the slice on M2 to M6, and the slice's six draws (90
+% of its windows) never found the rule. In T22 the routes held 12,534 M1
+wire segments and 19,471 M1 patches, any of which can cross a pin bar over
+a cut, so the per-place blockages could not keep up with the draws.
+
+Fix
+---
+
+The top's signal routes now start at M2, as the slice's do: the global
+route's layers, the detailed route and the ECO stage's routes. The router
+reaches M1 pins by V1 cuts only. The list of marker places and its M1
+blockages are gone. The inputs are otherwise those of T22 (commit b3beaf2).
+
+Results
+-------
+
+The table compares T22 with T23. Setup is the worst at SS in the final
+stage, hold the worst of any corner, hold buffers as the ECO stage counts
+them.
+
+========================================  ==============  =========
+Figure                                    T22             T23
+========================================  ==============  =========
+Router M1 wire segments, patches          12,534, 19,471  0, 0
+Global-route overflow, first route        2,767           3,859
+Global-route overflow, after repair       1,722           2,178
+Detailed-route violations, route and ECO  0, 0            0, 0
+Setup, SS                                 +33.2 ps        +38.8 ps
+Hold, FF                                  +8.2 ps         +8.4 ps
+Hold buffers                              95.2 um2        122.5 um2
+Standard-cell area                        7,968 um2       7,953 um2
+========================================  ==============  =========
+
+The overflow of the first global route grew by 1,092 tracks, on M2 (1,447
+against 1,044 on T22), M4 (1,307 against 984) and M6 (1,053 against 682),
+where the hops that M1 took now go. It lies where T19's did: of the 1,658
+overflowed cells of 0.57 um, 1,642 are in the spine band (y 151 to 196 um),
+1,362 of them between x = 120 and 280 um, and 1,389 lie within 0.6 um of an
+M5 strap (counted from ``grt.congestion.rpt`` and the straps of the final
+DEF). At most 3 tracks are over in any cell (``Max H 3``). The detailed
+router cleared it with 0 violations, for the reason given in the record
+*T19 to T21*: each shortfall is local to one column that a wire crosses in
+one step. A rebuild of the slice and the top from b3beaf2 in a second build
+folder gave byte-identical final DEFs.
+
+The sign-off runs of T23 are in the record *SO11, TO8 and the release runs
+of 1.1*.
