@@ -443,7 +443,12 @@ proc common_target {clocks} {
 # that a clock without a trunk of its own scales over the corners as one with
 # it does. Then each tap and slice branch gets a chain of delay buffers in
 # front, sized until what it measures at SS meets the target. A chain is
-# sized from the delay of one buffer, measured again after every round.
+# sized from the delay of one buffer, measured again after every round, and
+# changes its length only when that brings its mean closer to the target by
+# more than the tolerance. On T23 the region's register tap went from 16 ps
+# early to 16 ps late for 2 ps, and as the latest core_clk sinks those
+# registers took the skew through the hierarchy that the memories' lead
+# needed.
 proc balance_clock {clock common report {tolerance 6.0}} {
   set block [ord::get_db_block]
   set first [$block findInst clktrunk_${clock}_run_1]
@@ -480,8 +485,9 @@ proc balance_clock {clock common report {tolerance 6.0}} {
       set count [chain_length $inst]
       set delay [expr {[dict exists $delays $name] ? [dict get $delays $name] : 30.0}]
       set want  [expr {max(0, $count + int(floor(($common - $mean) / $delay + 0.5)))}]
+      set gain  [expr {abs($common - $mean) - abs($common - $mean - ($want - $count) * $delay)}]
       puts $report [format "%-9s %-34s %6d %10.1f %10.1f %8d" $clock $name $round $mean $common $count]
-      if {abs($common - $mean) > $tolerance && $want != $count} {
+      if {abs($common - $mean) > $tolerance && $want != $count && $gain > $tolerance} {
         set_chain $inst $want
         dict set changed $name [list $mean $count]
       }
