@@ -68,4 +68,7 @@ RS3   slice  sl7_t22_skew      release           +34.8   0      +4.1   --       
 RT2   top    sl7_t22_skew      release, stopped  --      --     --     --        --   7,968
 TO7   top    sl7_t22_skew      sign-off          +46.8   0      +5.7   --        1    7,968
 T23   top    t23_m2_routes     GDS, views        +38.8   0      +8.4   3,859     0    7,953
+SO11  slice  t23_m2_routes     sign-off          +34.8   0      +4.1   --        0    4,849
+TO8   top    t23_m2_routes     sign-off          +44.1   0      +3.8   --        0    7,953
+T24   top    t23_m2_routes     GDS, views        +17.6   0      +8.1   4,162     0    7,933
 ====  =====  ================  ================  ======  =====  =====  ========  ===  =====

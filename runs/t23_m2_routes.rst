@@ -82,3 +82,68 @@ folder gave byte-identical final DEFs.
 
 The sign-off runs of T23 are in the record *SO11, TO8 and the release runs
 of 1.1*.
+
+T24: the region's register tap kept on time
+--------------------------------------------
+
+The project's clock check failed on T23 (``make checks``):
+
+.. code-block:: text
+
+   CHECK clock_func_FF_memory_lead_min FAIL 23.5 ps in u_slice5, at least 25.0
+
+The new placement gave the region's core_clk register tree a 20 ps shorter
+latency below its tap (146 ps against T22's 166 ps). The clock stage's
+balance then moved that tap's delay chain from two buffers, 16 ps before the
+common target, to three, 16 ps after it, for 2 ps less distance. Those
+registers became the latest core_clk sinks at SS (insertion 579.7 ps against
+559.0 ps on T22), so the skew through the hierarchy, which runs from the
+memories' clock pins, bound u_slice5's pair. The ECO stage's lead repair
+moved that pair's clock 24 ps later at SS to keep the skew within 95 ps,
+which left 23.5 ps of lead at FF in flat timing.
+
+A tap's chain now changes its length only when that brings its mean closer
+to the target by more than the balance's tolerance (6 ps), as the lead
+repair already changes a chain only for more margin (commit accca13). The
+region's tap stays at two buffers. The table compares the flat figures of
+``make check-clocks`` and the flow's own.
+
+==========================================  =========  =========  =========
+Figure                                      T22        T23        T24
+==========================================  =========  =========  =========
+core_clk insertion, SS                      559.0 ps   579.7 ps   566.7 ps
+Skew through the hierarchy, SS              93.1 ps    95.5 ps    91.2 ps
+Least memory lead, FF (25 ps at least)      27.9 ps    23.5 ps    29.7 ps
+Most memory lead, SS (100 ps at most)       73.2 ps    65.5 ps    71.7 ps
+Flat setup, core_clk, SS                    +33.2 ps   +33.6 ps   +17.6 ps
+Flow setup, SS                              +33.2 ps   +38.8 ps   +17.6 ps
+Flow hold, FF                               +8.2 ps    +8.4 ps    +8.1 ps
+Hold buffers                                95.2 um2   122.5 um2  96.9 um2
+Global-route overflow, first route          2,767      3,859      4,162
+Global-route overflow, after repair         1,722      2,178      1,986
+Detailed-route violations, route and ECO    0, 0       0, 0       0, 0
+==========================================  =========  =========  =========
+
+Setup of core_clk at SS fell by 16 ps in flat timing, to +17.6 ps; which
+paths set it was not read. The sign-off run of T24 gives its own figure. Every one of the project's own checks passes on T24. A
+rebuild from accca13 in the main build folder gave the same final DEF as the
+trial build.
+
+Sign-off runs of T23
+--------------------
+
+SO11 repeated the slice's whole run on SL9 with ``--record`` (commit
+b3beaf2) and ended in ``SIGNOFF PASS cmb_slice: 27 passed`` with SO10's
+figures. TO8, the top's whole run on T23, passed 28 checks. The DRC deck
+found no marker in the windows of TO7's draw, where TO7 had found one, and
+the check failed only on the pending row that the marker had left:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 3194 s
+         fail pending/rule/V0.M1.AUX.3: nothing fails under the pending row
+         cmb_cache:drc:rule/V0.M1.AUX.3: remove the row
+
+A second draw on T23 (``--seed 2``) found no marker either. T23 was then
+replaced by T24 for the memory lead above, so neither counts for the
+release.
