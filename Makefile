@@ -10,9 +10,10 @@ BUILD   ?= build
 THREADS ?= 8
 
 # The default target rebuilds every result: tests, both layouts to GDS,
-# the sign-off runs with the own checks, and the hand-off views
-.PHONY: all test test-ref
-all: test signoff handoff
+# the sign-off runs with the own checks, the mutant proofs and the hand-off
+# views
+.PHONY: all test test-ref formal-mutants
+all: test signoff formal-mutants handoff
 
 # Fragments by area
 include tools/sim.mk
@@ -30,3 +31,12 @@ test: sim unit-slice check-selftest test-ref
 
 test-ref:
 	python3 -m pytest -q tests/test_ref.py
+
+# ----------------------------------------------------------------------------
+# Proofs of surviving mutants
+# ----------------------------------------------------------------------------
+
+# Slice mutants 15 and 27 against the original under legal fills, each
+# proof with its expected failures (SymbiYosys, outside CI)
+formal-mutants:
+	python3 tests/formal/run_formal.py $(BUILD)/formal

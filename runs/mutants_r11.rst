@@ -154,3 +154,71 @@ Out folder                              Checks                      Verdict
 
 The twelve runs also pass in the team's simulator. The slice's coverage and
 the gate-level runs of the bench were not run, and no layout was rebuilt.
+
+Proofs of mutants 15 and 27
+---------------------------
+
+After the two attempts with the equivalence checker above, mutants 15 and 27
+were taken to SymbiYosys (``make formal-mutants``, ``tests/formal/``). A
+miter of the original and the mutated slice with every flop asserted equal
+did not finish: k-induction reached step 3 of its base case in 22 minutes
+and had not finished step 2 of its induction after 30, and PDR proved 33 of
+its 35 properties in a minute but neither of the two wide ones (every output
+and every state bit equal) in five. Both runs were stopped.
+
+The proofs that finished use one copy of the original slice and a monitor of
+the place where the mutant's one changed net could first differ. Each
+mutation changes one net, so the mutant runs exactly as the original for as
+long as that net agrees with the original wherever it reaches a flop. Which
+flops the net reaches was read from the RTL, not found by a tool:
+
+* Mutant 15's enable also writes reader slot 3 of entry 0 on a merge at
+  count 1. The monitor marks the slot as differing from that write until
+  the merge at count 3 writes it in both designs, and asserts that no fill
+  reader step reads the slot while it is marked and that decision registers
+  loaded from it are reloaded before an allocation, a merge or a return
+  reservation uses them.
+* Mutant 27's idle term feeds only the slice's idle flop, which loads 1
+  while the registered reset is high. The monitor asserts that outside
+  reset the original's idle term is 1 whenever the queue is empty, no entry
+  is busy, the return stage is empty and no fill is presented.
+
+The slice's fabric-side fill buffer and miss request queue are cut to their
+core-side interfaces, whose outputs become free inputs, and the clock gates
+become enables on one clock. The proofs assume:
+
+* a reset cycle at the start, since every port is defined only after a
+  reset (interface specification, sections 1 and 9),
+* ``scan_en`` at 0 (specification, section 1.3),
+* a completed fill only for an entry whose read was issued since the last
+  reset and has not completed, since AXI4 returns beats only for issued
+  reads and the read master drops beats of reads issued before a reset
+  (interface specification, sections 5, 9 and 10.3).
+
+The last is a property of the read master, the fill buffer and the AXI4
+slave, and it was not proved on them. With it dropped, both proofs fail, as
+the reasoning above expects. The run of 2026-12-23 (``make formal-mutants``
+on commit 7f60262, one solver process, 2 min 25 s in all) gave:
+
+=========================  ===========  =========  =================================================
+Task                       Engine       Result     Meaning
+=========================  ===========  =========  =================================================
+``m15_prove``              PDR          PASS       mutant 15 reads no differing slot, 10 s
+``m15_no_fill_rule``       PDR          FAIL       step 16: a fill with no read issued reads slot 3
+``m15_witness_differs``    BMC, 30      FAIL       a merge at count 1 marks the slot (reachable)
+``m15_witness_read``       BMC, 30      FAIL       a legal fill reads slot 3 of entry 0 (reachable)
+``m27_prove``              PDR          PASS       idle term holds where the mutant drops it, 7 s
+``m27_no_fill_rule``       PDR          FAIL       step 2: a fill for an entry that is not busy
+``m27_no_fill_rule``       BMC          FAIL       miter on the mutated netlist: ``sp_cfg_idle``
+                                                   differs at step 3
+=========================  ===========  =========  =================================================
+
+Mutants 15 and 27 therefore behave as the original for every stimulus that
+meets the three assumptions, on the condition that the changed nets reach
+no flop other than those read from the RTL. They stay survivors in the
+sign-off command's draw, which is unchanged. Mutant 93 of the splitter was
+not attempted, because it needs the host, core and fabric clocks with their
+resets in one proof. The fill ID has four bits for four entries, so an R
+beat with an ID of 4 to 15 would start a fill with no entry selected; the
+AXI4 rule above excludes it, and the read master's handling of such an ID
+was not checked.
