@@ -175,7 +175,7 @@ Reset ports                    Active-low pulses of at least the widths of secti
 
 The shift constraints of both levels carry the 100 ps between the clock
 ports. The built block meets hold in shift with any two ports at least
-116.9 ps apart, either way, at every corner (specification, section 9.4).
+110.6 ps apart, either way, at every corner (specification, section 9.4).
 
 4. Transaction layer
 ====================

@@ -994,7 +994,7 @@ port to the landing register, so every cut carries one return word. The
 worst cut of T6 carries 836 wires, and the band of the routed top is 57.5 um
 high, with a global-route overflow of 144 tracks at placement (T6).
 
-The routed top of T22 uses its die as follows. Standard cells are the top's
+The routed top of T24 uses its die as follows. Standard cells are the top's
 own, without fill and taps. The keep-outs are the placement blockages over
 the macro rows beside each memory pair and over the channels.
 
@@ -1005,12 +1005,12 @@ Die                            221,318     100 %
 Slices (8 x 7,776.1)           62,208      28.1 %
 Memories (19)                  28,760      13.0 %
 Keep-outs                      70,758      32.0 %
-Standard cells                 7,968       3.6 %
+Standard cells                 7,933       3.6 %
 =============================  ==========  =========
 
-The cells lie in the spine band (5,034 um2 over 29,303 um2, 17 %), the west
-region (2,811 um2 over 25,207 um2, beside 6,288 um2 of memories), the strips
-(76 um2) and the east region (46 um2 over 12,590 um2). The white space is
+The cells lie in the spine band (5,144 um2 over 29,303 um2, 18 %), the west
+region (2,669 um2 over 25,207 um2, beside 6,288 um2 of memories), the strips
+(75 um2) and the east region (45 um2 over 12,590 um2). The white space is
 where the die's size comes from something other than cells. The band's
 height is set by the tracks of the wires across its worst cut, not by its
 cells, and its west half, next to the host and the reorder buffer, holds
@@ -1076,18 +1076,18 @@ reorder-buffer and per-tag macros are clocked from the west end of the trunk.
 
 The routed top is measured by ``make check-clocks`` in both levels at once.
 The table gives T9, T13, which has the trimmed branches and the macro chains
-of section 9.2, T18, and the final layout T22.
+of section 9.2, T18, T22, and the final layout T24.
 
-=======================================  ========  ========  ========  ========  ========  ========
-Figure                                   T9        T13       T18       T22       Limit     Corner
-=======================================  ========  ========  ========  ========  ========  ========
-``core_clk`` insertion                   570.9 ps  565.6 ps  562.0 ps  559.0 ps  600 ps    SS
-Skew through the hierarchy, with macros  110.6 ps  95.4 ps   91.3 ps   93.1 ps   100 ps    SS
-Skew through the hierarchy, with macros  72.6 ps   74.2 ps   72.6 ps   76.3 ps   100 ps    TT
-Skew through the hierarchy, with macros  58.8 ps   64.6 ps   66.0 ps   68.5 ps   100 ps    FF
-Macro clock lead, least                  24.3 ps   28.0 ps   28.3 ps   27.9 ps   25 ps     FF
-Macro clock lead, most                   98.7 ps   72.6 ps   74.4 ps   73.2 ps   100 ps    SS
-=======================================  ========  ========  ========  ========  ========  ========
+=======================================  ========  ========  ========  ========  ========  ======  ======
+Figure                                   T9        T13       T18       T22       T24       Limit   Corner
+=======================================  ========  ========  ========  ========  ========  ======  ======
+``core_clk`` insertion                   570.9 ps  565.6 ps  562.0 ps  559.0 ps  566.7 ps  600 ps  SS
+Skew through the hierarchy, with macros  110.6 ps  95.4 ps   91.3 ps   93.1 ps   91.2 ps   100 ps  SS
+Skew through the hierarchy, with macros  72.6 ps   74.2 ps   72.6 ps   76.3 ps   71.7 ps   100 ps  TT
+Skew through the hierarchy, with macros  58.8 ps   64.6 ps   66.0 ps   68.5 ps   64.4 ps   100 ps  FF
+Macro clock lead, least                  24.3 ps   28.0 ps   28.3 ps   27.9 ps   29.7 ps   25 ps   FF
+Macro clock lead, most                   98.7 ps   72.6 ps   74.4 ps   73.2 ps   71.7 ps   100 ps  SS
+=======================================  ========  ========  ========  ========  ========  ======  ======
 
 9.2 Macro clock lead
 --------------------
@@ -1157,15 +1157,23 @@ The chains are sized at the clock-tree stage on placement wires, to a window
 lowered by 11 ps at FF and 21 ps at SS, because the routes moved the leads
 of chains with a slow buffer by about that much. The repair stage sizes them
 again from the extracted leads, to the window and to the skew bound, and a
-chain changes its length there only for 3 ps more margin. T22 gives these
-leads and skews (``make check-clocks``).
+chain changes its length there only for 3 ps more margin.
+
+The skew bound also depends on the top's own register taps, because the
+latest register of ``core_clk`` sets the far end of the skew. Each tap's
+delay chain is balanced to the common target at the clock-tree stage, and
+it changes its length only when that brings the tap more than 6 ps closer
+to the target. On T23 a tap that went from 16 ps early to 16 ps late for
+2 ps made the region's registers the latest sinks by 13 ps, and the least
+lead fell to 23.5 ps at FF. T24 gives these leads and skews
+(``make check-clocks``).
 
 =======  ==============  ==============  =====================
 Corner   Least lead      Most lead       Skew, with macros
 =======  ==============  ==============  =====================
-SS       46.4 ps         73.2 ps         93.1 ps
-TT       36.0 ps         54.1 ps         76.3 ps
-FF       27.9 ps         48.2 ps         68.5 ps
+SS       47.5 ps         71.7 ps         91.2 ps
+TT       38.5 ps         54.6 ps         71.7 ps
+FF       29.7 ps         47.2 ps         64.4 ps
 =======  ==============  ==============  =====================
 
 9.3 Host and fabric clocks
@@ -1260,22 +1268,22 @@ core tree. The chains run from the core tree to the fabric tree, and the top
 times the hop from a chain's last flop to its own scan output.
 
 The table gives the worst hold slack in flat timing in shift between each
-pair of trees, with the 100 ps included, on T22 and SL9 (``make checks``).
+pair of trees, with the 100 ps included, on T24 and SL9 (``make checks``).
 The skew that a pair tolerates is that slack plus 100 ps. No timed path runs
 from the core tree to the host tree.
 
 ===========================  ==========  ==========  ==========  ====================
 Launch tree to capture tree  SS          TT          FF          Tolerated lag (FF)
 ===========================  ==========  ==========  ==========  ====================
-Core to fabric               +4,921 ps   +4,897 ps   +4,883 ps   4,983 ps
-Fabric to core               +4,921 ps   +4,896 ps   +4,884 ps   4,984 ps
-Host to core                 +211.6 ps   +109.3 ps   +44.4 ps    144.4 ps
+Core to fabric               +4,928 ps   +4,905 ps   +4,890 ps   4,990 ps
+Fabric to core               +4,745 ps   +4,780 ps   +4,801 ps   4,901 ps
+Host to core                 +197.3 ps   +100.4 ps   +38.3 ps    138.3 ps
 Core to host                 none        none        none        no timed path
-Host to fabric               +332.4 ps   +186.7 ps   +98.3 ps    198.3 ps
-Fabric to host               +155.1 ps   +68.2 ps    +16.9 ps    116.9 ps
+Host to fabric               +316.5 ps   +176.7 ps   +89.2 ps    189.2 ps
+Fabric to host               +139.9 ps   +56.0 ps    +10.6 ps    110.6 ps
 ===========================  ==========  ==========  ==========  ====================
 
-Every pair of clock ports therefore tolerates at least 116.9 ps either way
+Every pair of clock ports therefore tolerates at least 110.6 ps either way
 in shift, at every corner. Setup in shift keeps over 3.3 ns of slack with the
 skew in its 400 ps uncertainty.
 
@@ -1559,7 +1567,7 @@ of 0 ps asks the slice to hold its outputs only up to its own clock edge. Of
 the balancing error between the top's branch and the slice, up to 20 ps of
 the hierarchy skew, the budgets therefore cover about 13 ps on inputs and none
 on outputs. Hold on the spine paths is closed by flat timing across the
-hierarchy (``make check-flat-timing``). On T22 every path into or inside a
+hierarchy (``make check-flat-timing``). On T24 every path into or inside a
 slice meets hold in both modes at every corner, shift included with the skew
 of section 9.4.
 
@@ -1626,7 +1634,7 @@ FIFO and the slot state of the reorder buffer.
 The slice of the final RTL synthesizes to 19,590 cells, 8,846 of them
 registers, and is routed with 24,217 cells (SL9). The top's own logic
 synthesizes to 33,802 cells, 12,464 of them registers, and is routed with
-48,475 cells (T22). All levels together hold 190,469 cells (TO3, with
+48,104 cells (T24). All levels together hold 190,469 cells (TO3, with
 the same synthesized netlists).
 
 13. Sign-off status

@@ -5,44 +5,43 @@
 # ----------------------------------------------------------------------------
 """Counts the windows of a die that the sign-off command's DRC runs checked.
 
-Each run leaves one clipped GDS a window in its drc folder. The die is cut
-into the fewest windows of at most 10 um a side, and a window file is placed
-by the middle of its clipped shapes, which cells that stick out of the window
-pull only a little."""
+Each run leaves one GDS a window in its drc folder, with every shape that
+touches the window, so long wires and the edges of cells reach beyond it.
+The die is cut into the fewest windows of at most 10 um a side, and a window
+file is placed on the grid cell that holds the most of its small shapes
+(cuts and short pieces, at most 50 nm a side). Where two files of one draw
+fall on one cell the count is a lower bound, and the script says so."""
 
 import argparse
+import collections
 import glob
 import math
 import os
-import statistics
 import sys
 
 import klayout.db as db
 
 WINDOW_UM = 10.0
-BOUNDARY = (235, 0)
+SMALL_UM = 0.05
 
 
-def window_centre(path):
+def window_cell(path, cell_width, cell_height):
     layout = db.Layout()
     layout.read(path)
     tops = layout.top_cells()
     if len(tops) != 1:
         raise ValueError(f"{path}: {len(tops)} top cells")
-    xs, ys = [], []
+    limit = SMALL_UM / layout.dbu
+    votes = collections.Counter()
     for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if (info.layer, info.datatype) == BOUNDARY:
-            continue
-        region = db.Region(tops[0].begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        xs.append(box.center().x)
-        ys.append(box.center().y)
-    if not xs:
-        raise ValueError(f"{path}: no shapes")
-    return statistics.median(xs), statistics.median(ys)
+        for shape in tops[0].begin_shapes_rec(index).each():
+            box = shape.shape().bbox().transformed(shape.trans())
+            if box.width() <= limit and box.height() <= limit:
+                centre = box.center()
+                votes[(int(centre.x * layout.dbu / cell_width), int(centre.y * layout.dbu / cell_height))] += 1
+    if not votes:
+        raise ValueError(f"{path}: no small shapes")
+    return votes.most_common(1)[0][0]
 
 
 def main():
@@ -56,24 +55,25 @@ def main():
     rows = math.ceil(height / WINDOW_UM - 1e-9)
     total = columns * rows
     covered = set()
+    shared = 0
     for run in args.runs:
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:
             sys.exit(f"drc_coverage: no window files in {run}/drc")
         found = set()
         for path in files:
-            x, y = window_centre(path)
-            column = int(x / (width / columns))
-            row = int(y / (height / rows))
+            column, row = window_cell(path, width / columns, height / rows)
             if not (0 <= column < columns and 0 <= row < rows):
-                sys.exit(f"drc_coverage: {path} lies off the die at {x:.2f}, {y:.2f}")
+                sys.exit(f"drc_coverage: {path} lies off the die in cell {column}, {row}")
             found.add((column, row))
         if len(found) != len(files):
-            sys.exit(f"drc_coverage: {run}: {len(files)} window files fall on {len(found)} windows")
+            shared += len(files) - len(found)
+            print(f"{run}: {len(files)} window files fall on {len(found)} cells")
         covered |= found
         print(f"{run}: {len(found)} windows, {len(covered)} of {total} so far "
               f"({100.0 * len(covered) / total:.1f} %)")
-    print(f"windows checked: {len(covered)} of {total} ({100.0 * len(covered) / total:.1f} %)")
+    bound = "at least " if shared else ""
+    print(f"windows checked: {bound}{len(covered)} of {total} ({100.0 * len(covered) / total:.1f} %)")
 
 
 if __name__ == "__main__":
