@@ -10,8 +10,8 @@ the table gives the failing case, its severity, the fix, and the test or run
 that covers it. Bench runs are runs of the top-level testbench
 ``tb/cmb_cache_tb.sv``, chosen with ``+test=NAME``, and the two Murphi models
 run with ``make model``. Every bench run in the table passed in the whole
-sign-off runs SO5 and TO3, again in SO7 and TO6, and in SO10 and TO7 (runs
-table).
+sign-off runs SO5 and TO3, again in SO7 and TO6, in SO10 and TO7, and in
+SO12 and TO9 (runs table).
 
 ====  ========================================  ========  ========================================  ==================================
 No.   Failing case                              Severity  Fix                                       Covered by

@@ -245,13 +245,13 @@ or with gaps over the block needs the analysis to be run again.
 
 .. include:: generated/power_sources.inc
 
-The whole sign-off run of the routed top (TO7) measured 179.5 mW in the
-testbench's workload run: 120.6 mW in the SRAMs (estimate, from their
+The whole sign-off run of the routed top (TO9, layout T24) measured 179.5 mW
+in the testbench's workload run: 120.6 mW in the SRAMs (estimate, from their
 Liberty views and the SRAM power above), 32.7 mW in the eight slices
-(4.085 mW each, SO10) and 26.2 mW in the top's own cells. It found a static
-drop of 1.54% on ``VDD`` and 1.04% on ``VSS`` against the top's 2.0% share
-of the 3% limit. The slice's own drop is 0.50% (SO10), so the drops add to
-at most 2.04% at the worst slice. The
+(4.085 mW each, SO12) and 26.2 mW in the top's own cells. It found a static
+drop of 1.53% on ``VDD`` and 1.04% on ``VSS`` against the top's 2.0% share
+of the 3% limit. The slice's own drop is 0.50% (SO12), so the drops add to
+at most 2.03% at the worst slice. The
 specification, section 10.3, derives the bump plan.
 
 8. Hand-off views

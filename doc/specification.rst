@@ -1641,26 +1641,25 @@ the same synthesized netlists).
 ===================
 
 Both levels have a whole sign-off run on their final layouts from one commit,
-63b266a: SO10 for the slice on SL9 and TO7 for the top on T22. The slice
-passes. The top failed one check, DRC, on one marker of rule
-``V0.M1.AUX.3``, which stands in the sign-off configuration's pending list.
-The table gives the results.
+de88bc1: SO12 for the slice on SL9 and TO9 for the top on T24. Both end in
+SIGNOFF PASS. The table gives the results.
 
 ========================  =================  ==========================
-Check                     Slice (SO10)       Top (TO7)
+Check                     Slice (SO12)       Top (TO9)
 ========================  =================  ==========================
-Verdict                   SIGNOFF PASS       SIGNOFF FAIL (DRC, 1)
-Setup, hold               +34.8 ps, +4.1 ps  +46.8 ps, +5.7 ps
+Verdict                   SIGNOFF PASS       SIGNOFF PASS
+Setup, hold               +34.8 ps, +4.1 ps  +35.2 ps, +6.0 ps
 Line and branch coverage  99.6 %, 99.6 %     99.9 %, 99.8 %
-DRC, router               0, 0               1, 0
+DRC, router               0, 0               0, 0
 LVS                       Pass               Pass
 Equivalence, RTL          Proved             Proved
 Mutants caught            96.7 %             96.7 %
-Static IR drop            0.50 %             1.54 % (VDD), 1.04 % (VSS)
+Static IR drop            0.50 %             1.53 % (VDD), 1.04 % (VSS)
 Port buffers              Pass               Pass
 ========================  =================  ==========================
 
 LVS traces the metal to the cell pins, because the kit has no device
-extraction. Every one of the project's own checks passes on T22 and SL9
-(``make checks``), and the sign-off configuration's pending list holds the
-top's DRC marker.
+extraction. The DRC deck checks a sample of windows in each run, and further
+draws widen it (``--seed``); the README gives the share of windows checked.
+Every one of the project's own checks passes on T24 and SL9
+(``make checks``), and the sign-off configuration's pending list is empty.

@@ -14,6 +14,8 @@ fall on one cell the count is a lower bound, and the script says so."""
 
 import argparse
 import collections
+import concurrent.futures
+import functools
 import glob
 import math
 import os
@@ -47,6 +49,7 @@ def window_cell(path, cell_width, cell_height):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--jobs", type=int, default=1, help="window files read side by side")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, one per draw")
     args = parser.parse_args()
 
@@ -61,8 +64,10 @@ def main():
         if not files:
             sys.exit(f"drc_coverage: no window files in {run}/drc")
         found = set()
-        for path in files:
-            column, row = window_cell(path, width / columns, height / rows)
+        place = functools.partial(window_cell, cell_width=width / columns, cell_height=height / rows)
+        with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
+            cells = list(pool.map(place, files))
+        for path, (column, row) in zip(files, cells):
             if not (0 <= column < columns and 0 <= row < rows):
                 sys.exit(f"drc_coverage: {path} lies off the die in cell {column}, {row}")
             found.add((column, row))
