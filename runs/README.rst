@@ -71,4 +71,8 @@ T23   top    t23_m2_routes     GDS, views        +38.8   0      +8.4   3,859    
 SO11  slice  t23_m2_routes     sign-off          +34.8   0      +4.1   --        0    4,849
 TO8   top    t23_m2_routes     sign-off          +44.1   0      +3.8   --        0    7,953
 T24   top    t23_m2_routes     GDS, views        +17.6   0      +8.1   4,162     0    7,933
+SO12  slice  t23_m2_routes     sign-off          +34.8   0      +4.1   --        0    4,849
+TO9   top    t23_m2_routes     sign-off          +35.2   0      +6.0   --        0    7,933
+RS4   slice  t23_m2_routes     release           +34.8   0      +4.1   --        0    4,849
+RT3   top    t23_m2_routes     release           +35.2   0      +6.0   --        0    7,933
 ====  =====  ================  ================  ======  =====  =====  ========  ===  =====

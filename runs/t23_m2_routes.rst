@@ -147,3 +147,29 @@ the check failed only on the pending row that the marker had left:
 A second draw on T23 (``--seed 2``) found no marker either. T23 was then
 replaced by T24 for the memory lead above, so neither counts for the
 release.
+
+Sign-off and release runs of T24
+--------------------------------
+
+SO12 and TO9 are the whole runs with ``--record`` on commit de88bc1, the
+slice's first and the top's after it:
+
+.. code-block:: text
+
+   SIGNOFF PASS cmb_slice: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cmb_cache: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+TO9 measured setup +35.2 ps at SS (``u_cmd_fifo.u_fifo.rd_bin[0]`` to
+``u_splitter.entry_q[1][51]``), hold +6.0 ps at FF
+(``u_return.column_word_q[3][241]`` to ``u_return.column_word_q[3][41]/SI``),
+a static drop of 1.53 % on VDD and 1.04 % on VSS, 179.5 mW, and no DRC
+marker in its draw of 459 windows. SO12's figures equal SO10's. The release
+runs on commit 3a539de, which adds documents, the mutant proofs and the
+window count to de88bc1, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS cmb_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cmb_cache: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+RS4 is the slice's and RT3 the top's. Their figures equal SO12's and TO9's.
