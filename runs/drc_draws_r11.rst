@@ -59,3 +59,41 @@ eight cores in TO6, about six hours of one core, and this session's cores
 went to the layouts and their sign-off runs. About eight draws of the top
 would be needed to check 80 % of its windows. The top's DRC figure in the
 README therefore stands for a fifth of its windows.
+
+Draws on T24
+------------
+
+T22 was replaced by T23 and then T24 (run record *T23: top signal routes
+from M2 up*), so the top's draws were made again on T24, whose GDS is the
+same in the main and in a second build folder. The window count now places
+each window file on the grid cell that holds the most of its small shapes
+(cuts and short pieces of at most 50 nm a side), since every shape that
+touches a window is kept whole and long wires reach far beyond it. Counted
+so, the slice's six draws on SL9 give the same 82 of 91 windows as above,
+and TO9's draw falls on 457 cells for 459 files, so the top's figure is a
+lower bound. The count ran on 2026-12-23 as
+``scripts/drc_coverage.py --jobs 14 --die 614.466 360.18`` over the six
+folders in the order of the table.
+
+=====  ======================  ============  ======================  =======
+Level  Run                     Windows       Distinct so far         Markers
+=====  ======================  ============  ======================  =======
+Top    TO9, RT3 (default)      459 of 2,294  457 (19.9 %)            0
+Top    ``--seed 3`` (-j 6)     459           679 (29.6 %)            0
+Top    ``--seed 4`` (-j 6)     459           831 (36.2 %)            0
+Top    ``--seed 5`` (-j 3)     459           972 (42.4 %)            0
+Top    ``--seed 6`` (-j 4)     459           1,082 (47.2 %)          0
+Top    ``--seed 7`` (-j 8)     459           1,185 (51.7 %)          0
+=====  ======================  ============  ======================  =======
+
+Each draw took 1,816 to 4,786 s at the jobs given, beside the sign-off and
+release runs. On T23, TO8's default draw and a ``--seed 2`` draw found no
+marker either, where TO7 had found one in the same windows on T22. None of
+the six draws on T24 found a marker that the command judges.
+
+The draws overlap more than independent ones would. The third draw added
+222 new windows where two independent fifths of the die would have added
+about 367, and each later draw added about 100 to 150. Reaching 80 % of the
+top's windows would take about ten more draws, six hours of one core each,
+which were not run. The top's DRC figure in the README therefore stands for
+at least 51.7 % of its windows.
