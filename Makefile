@@ -36,7 +36,8 @@ test-ref:
 # Proofs of surviving mutants
 # ----------------------------------------------------------------------------
 
-# Slice mutants 15 and 27 against the original under legal fills, each
+# Slice mutants 15 and 27 against the original under legal fills, and top
+# mutant 93 against the splitter under the command FIFO's guarantee, each
 # proof with its expected failures (SymbiYosys, outside CI)
 formal-mutants:
 	python3 tests/formal/run_formal.py $(BUILD)/formal

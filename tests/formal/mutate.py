@@ -16,6 +16,15 @@ MUTATIONS = {
         "old": "  assign idle = ~d_valid_q & (fill_state_q == FILL_IDLE) & ~done_valid & ~second_q;\n",
         "new": "  assign idle = 1'b1 & ~done_valid & ~second_q;\n",
     },
+    # Top mutant 93: the splitter's ready held at 1. The copy is renamed so
+    # that it can stand beside the splitter in one proof.
+    "m93": {
+        "file": "cmb_splitter.sv",
+        "line": 262,
+        "old": "  assign ready      = (holdoff_q == 3'(HOLDOFF));\n",
+        "new": "  assign ready      = 1'b1;\n",
+        "rename": ("module cmb_splitter\n", "module cmb_splitter_m93\n", "cmb_splitter_m93.sv"),
+    },
 }
 
 
@@ -32,10 +41,16 @@ def main():
     if lines[index] != mutation["old"]:
         sys.exit(f"{mutation['file']}:{mutation['line']} no longer holds the mutated line")
     lines[index] = mutation["new"]
+    name = mutation["file"]
+    if "rename" in mutation:
+        old, new, name = mutation["rename"]
+        if lines.count(old) != 1:
+            sys.exit(f"{mutation['file']} does not declare its module once as expected")
+        lines[lines.index(old)] = new
 
     args.out.mkdir(parents=True, exist_ok=True)
-    (args.out / mutation["file"]).write_text("".join(lines))
-    print(args.out / mutation["file"])
+    (args.out / name).write_text("".join(lines))
+    print(args.out / name)
 
 
 if __name__ == "__main__":

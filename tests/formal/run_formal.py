@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # run_formal.py
-# Builds and runs the slice mutant proofs
+# Builds and runs the mutant proofs of the slice and the top
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -52,6 +52,24 @@ RUNS = [
     ("slice_monitor.sby", "m27_prove",           "PASS"),
     ("slice_monitor.sby", "m27_no_fill_rule",    "FAIL"),
     ("slice_miter.sby",   "m27_no_fill_rule",    "FAIL"),
+    ("holdoff_unit.sby",  "m93_unit_prove",      "PASS"),
+    ("holdoff_unit.sby",  "m93_unit_no_rule",    "FAIL"),
+    ("holdoff_unit.sby",  "m93_unit_witness",    "FAIL"),
+    ("holdoff_miter.sby", "m93_witness",         "FAIL"),
+    ("holdoff_miter.sby", "m93_fast_host",       "FAIL"),
+    ("holdoff_miter.sby", "m93_empty_bmc",       "PASS"),
+]
+
+# RTL of the top's command path, read as written by the proof of mutant 93
+HOLDOFF_FILES = [
+    "cmb_pkg.sv",
+    "cmb_sync.sv",
+    "cmb_reset_ctrl.sv",
+    "cmb_clock_gate.sv",
+    "cmb_async_fifo.sv",
+    "cmb_cmd_fifo.sv",
+    "cmb_host_if.sv",
+    "cmb_splitter.sv",
 ]
 
 
@@ -99,9 +117,16 @@ def main():
             sys.exit(f"mutation {mutant} failed")
         build_unit(build, mutant, mutant_dir, "cmb_slice_mut", [])
 
+    # Top mutant 93 beside the splitter, as a module of its own
+    if subprocess.run([sys.executable, str(HERE / "mutate.py"), "m93", str(RTL), str(build / "src")]).returncode != 0:
+        sys.exit("mutation m93 failed")
+
     # Job files and sources
-    shutil.copy(RTL / "cmb_pkg.sv", build / "src")
-    for file in ("slice_monitor.sv", "slice_miter.sv", "slice_monitor.sby", "slice_miter.sby"):
+    for file in HOLDOFF_FILES:
+        shutil.copy(RTL / file, build / "src")
+    for file in ("slice_monitor.sv", "slice_miter.sv", "slice_monitor.sby", "slice_miter.sby",
+                 "icg_model.sv", "holdoff_core.sv", "holdoff_check.sv", "holdoff_unit.sv",
+                 "holdoff_miter.sby", "holdoff_unit.sby"):
         shutil.copy(HERE / file, build / ("src" if file.endswith(".sv") else "."))
 
     # Runs, one solver at a time
