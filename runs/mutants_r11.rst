@@ -217,8 +217,104 @@ Mutants 15 and 27 therefore behave as the original for every stimulus that
 meets the three assumptions, on the condition that the changed nets reach
 no flop other than those read from the RTL. They stay survivors in the
 sign-off command's draw, which is unchanged. Mutant 93 of the splitter was
-not attempted, because it needs the host, core and fabric clocks with their
-resets in one proof. The fill ID has four bits for four entries, so an R
+not attempted in that run, because it needs the host, core and fabric
+clocks with their resets in one proof; the next section gives that proof. The fill ID has four bits for four entries, so an R
 beat with an ID of 4 to 15 would start a fill with no entry selected; the
 AXI4 rule above excludes it, and the read master's handling of such an ID
 was not checked.
+
+Proof of top mutant 93
+----------------------
+
+Mutant 93 holds the splitter's ``ready`` at 1 (``rtl/cmb_splitter.sv``
+line 262), so that no hold-off follows a core traffic reset. The two designs
+differ only in ``ready`` and in the hold-off counter behind it, and ``ready``
+reaches only the issue of the head command and of a cut line. A cut line
+exists only after an issue, and a command reaches the head a cycle after the
+command FIFO shows it. So the two designs agree at every output if the FIFO
+shows no command in the first two core cycles after a traffic reset: the
+head is then empty for the first three, and the hold-off ends after the
+fourth. That condition is called the FIFO's guarantee below. The proofs
+(``make formal-mutants``, files ``holdoff_*`` in ``tests/formal/``) start,
+as the sign-off command's own equivalence proofs do, with every flop at 0,
+hold ``scan_en`` at 0, and take these rules from the interface
+specification, section 1:
+
+* every reset pulse, the one at power-up too, lasts at least four rising
+  edges of its own domain's clock;
+* from one rising edge of ``core_clk`` to the next there is at most one of
+  ``host_clk`` and one of ``fab_clk``, and from one rising edge of either to
+  its next at most two of ``core_clk``: the host and fabric clocks run
+  between half the core clock's frequency and the core clock's own, which
+  holds for the stated 1.0 and 0.8 GHz against 1.125 GHz, with room for
+  jitter.
+
+Every other input is free in every step, the clocks and resets too, and a
+flop takes its input of the step before its clock's edge. The command
+FIFO's entries hold data only and are free values in every step.
+
+Attempts
+~~~~~~~~
+
+1. A miter of the whole command path (reset sequencer, host interface,
+   command FIFO, the splitter and the mutant side by side) with every
+   splitter output asserted equal, and the same model with the splitter's
+   hold-off asserted free of waiting commands. PDR decided neither: the
+   second ran 20 minutes and the first 9 under a rule that bounded the host
+   clock from above only, and both ran four minutes more with the FIFO's
+   entries free and the rules below, before the split replaced them.
+2. The split below. The splitter alone against the mutant on the core clock,
+   under the FIFO's guarantee, is proved. The guarantee on the command path
+   with the three clocks and resets (``sby -f holdoff_miter.sby m93_empty``,
+   259 latches in ABC's count) was not decided by PDR in 74 minutes
+   (SymbiYosys's ``abc pdr``), nor in 59 minutes by ABC's PDR with its CTG
+   option after sequential reduction (``scorr; dc2; scorr; pdr -c``), run
+   side by side; both were stopped.
+   The job file keeps the task, and ``make formal-mutants`` does not run it.
+3. A bounded check of the guarantee from power-up, which make runs.
+
+The guarantee rests on the reset sequencer's barrier: the core leaves its
+traffic reset only after it has seen the host's, and the host opens its port
+only after it has seen the core leave, through a synchronizer, which takes
+it at least three host cycles, and more than one core cycle at the rules'
+rates. The barrier's sticky record can hold a host reset seen after the
+core's last release, and the margin then comes from the entry and exit
+delays of the three domains (by reasoning, not proved): with a fabric reset
+as the trigger, the host enters its traffic reset about 11 host cycles
+after the trigger and the core leaves its own about 27 core cycles after
+it, so a host clock more than about 2.5 times slower than the core clock
+could let the core leave before the host has cleared its side of the
+command FIFO. The stated clocks keep that far away.
+
+Runs
+~~~~
+
+``make formal-mutants`` ran on 2026-12-24 with the files of commit b28acb0,
+one solver at a time, in 22 minutes, beside DRC draws that held most cores.
+All 13 tasks ended as expected; the seven of the slice gave the results
+above again.
+
+=========================  ===========  =========  =================================================
+Task                       Engine       Result     Meaning
+=========================  ===========  =========  =================================================
+``m93_unit_prove``         PDR          PASS       the splitter and mutant 93 agree at every output
+                                                   under the FIFO's guarantee, 68 s
+``m93_unit_no_rule``       BMC          FAIL       without it, a command in the first cycle after
+                                                   reset tells them apart at step 1
+``m93_unit_witness``       BMC          FAIL       under it, a line request leaves at step 5: the
+                                                   rule leaves room for traffic
+``m93_witness``            BMC, 200     FAIL       on the command path, a reset at power-up and a
+                                                   host read give a first line request at step 73
+                                                   (the core leaves its traffic reset at step 54)
+``m93_fast_host``          BMC, 200     FAIL       with up to eight host edges a core cycle the FIFO
+                                                   shows a command within two core cycles, step 69
+``m93_empty_bmc``          BMC, 80      PASS       the FIFO's guarantee holds in every trace of 80
+                                                   steps from power-up, 978 s
+=========================  ===========  =========  =================================================
+
+Mutant 93 therefore behaves as the splitter wherever the FIFO's guarantee
+holds. The guarantee is shown only for 80 steps from power-up, which in the
+witness trace reach about 13 core cycles past the first release of the
+core's traffic reset, and no later reset is covered; the unbounded proof
+was not decided. Mutant 93 stays a survivor in the sign-off command's draw,
+and the open proof stands in ``signoff/pending``.
