@@ -97,3 +97,52 @@ about 367, and each later draw added about 100 to 150. Reaching 80 % of the
 top's windows would take about ten more draws, six hours of one core each,
 which were not run. The top's DRC figure in the README therefore stands for
 at least 51.7 % of its windows.
+
+Further draws on T24
+--------------------
+
+The folders of the six draws above did not outlast a change of machine.
+``make flow-slice flow-top THREADS=8`` rebuilt SL9 and T24 from commit
+ef9b84e, whose flow is that of de88bc1, with the same slack, hold and
+hold-buffer figures. The six draws were started again on that GDS and
+stopped once they had cut their 459 windows, before the deck ran, so their
+markers are those of the table above. Counted again, they gave the same
+457, 679, 831, 972, 1,082 and 1,185 windows, so the draws and the GDS cut
+into the same windows as before. Seven new draws then ran whole, side by
+side at the jobs given, on 2026-12-24:
+
+=====  ======================  ============  ======================  =======
+Level  Run                     Windows       Distinct so far         Markers
+=====  ======================  ============  ======================  =======
+Top    six draws above         2,754         1,185 (51.7 %)          0
+Top    ``--seed 8`` (-j 7)     459           1,283 (55.9 %)          0
+Top    ``--seed 9`` (-j 6)     459           1,362 (59.4 %)          0
+Top    ``--seed 10`` (-j 4)    459           1,440 (62.8 %)          0
+Top    ``--seed 11`` (-j 4)    459           1,514 (66.0 %)          0
+Top    ``--seed 12`` (-j 4)    459           1,588 (69.2 %)          0
+Top    ``--seed 13`` (-j 4)    459           1,650 (71.9 %)          0
+Top    ``--seed 14`` (-j 7)    459           1,689 (73.6 %)          0
+=====  ======================  ============  ======================  =======
+
+The new draws took 4,489 to 7,607 s each, with up to four running side by
+side and the mutant proofs beside them. Each found no marker that the
+command judges, and between 231,830 and 236,163 of the stock markers, which
+it counts and does not judge. The count ran as
+``scripts/drc_coverage.py --jobs 8 --die 614.466 360.18 --save
+runs/drc_windows_t24.txt`` over the thirteen folders, and the file it wrote,
+committed beside this record, holds the windows of every draw, so that
+``--recorded runs/drc_windows_t24.txt`` counts them again without the
+folders. The slice's six draws were run again whole on the rebuilt SL9
+for their list (``runs/drc_windows_sl9.txt``, ``--die 123.606 62.91``):
+each passed in 744 to 837 s at four jobs, with no judged marker and 13,457
+to 13,936 stock markers, and together they checked the same 82 of 91
+windows (90.1 %) as before.
+
+The last seven draws added 98, 79, 78, 74, 74, 62 and 39 windows, where
+independent fifths of the die would each have added a fifth of the windows
+not yet checked (222 to 129), so the command's draws favour some windows.
+The top's 80 % (1,836 windows) would need 147 more, about three to four
+draws of one to two hours on seven cores each at the last rates, which were
+not run. The top's DRC figure therefore stands for at least 73.6 % of its
+windows, short of the 80 % asked, and the item stays open in
+``signoff/pending``.
