@@ -11,9 +11,10 @@ CHECK_TIMER  ?= laypnr
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-CHECK_DIR    := $(abspath $(BUILD))/checks
-CHECK_SLICE  := $(abspath $(BUILD))/cmb_slice
-CHECK_TOP    := $(abspath $(BUILD))/cmb_cache
+CHECK_TREE   := $(abspath $(BUILD))$(if $(DERIVATIVE),/$(DERIVATIVE))
+CHECK_DIR    := $(CHECK_TREE)/checks
+CHECK_SLICE  := $(CHECK_TREE)/cmb_slice
+CHECK_TOP    := $(CHECK_TREE)/cmb_cache
 CHECK_SCRIPT := scripts/checks
 
 # Sub-makes read the same top makefile as this one

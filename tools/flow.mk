@@ -30,7 +30,13 @@ SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1)
 PNR_VERSION   = $(shell $(PNR_TOOL) --version 2>&1 | head -1)
 EQUIV_VERSION = $(shell $(EQUIV_TOOL) --version 2>&1 | head -1)
 
-FLOW_BUILD := $(abspath $(BUILD))
+# Release 1.2's compact arrangement (DERIVATIVE=compact) is built in folders
+# of its own below the build folder, and its layout scripts read the
+# variable; left empty, the flow builds the arrangement of release 1.1
+DERIVATIVE ?=
+export FLOW_DERIVATIVE := $(DERIVATIVE)
+
+FLOW_BUILD := $(abspath $(BUILD))$(if $(DERIVATIVE),/$(DERIVATIVE))
 SLICE_DIR  := $(FLOW_BUILD)/cmb_slice
 TOP_DIR    := $(FLOW_BUILD)/cmb_cache
 FLOW_LIB   := $(wildcard flow/lib/*.tcl)
@@ -68,10 +74,11 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(@D) changed"; fi
 endef
 
-# Runs a layout script of one stage; $(1) level, $(2) stage, $(3) variables
+# Runs a layout script of one stage; $(1) level, $(2) stage, $(3) variables,
+# $(4) the script where it is not the stage's own
 define run_layout
 	@echo "flow: $(1) $(2)"
-	@cd $(CURDIR) && $(3) STAGE_DIR=$(@D) $(FLOW_TIMER) $(PNR_TOOL) -exit flow/$(1)/$(2).tcl > $(@D)/$(2).log 2>&1 \
+	@cd $(CURDIR) && $(3) STAGE_DIR=$(@D) $(FLOW_TIMER) $(PNR_TOOL) -exit flow/$(1)/$(or $(4),$(2)).tcl > $(@D)/$(2).log 2>&1 \
 	  || { tail -20 $(@D)/$(2).log; rm -f $@; exit 1; }
 	@echo "flow: $(1) $(2) done in $$(cat $(@D)/runtime_s) s"
 endef
@@ -120,14 +127,14 @@ flow-slice: place-slice clock-slice grt-slice route-slice final-slice gds-slice 
 
 $(SLICE_DIR)/floorplan/inputs.sha: $(SLICE_DIR)/synth/cmb_slice.v $(SLICE_SDC) $(SLICE_SETUP) \
                                    flow/cmb_slice/floorplan.tcl flow/cmb_slice/pdn.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(DERIVATIVE)))
 
 $(SLICE_DIR)/floorplan/floorplan.odb: $(SLICE_DIR)/floorplan/inputs.sha
 	$(call run_layout,cmb_slice,floorplan,NETLIST=$(SLICE_DIR)/synth/cmb_slice.v SDC_FILE=$(SLICE_SDC))
 
 $(SLICE_DIR)/place/inputs.sha: $(SLICE_DIR)/floorplan/floorplan.odb $(SLICE_SDC) $(SLICE_SETUP) \
                                flow/cmb_slice/place.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(DERIVATIVE)))
 
 $(SLICE_DIR)/place/place.odb: $(SLICE_DIR)/place/inputs.sha
 	$(call run_layout,cmb_slice,place,FLOORPLAN_DB=$(SLICE_DIR)/floorplan/floorplan.odb SDC_FILE=$(SLICE_SDC))
@@ -138,7 +145,7 @@ SLICE_STAGE = $(SLICE_SETUP) flow/cmb_slice/corners.tcl
 clock-slice: $(SLICE_DIR)/clock/clock.odb
 
 $(SLICE_DIR)/clock/inputs.sha: $(SLICE_DIR)/place/place.odb $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_STAGE) flow/cmb_slice/clock.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(DERIVATIVE)))
 
 $(SLICE_DIR)/clock/clock.odb: $(SLICE_DIR)/clock/inputs.sha
 	$(call run_layout,cmb_slice,clock,PLACE_DB=$(SLICE_DIR)/place/place.odb SDC_FILE=$(SLICE_SDC) SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC))
@@ -147,7 +154,7 @@ $(SLICE_DIR)/clock/clock.odb: $(SLICE_DIR)/clock/inputs.sha
 grt-slice: $(SLICE_DIR)/grt/grt.odb
 
 $(SLICE_DIR)/grt/inputs.sha: $(SLICE_DIR)/clock/clock.odb $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_STAGE) flow/cmb_slice/grt.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(DERIVATIVE)))
 
 $(SLICE_DIR)/grt/grt.odb: $(SLICE_DIR)/grt/inputs.sha
 	$(call run_layout,cmb_slice,grt,CLOCK_DB=$(SLICE_DIR)/clock/clock.odb SDC_FILE=$(SLICE_SDC) SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC))
@@ -160,7 +167,7 @@ ROUTE_THREADS ?= 8
 route-slice: $(SLICE_DIR)/route/route.odb
 
 $(SLICE_DIR)/route/inputs.sha: $(SLICE_DIR)/grt/grt.odb $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_STAGE) flow/cmb_slice/route.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS) $(ROUTE_THREADS))
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS) $(DERIVATIVE)))
 
 $(SLICE_DIR)/route/route.odb: $(SLICE_DIR)/route/inputs.sha
 	$(call run_layout,cmb_slice,route,GRT_DB=$(SLICE_DIR)/grt/grt.odb SDC_FILE=$(SLICE_SDC) SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC) ROUTE_CORES=$(ROUTE_THREADS))
@@ -170,7 +177,7 @@ $(SLICE_DIR)/route/route.odb: $(SLICE_DIR)/route/inputs.sha
 final-slice: $(SLICE_DIR)/final/cmb_slice.odb
 
 $(SLICE_DIR)/final/inputs.sha: $(SLICE_DIR)/route/route.odb $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_STAGE) flow/cmb_slice/final.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(DERIVATIVE)))
 
 $(SLICE_DIR)/final/cmb_slice.odb: $(SLICE_DIR)/final/inputs.sha
 	$(call run_layout,cmb_slice,final,ROUTE_DB=$(SLICE_DIR)/route/route.odb SDC_FILE=$(SLICE_SDC) SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC))
@@ -217,7 +224,7 @@ $(SLICE_DIR)/abstract/views.sdc: $(SLICE_SDC)
 
 $(SLICE_DIR)/abstract/inputs.sha: $(SLICE_DIR)/final/cmb_slice.odb $(SLICE_DIR)/abstract/views.sdc $(FLOW_LIB) \
                                   flow/cmb_slice/abstract.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(DERIVATIVE)))
 
 $(SLICE_DIR)/abstract/cmb_slice_%.lib: $(SLICE_DIR)/abstract/inputs.sha
 	@echo "flow: cmb_slice view $*"
@@ -283,16 +290,19 @@ floorplan-top: $(TOP_DIR)/floorplan/floorplan.odb
 place-top: $(TOP_DIR)/place/place.odb
 flow-top: place-top clock-top grt-top route-top eco-top final-top gds-top abstract-top
 
+# The compact arrangement has a floorplan script of its own
+TOP_FLOORPLAN := floorplan$(if $(DERIVATIVE),_$(DERIVATIVE))
+
 $(TOP_DIR)/floorplan/inputs.sha: $(TOP_DIR)/synth/cmb_cache.v $(TOP_SDC) $(TOP_SETUP) \
-                                 flow/cmb_cache/floorplan.tcl flow/cmb_cache/pdn.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+                                 flow/cmb_cache/$(TOP_FLOORPLAN).tcl flow/cmb_cache/pdn.tcl FORCE
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(DERIVATIVE)))
 
 $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan/inputs.sha
-	$(call run_layout,cmb_cache,floorplan,$(TOP_VIEWS) NETLIST=$(TOP_DIR)/synth/cmb_cache.v SDC_FILE=$(TOP_SDC))
+	$(call run_layout,cmb_cache,floorplan,$(TOP_VIEWS) NETLIST=$(TOP_DIR)/synth/cmb_cache.v SDC_FILE=$(TOP_SDC),$(TOP_FLOORPLAN))
 
 $(TOP_DIR)/place/inputs.sha: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) $(TOP_SETUP) flow/cmb_cache/place.tcl \
                              flow/cmb_cache/layers.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(DERIVATIVE)))
 
 $(TOP_DIR)/place/place.odb: $(TOP_DIR)/place/inputs.sha
 	$(call run_layout,cmb_cache,place,$(TOP_VIEWS) FLOORPLAN_DB=$(TOP_DIR)/floorplan/floorplan.odb SDC_FILE=$(TOP_SDC))
@@ -305,6 +315,7 @@ $(SLICE_DIR)/final/final.tree.rpt: $(SLICE_DIR)/final/cmb_slice.odb
 	@test -f $@
 
 TOP_STAGE := $(TOP_SETUP) flow/cmb_cache/corners.tcl flow/cmb_cache/trees.tcl flow/cmb_cache/layers.tcl \
+             $(if $(DERIVATIVE),flow/cmb_cache/trees_$(DERIVATIVE).tcl) \
              flow/cmb_slice/corners.tcl $(foreach corner,TT FF,$(SLICE_DIR)/abstract/cmb_slice_$(corner).lib) \
              $(SLICE_DIR)/final/final.tree.rpt
 TOP_MODES := $(TOP_VIEWS) SLICE_TREE_RPT=$(SLICE_DIR)/final/final.tree.rpt SDC_FILE=$(TOP_SDC) \
@@ -313,7 +324,7 @@ TOP_MODES := $(TOP_VIEWS) SLICE_TREE_RPT=$(SLICE_DIR)/final/final.tree.rpt SDC_F
 clock-top: $(TOP_DIR)/clock/clock.odb
 
 $(TOP_DIR)/clock/inputs.sha: $(TOP_DIR)/place/place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) flow/cmb_cache/clock.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(DERIVATIVE)))
 
 $(TOP_DIR)/clock/clock.odb: $(TOP_DIR)/clock/inputs.sha
 	$(call run_layout,cmb_cache,clock,$(TOP_MODES) PLACE_DB=$(TOP_DIR)/place/place.odb)
@@ -322,7 +333,7 @@ $(TOP_DIR)/clock/clock.odb: $(TOP_DIR)/clock/inputs.sha
 grt-top: $(TOP_DIR)/grt/grt.odb
 
 $(TOP_DIR)/grt/inputs.sha: $(TOP_DIR)/clock/clock.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) flow/cmb_cache/grt.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(DERIVATIVE)))
 
 $(TOP_DIR)/grt/grt.odb: $(TOP_DIR)/grt/inputs.sha
 	$(call run_layout,cmb_cache,grt,$(TOP_MODES) CLOCK_DB=$(TOP_DIR)/clock/clock.odb)
@@ -332,7 +343,7 @@ $(TOP_DIR)/grt/grt.odb: $(TOP_DIR)/grt/inputs.sha
 route-top: $(TOP_DIR)/route/route.odb
 
 $(TOP_DIR)/route/inputs.sha: $(TOP_DIR)/grt/grt.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) flow/cmb_cache/route.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS) $(ROUTE_THREADS))
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS) $(DERIVATIVE)))
 
 $(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/inputs.sha
 	$(call run_layout,cmb_cache,route,$(TOP_MODES) GRT_DB=$(TOP_DIR)/grt/grt.odb ROUTE_CORES=$(ROUTE_THREADS))
@@ -344,7 +355,7 @@ $(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/inputs.sha
 eco-top: $(TOP_DIR)/eco/eco.odb
 
 $(TOP_DIR)/eco/inputs.sha: $(TOP_DIR)/route/route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) flow/cmb_cache/eco.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS) $(ROUTE_THREADS))
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS) $(DERIVATIVE)))
 
 $(TOP_DIR)/eco/eco.odb: $(TOP_DIR)/eco/inputs.sha
 	$(call run_layout,cmb_cache,eco,$(TOP_MODES) ROUTE_DB=$(TOP_DIR)/route/route.odb ROUTE_CORES=$(ROUTE_THREADS))
@@ -354,7 +365,7 @@ $(TOP_DIR)/eco/eco.odb: $(TOP_DIR)/eco/inputs.sha
 final-top: $(TOP_DIR)/final/cmb_cache.odb
 
 $(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/eco/eco.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_STAGE) flow/cmb_cache/final.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(DERIVATIVE)))
 
 $(TOP_DIR)/final/cmb_cache.odb: $(TOP_DIR)/final/inputs.sha
 	$(call run_layout,cmb_cache,final,$(TOP_MODES) ECO_DB=$(TOP_DIR)/eco/eco.odb)
@@ -399,7 +410,7 @@ $(TOP_DIR)/abstract/views.sdc: $(TOP_SDC)
 
 $(TOP_DIR)/abstract/inputs.sha: $(TOP_DIR)/final/cmb_cache.odb $(TOP_DIR)/abstract/views.sdc $(TOP_STAGE) \
                                 flow/cmb_cache/abstract.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION) $(THREADS))
+	$(call hash_inputs,$(strip $(PNR_VERSION) $(THREADS) $(DERIVATIVE)))
 
 $(TOP_DIR)/abstract/cmb_cache_%.lib: $(TOP_DIR)/abstract/inputs.sha
 	@echo "flow: cmb_cache view $*"
@@ -625,16 +636,20 @@ FLOORPLAN_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f
 
 .PHONY: check-floorplan-slice check-floorplan-top check-floorplan-case
 
+FLOORPLAN_ARRANGEMENT = $(if $(filter compact,$(DERIVATIVE)),--arrangement compact)
+
 check-floorplan-slice: $(SLICE_DIR)/place/place.odb check-floorplan-case
-	python3 scripts/check_floorplan.py --def $(SLICE_DIR)/place/place.def \
+	python3 scripts/check_floorplan.py $(FLOORPLAN_ARRANGEMENT) --def $(SLICE_DIR)/place/place.def \
 	  --floorplan $(SLICE_DIR)/floorplan/floorplan.def --settings $(SLICE_DIR)/place/settings.json \
 	  --lef $(FLOORPLAN_LEFS)
 
 check-floorplan-top: $(TOP_DIR)/place/place.odb check-floorplan-case
-	python3 scripts/check_floorplan.py --def $(TOP_DIR)/place/place.def --settings $(TOP_DIR)/place/settings.json \
+	python3 scripts/check_floorplan.py $(FLOORPLAN_ARRANGEMENT) --def $(TOP_DIR)/place/place.def \
+	  --settings $(TOP_DIR)/place/settings.json \
 	  --lef $(FLOORPLAN_LEFS) $(SLICE_DIR)/abstract/cmb_slice.lef
 
-# The check has to fail on a layout with a turned memory
+# The check has to fail on a layout with a turned memory, and the compact
+# check on a memory between two slices of a row
 check-floorplan-case:
 	@mkdir -p $(FLOW_BUILD)/flow
 	@if python3 scripts/check_floorplan.py --def tests/cases/rotated_macro.def --lef $(FLOORPLAN_LEFS) \
@@ -643,6 +658,12 @@ check-floorplan-case:
 	@grep -q "^macro orientation  *FAIL" $(FLOW_BUILD)/flow/rotated_macro.txt \
 	  || { cat $(FLOW_BUILD)/flow/rotated_macro.txt; echo "check_floorplan missed the turned memory"; exit 1; }
 	@echo "check_floorplan: the turned memory in tests/cases/rotated_macro.def fails as it must"
+	@if python3 scripts/check_floorplan.py --arrangement compact --def tests/cases/compact_memory_between.def \
+	    --lef $(FLOORPLAN_LEFS) tests/cases/outline_slice.lef > $(FLOW_BUILD)/flow/compact_memory_between.txt 2>&1; then \
+	  echo "check_floorplan passed a memory between two slices"; exit 1; fi
+	@grep -q "^no memory between slices  *FAIL" $(FLOW_BUILD)/flow/compact_memory_between.txt \
+	  || { cat $(FLOW_BUILD)/flow/compact_memory_between.txt; echo "check_floorplan missed the memory between two slices"; exit 1; }
+	@echo "check_floorplan: the memory between two slices in tests/cases/compact_memory_between.def fails as it must"
 
 # The supply check of the placement stage has to stop on a cut supply pin
 .PHONY: check-supplies-case
