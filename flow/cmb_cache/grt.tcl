@@ -42,7 +42,11 @@ set hold_margin 4.0
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -copy_registers off -few_cells
+if {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) eq "compact"} {
+  repair_timing -setup -copy_registers off
+} else {
+  repair_timing -setup -copy_registers off -few_cells
+}
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/grt.congestion.rpt

@@ -50,13 +50,24 @@ add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 
 # pad covers four crossings of its own rail and the mesh keeps an even
 # 12.5 um pitch. pdngen offsets count from the core's corner.
 set mesh_width  1.6
+
+set mesh_sides {-1 1}
+
+# The compact die of release 1.2 draws the same power through a quarter less
+# area, which raises the current under each pad by about a third. Its mesh
+# straps take the widest M8 and M9 that the rules allow, and a third strap
+# of each rail runs through the middle of its pads.
+if {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) eq "compact"} {
+  set mesh_width 2.0
+  set mesh_sides {-1 0 1}
+}
 set mesh_offset 6.25
 set core      [[ord::get_db_block] getCoreArea]
 set core_unit [[ord::get_db_block] getDbUnitsPerMicron]
 set core_x    [expr {double([$core xMin]) / $core_unit}]
 set core_y    [expr {double([$core yMin]) / $core_unit}]
 foreach net {VDD VSS} {
-  foreach side {-1 1} {
+  foreach side $mesh_sides {
     set x [expr {fmod([dict get $bump_x $net] + $side * $mesh_offset - $core_x + $bump_pitch, $bump_pitch)}]
     set y [expr {fmod([dict get $bump_y $net] + $side * $mesh_offset - $core_y + $bump_pitch, $bump_pitch)}]
     add_pdn_stripe -grid top_grid -layer M8 -nets $net -width $mesh_width -pitch $bump_pitch -offset $y

@@ -46,7 +46,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set chains [lsort -integer -index 1 $chains]
 set chains [lsort -integer -index 0 $chains]
-set parts [scan_partition [scan_flops] $scan_chains]
+set parts [scan_settle_sync [scan_partition [scan_flops] $scan_chains] $scan_trees]
 foreach entry $chains part $parts {
   lassign $entry x chain start target
   set order [scan_order $part $scan_trees $scan_band 1]
@@ -74,13 +74,31 @@ foreach inst [$block getInsts] {
     set spine_high [$box yMin]
   }
 }
+
+# The compact arrangement has a band beyond each slice row instead
+set compact [expr {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) eq "compact"}]
+if {$compact} {
+  set rows_low  -1
+  set rows_high -1
+  set rows_west -1
+  set rows_east -1
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "cmb_slice"} {
+      set box [$inst getBBox]
+      set rows_low  [expr {$rows_low < 0 ? [$box yMin] : min($rows_low, [$box yMin])}]
+      set rows_high [expr {max($rows_high, [$box yMax])}]
+      set rows_west [expr {$rows_west < 0 ? [$box xMin] : min($rows_west, [$box xMin])}]
+      set rows_east [expr {max($rows_east, [$box xMax])}]
+    }
+  }
+}
 set band_cells {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
     continue
   }
   lassign [$inst getLocation] x y
-  if {$y >= $spine_low && $y < $spine_high} {
+  if {$compact ? ($y < $rows_low || $y >= $rows_high) : ($y >= $spine_low && $y < $spine_high)} {
     lappend band_cells [$inst getName]
   }
 }
@@ -92,6 +110,20 @@ puts "place: [llength $band_cells] cells in the spine band padded"
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -incremental -density $density
+
+# A fence from the floorplan (the compact arrangement's return registers,
+# when RETURN_PLACE asks for one) holds its cells in global placement alone.
+# Kept, it would also hold every other cell out of its region, the clock
+# trees and the repair buffers of those cells included.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # Every switching port gets a buffer of its own, as in the slice. The scan
 # ports are held constant in one mode or the other, which buffer_ports
@@ -156,6 +188,34 @@ check_placement
 
 estimate_parasitics -placement
 write_stage place
+
+# Cell density of each band of the compact arrangement, over the width of
+# the slice rows
+if {$compact} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set width [expr {double($rows_east - $rows_west) / $dbu}]
+  set bands [list south 0 $rows_low north $rows_high [$die yMax]]
+  set density_report [open $::env(STAGE_DIR)/place.bands.rpt w]
+  puts $density_report [format "%-6s %10s %12s %12s %8s" band height_um area_um2 cells_um2 density]
+  foreach {band low high} $bands {
+    set cells 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$y >= $low && $y < $high && $x >= $rows_west && $x < $rows_east} {
+        set cells [expr {$cells + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+      }
+    }
+    set height [expr {double($high - $low) / $dbu}]
+    puts $density_report [format "%-6s %10.2f %12.0f %12.0f %7.1f%%" $band $height [expr {$height * $width}] \
+      $cells [expr {100.0 * $cells / ($height * $width)}]]
+  }
+  close $density_report
+}
 write_flow_settings $top_signal_layers $top_clock_layers
 report_stage place
 

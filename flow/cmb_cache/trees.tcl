@@ -866,3 +866,13 @@ proc retune_routed_leads {buffers report lead_low lead_high skew_high} {
   }
   return $touched
 }
+
+# ----------------------------------------------------------------------------
+# Compact arrangement
+# ----------------------------------------------------------------------------
+
+# Release 1.2's compact arrangement has a band on each outer side, and its
+# own procedures for the floorplan figures, trunks, taps and macro branches
+if {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) eq "compact"} {
+  source [file join [file dirname [info script]] trees_compact.tcl]
+}

@@ -42,6 +42,15 @@ set sites       2285
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space {0.54 0.54 0.108 0.108}
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 align_tracks
+
+# Turned by 180 degrees, as in the north row of the compact arrangement, the
+# slice keeps its M3 and M5 pins on the top's tracks only if the offsets of
+# its M3 and M5 tracks differ by a multiple of 6 nm, so its M5 tracks move
+# from 12 to 15 nm
+if {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) eq "compact"} {
+  odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer M5]]
+  make_tracks M5 -x_offset 0.015 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+}
 set_routing_layers -signal $slice_signal_layers -clock $slice_clock_layers
 
 set core [$block getCoreArea]
@@ -69,7 +78,7 @@ source [file join [file dirname [info script]] pdn.tcl]
 # Macro pins
 # ----------------------------------------------------------------------------
 
-# The macro ports sit in the middle of the north edge, across the strip
+# The macro ports sit on the north edge, across the strip
 # between the two data macros at the top. mem0 faces the west macro and mem1
 # the east one. Each half runs from the pin of the macro's lowest pin
 # (rd_out[0]) outwards to its highest (ce_in), so that the top's wires from
@@ -99,7 +108,18 @@ foreach supply {VDD VSS} {
   }
 }
 
-set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+# In release 1.1 the span is centred on the edge. The compact arrangement
+# of release 1.2 stands the pairs of both slices of a column side by side
+# in one memory row, the south slice's unturned and the north slice's
+# turned by 180 degrees, so the span moves into the west half: with its
+# centre 29.65 um from the west end, (2 x 123.606 - 128.606) / 4 for a
+# column pitch of one slice and a 5 um channel, the two pairs of a column
+# and the pairs of neighbouring columns stand equally far apart.
+if {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) eq "compact"} {
+  set centre [expr {[$die xMin] + int(29.65 * $dbu)}]
+} else {
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+}
 set left   [expr {$centre - int($strip_width * $dbu / 2)}]
 set step   [expr {$strip_width * $dbu / [llength $north]}]
 set top_y  [expr {double([$die yMax]) / $dbu}]

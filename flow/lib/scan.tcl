@@ -142,6 +142,60 @@ proc scan_partition {flops groups} {
   return $parts
 }
 
+# A part whose only flops of a tree are first synchronizer stages would end
+# that tree's run on one of them, so those flops join the nearest part that
+# holds other flops of the tree
+proc scan_settle_sync {parts trees} {
+  set roots {}
+  foreach part $parts {
+    foreach inst $part {
+      dict set roots $inst [scan_clock_root $inst]
+    }
+  }
+  set count [llength $parts]
+  for {set index 0} {$index < $count} {incr index} {
+    foreach tree $trees {
+      set stages {}
+      set others 0
+      foreach inst [lindex $parts $index] {
+        if {[dict get $roots $inst] ne $tree} {
+          continue
+        }
+        if {[scan_first_sync_stage $inst]} {
+          lappend stages $inst
+        } else {
+          incr others
+        }
+      }
+      if {$others > 0 || [llength $stages] == 0} {
+        continue
+      }
+      set target -1
+      for {set distance 1} {$distance < $count && $target < 0} {incr distance} {
+        foreach candidate [list [expr {$index - $distance}] [expr {$index + $distance}]] {
+          if {$candidate < 0 || $candidate >= $count || $target >= 0} {
+            continue
+          }
+          foreach inst [lindex $parts $candidate] {
+            if {[dict get $roots $inst] eq $tree && ![scan_first_sync_stage $inst]} {
+              set target $candidate
+              break
+            }
+          }
+        }
+      }
+      if {$target < 0} {
+        error "scan: no part holds other flops of $tree for [llength $stages] synchronizer stages"
+      }
+      set kept [lmap inst [lindex $parts $index] {expr {$inst in $stages ? [continue] : $inst}}]
+      lset parts $index $kept
+      lset parts $target [concat [lindex $parts $target] $stages]
+      puts "scan: [llength $stages] synchronizer stages of $tree moved from part $index to part $target"
+    }
+  }
+  return $parts
+}
+
 # Serpentine through horizontal bands, so that neighbours in the chain are
 # neighbours on the die
 proc scan_serpentine {flops band} {
