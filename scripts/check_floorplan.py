@@ -6,7 +6,7 @@
 """Holds a placed DEF of cmb_slice or cmb_cache to the floorplan targets.
 
 usage: check_floorplan.py --def PLACED.def --lef FILE.. [--floorplan FLOORPLAN.def]
-                          [--settings SETTINGS.json]
+                          [--settings SETTINGS.json] [--arrangement spine|compact]
 """
 
 import argparse
@@ -23,6 +23,7 @@ SLICE_UTILIZATION_TOLERANCE = 0.015
 SLICE_ASPECT = 2.0
 SLICE_ASPECT_TOLERANCE = 0.05
 SLICE_STRIP_MAX = 30.0
+SLICE_STRIP_CENTRE_COMPACT = 29.65
 SLICE_CHAINS = 2
 TOP_CHAINS = 16
 CHANNEL_MAX = 10.0
@@ -88,6 +89,31 @@ def read_pin_span(paths, macro, prefix):
                 elif inside and words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
     return (min(xs), max(xs)) if xs else None
+
+
+def read_pin_rows(paths, macro):
+    """y range in um of one macro's memory pins and of its other signal pins."""
+    ys = {"memory": [], "spine": []}
+    inside = pin = None
+    signal = False
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    inside = words[1] == macro
+                elif inside and words[0] == "PIN":
+                    pin = words[1]
+                    signal = False
+                elif inside and pin and words[0] == "USE":
+                    signal = words[1].rstrip(";") == "SIGNAL"
+                elif inside and words[0] == "RECT" and pin and signal:
+                    ys["memory" if pin.startswith("mem") else "spine"] += [float(words[2]), float(words[4])]
+                elif inside and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return {side: (min(values), max(values)) for side, values in ys.items() if values}
 
 
 def unescape(name):
@@ -439,7 +465,7 @@ def check_chains(design, checks, level):
 # Level checks
 # ----------------------------------------------------------------------------
 
-def check_slice(design, macros, checks, floorplan):
+def check_slice(design, macros, checks, floorplan, arrangement="spine"):
     die = [value / design["dbu"] for value in design["die"]]
     core = core_box(design)
     aspect = (core[2] - core[0]) / (core[3] - core[1])
@@ -464,14 +490,17 @@ def check_slice(design, macros, checks, floorplan):
     span = max(xs) - min(xs) if xs else 0.0
     centre = (min(xs) + max(xs)) / 2 if xs else 0.0
     middle = (die[0] + die[2]) / 2
+
+    # The compact arrangement moves the span into the west half
+    if arrangement == "compact":
+        middle = die[0] + SLICE_STRIP_CENTRE_COMPACT
     checks.add("pin sides", not wrong and memory and spine,
                f"{len(memory)} macro pins north, {len(spine)} spine pins south, wrong: {', '.join(wrong[:4]) or 'none'}")
     checks.add("macro pin strip", span <= SLICE_STRIP_MAX and abs(centre - middle) <= 1.0,
-               f"{span:.1f} um wide, centre {centre - middle:+.2f} um off the middle")
+               f"{span:.1f} um wide, centre {centre - middle:+.2f} um off its place")
 
 
 def check_top(design, macros, checks, slice_pins):
-    die = [value / design["dbu"] for value in design["die"]]
     components = design["components"]
     slices = sorted((entry["x"], entry["y"], name, entry) for name, entry in components.items()
                     if entry["master"] == "cmb_slice")
@@ -580,7 +609,11 @@ def check_top(design, macros, checks, slice_pins):
               if entry["orient"] not in ("FN", "S") or cell_box(entry, macros)[2] > columns_low]
     checks.add("west memories face east", len(west_memories) == 3 and not turned,
                f"{len(west_memories)} memories, wrong: {', '.join(turned[:4]) or 'none'}")
+    check_top_pin_sides(design, checks)
 
+
+def check_top_pin_sides(design, checks):
+    die = [value / design["dbu"] for value in design["die"]]
     pins = design["pins"]
     wrong = []
     for name, pin in pins.items():
@@ -593,6 +626,180 @@ def check_top(design, macros, checks, slice_pins):
 
 
 # ----------------------------------------------------------------------------
+# Compact top
+# ----------------------------------------------------------------------------
+
+def slice_rows(design, macros):
+    """Slices by row, south row first, each row west to east."""
+    rows = {}
+    for name, entry in design["components"].items():
+        if entry["master"] == "cmb_slice" and "x" in entry:
+            rows.setdefault(round(entry["y"], 2), []).append((entry["x"], name, entry, cell_box(entry, macros)))
+    return [sorted(row, key=lambda item: item[0]) for _, row in sorted(rows.items())]
+
+
+def placed_rows(box, orient, span):
+    """y range of a pin span of the slice's frame as placed."""
+    if orient in ("N", "FN"):
+        return box[1] + span[0], box[1] + span[1]
+    return box[3] - span[1], box[3] - span[0]
+
+
+def check_top_compact(design, macros, checks, slice_pins, pin_rows):
+    die = [value / design["dbu"] for value in design["die"]]
+    components = design["components"]
+    rows = slice_rows(design, macros)
+    slices = [item for row in rows for item in row]
+    south = rows[0] if rows else []
+    north = rows[-1] if len(rows) > 1 else []
+    cells = [cell_box(entry, macros) for entry in components.values()
+             if not is_macro(entry, macros) and "x" in entry and entry["master"] in macros]
+
+    # Slice channels
+    channels = []
+    for row in rows:
+        for (_, _, _, left), (_, _, _, right) in zip(row, row[1:]):
+            channels.append([left[2], max(left[1], right[1]), right[0], min(left[3], right[3])])
+    widths = [channel[2] - channel[0] for channel in channels]
+    crowded = sum(1 for box in cells if any(overlap(box, channel) for channel in channels))
+    checks.add("slice channels", [len(row) for row in rows] == [4, 4] and crowded == 0
+               and all(0 <= width <= CHANNEL_MAX for width in widths),
+               f"{len(slices)} slices in rows of {' and '.join(str(len(row)) for row in rows) or 'none'}, "
+               f"widest channel {max(widths, default=0):.1f} um, {crowded} top cells in channels")
+
+    # Only the row's own slices between its ends
+    intruders = []
+    for row in rows:
+        own = {name for _, name, _, _ in row}
+        span = [row[0][3][0], min(box[1] for *_, box in row), row[-1][3][2], max(box[3] for *_, box in row)]
+        for name, entry in components.items():
+            if name not in own and "x" in entry and is_macro(entry, macros) and overlap(cell_box(entry, macros), span):
+                intruders.append(name)
+    checks.add("no memory between slices", len(rows) == 2 and not intruders,
+               f"{len(rows)} slice rows, macros inside: {', '.join(intruders[:4]) or 'none'}")
+
+    # Spine edges face the bands, memory edges the memory row
+    turned = []
+    if "memory" not in pin_rows or "spine" not in pin_rows:
+        turned.append("slice view without pins")
+    for row, orient, toward in ((south, "N", "north"), (north, "S", "south")):
+        for _, name, entry, box in row:
+            if entry["orient"] != orient:
+                turned.append(f"{name} {entry['orient']}")
+            if "memory" not in pin_rows or "spine" not in pin_rows:
+                continue
+            middle = (box[1] + box[3]) / 2
+            memory = placed_rows(box, entry["orient"], pin_rows["memory"])
+            spine = placed_rows(box, entry["orient"], pin_rows["spine"])
+            if toward == "north" and (memory[0] < middle or spine[1] > middle) or \
+                    toward == "south" and (memory[1] > middle or spine[0] < middle):
+                turned.append(f"{name} memory pins away from the memory row")
+    checks.add("slice orientation", len(south) == 4 and len(north) == 4 and not turned,
+               f"{len(south)} south slices N, {len(north)} north slices S, wrong: {', '.join(turned[:4]) or 'none'}")
+
+    # Memory pairs by the slice port that reads them, west one FN or S,
+    # east one N or FS
+    pin_net = Netlist(design).pin_net
+    names = {name for _, name, _, _ in slices}
+    data = {name: entry for name, entry in components.items() if entry["master"] == "fakeram_256x128" and "x" in entry}
+    pairs = {}
+    facing = []
+    for name in sorted(data):
+        readers = [inst for inst, pin in design["nets"].get(pin_net.get((name, "rd_out[0]")), [])
+                   if inst in names and pin in ("mem0_rdata[0]", "mem1_rdata[0]")]
+        if len(readers) != 1:
+            facing.append(f"{name} read by {len(readers)} slices")
+            continue
+        pairs.setdefault(readers[0], []).append((data[name]["x"], name, data[name]))
+    strips = {}
+    for _, slice_name, _, _ in slices:
+        pair = sorted(pairs.get(slice_name, []), key=lambda item: item[0])
+        if len(pair) != 2:
+            facing.append(f"{slice_name} reads {len(pair)} memories")
+            continue
+        (_, west_name, west), (_, east_name, east) = pair
+        if west["orient"] not in ("FN", "S"):
+            facing.append(f"{west_name} {west['orient']}")
+        if east["orient"] not in ("N", "FS"):
+            facing.append(f"{east_name} {east['orient']}")
+        west_box, east_box = cell_box(west, macros), cell_box(east, macros)
+        strips[slice_name] = [west_box[2], max(west_box[1], east_box[1]), east_box[0], min(west_box[3], east_box[3])]
+
+    # All in one row between the slice rows
+    row_low = max((box[3] for *_, box in south), default=0.0)
+    row_high = min((box[1] for *_, box in north), default=0.0)
+    boxes = {name: cell_box(entry, macros) for name, entry in data.items()}
+    facing += [f"{name} outside the memory row" for name, box in boxes.items()
+               if box[1] < row_low or box[3] > row_high]
+    if boxes and max(box[1] for box in boxes.values()) >= min(box[3] for box in boxes.values()):
+        facing.append("memories in more than one row")
+    checks.add("memory pins face the strip", len(data) == 16 and not facing,
+               f"{len(data)} data memories between rows at {row_low:.2f} and {row_high:.2f} um, "
+               f"wrong: {', '.join(facing[:4]) or 'none'}")
+
+    # Each strip spans its slice's macro-edge pins as placed
+    covered = []
+    for _, name, entry, box in slices:
+        strip = strips.get(name)
+        if slice_pins is None or strip is None:
+            covered.append(f"{name} has no strip" if strip is None else f"{name} has no macro pins")
+            continue
+        if entry["orient"] in ("S", "FN"):
+            low, high = box[2] - slice_pins[1], box[2] - slice_pins[0]
+        else:
+            low, high = box[0] + slice_pins[0], box[0] + slice_pins[1]
+        if low < strip[0] or high > strip[2]:
+            covered.append(f"{name} pins {low:.1f}-{high:.1f}")
+    widths = [strip[2] - strip[0] for strip in strips.values()]
+    checks.add("strips over macro pins", len(strips) == 8 and not covered
+               and all(STRIP_MIN <= width <= STRIP_MAX for width in widths),
+               f"{len(strips)} strips of {min(widths, default=0):.1f} to {max(widths, default=0):.1f} um, "
+               f"wrong: {', '.join(covered[:4]) or 'none'}")
+
+    # In the memory row top cells stand only in the strips
+    columns_low = min((box[0] for *_, box in slices), default=0.0)
+    columns_high = max((box[2] for *_, box in slices), default=0.0)
+    memory_row = [columns_low, row_low, columns_high, row_high]
+    stray = sum(1 for box in cells if any(overlap(box, blockage) for blockage in design["blockages"]))
+    outside = sum(1 for box in cells if overlap(box, memory_row)
+                  and not any(box[0] >= strip[0] and box[2] <= strip[2] for strip in strips.values()))
+    checks.add("keep-outs hold no cells", stray == 0 and outside == 0,
+               f"{stray} cells under blockages, {outside} in the memory row outside the strips")
+
+    # Bands from the die edge to their slice row
+    bands = {"south": [columns_low, die[1], columns_high, min((box[1] for *_, box in south), default=die[1])],
+             "north": [columns_low, max((box[3] for *_, box in north), default=die[3]), columns_high, die[3]]}
+    shares = []
+    for side, band in bands.items():
+        area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in cells if overlap(box, band))
+        band_area = max(band[2] - band[0], 0) * max(band[3] - band[1], 0)
+        share = area / band_area if band_area else 1.0
+        shares.append((side, share, band))
+    checks.add("band utilization", len(south) == 4 and len(north) == 4
+               and all(share <= SPINE_UTILIZATION_MAX for _, share, _ in shares),
+               ", ".join(f"{side} {100 * share:.1f} % of {band[2] - band[0]:.1f} x {band[3] - band[1]:.1f} um"
+                         for side, share, band in shares) + f", limit {100 * SPINE_UTILIZATION_MAX:.0f} %")
+
+    # Reorder and per-tag memories west of the slices with their pins east,
+    # clear of the host pins' rows
+    host = [pin["y"] for name, pin in design["pins"].items() if name.startswith("host_") and pin["y"] is not None]
+    west_memories = [(name, entry) for name, entry in components.items()
+                     if entry["master"] in ("fakeram7_256x256", "fakeram_256x64") and "x" in entry]
+    turned = []
+    for name, entry in west_memories:
+        box = cell_box(entry, macros)
+        if entry["orient"] not in ("FN", "S") or box[2] > columns_low:
+            turned.append(f"{name} {entry['orient']}")
+        beside = sum(1 for y in host if box[1] <= y <= box[3])
+        if beside:
+            turned.append(f"{name} beside {beside} host pins")
+    window = f"host pins at {min(host):.1f} to {max(host):.1f} um" if host else "no host pins"
+    checks.add("west memories face east", len(west_memories) == 3 and not turned,
+               f"{len(west_memories)} memories, {window}, wrong: {', '.join(turned[:4]) or 'none'}")
+    check_top_pin_sides(design, checks)
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -602,6 +809,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan")
     parser.add_argument("--settings")
+    parser.add_argument("--arrangement", choices=["spine", "compact"], default="spine")
     args = parser.parse_args()
 
     macros = read_lefs(args.lef)
@@ -623,7 +831,10 @@ def main():
     check_pin_layers(design, checks)
     check_settings(settings, level, checks)
     if level == "cmb_slice":
-        check_slice(design, macros, checks, floorplan)
+        check_slice(design, macros, checks, floorplan, args.arrangement)
+    elif args.arrangement == "compact":
+        check_top_compact(design, macros, checks, read_pin_span(args.lef, "cmb_slice", "mem"),
+                          read_pin_rows(args.lef, "cmb_slice"))
     else:
         check_top(design, macros, checks, read_pin_span(args.lef, "cmb_slice", "mem"))
     check_chains(design, checks, level)
