@@ -4,12 +4,20 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/cmb_slice.limits.toml"
+name    = "cmb_slice$suffix"
 design  = "designs/cmb_slice.json"
 
+# Release 1.1's layout by default; the compact arrangement of release 1.2
+# with -D build=build/compact -D suffix=-compact, recorded under a name of
+# its own
+[vars]
+build  = "build"
+suffix = ""
+
 [files]
-synth = "build/cmb_slice/synth/cmb_slice.v"
-def   = "build/cmb_slice/final/cmb_slice.def"
-gds   = "build/cmb_slice/final/cmb_slice.gds"
+synth = "$build/cmb_slice/synth/cmb_slice.v"
+def   = "$build/cmb_slice/final/cmb_slice.def"
+gds   = "$build/cmb_slice/final/cmb_slice.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
