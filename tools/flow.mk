@@ -710,10 +710,11 @@ picture-slice-final: $(SLICE_DIR)/final/cmb_slice.def
 # cells by unit, and the names and legend are laid over it from an MVG file
 picture-top-final: $(TOP_DIR)/final/cmb_cache.def flow/cmb_cache/picture.py
 	@mkdir -p doc/figures
-	$(DRAW_TOOL) flow/cmb_cache/picture.py --def $< --lef $(FLOORPLAN_LEFS) $(SLICE_DIR)/abstract/cmb_slice.lef \
-	  --image $(TOP_DIR)/final/picture.png --labels $(TOP_DIR)/final/picture.mvg > $(TOP_DIR)/final/picture.log 2>&1
+	$(DRAW_TOOL) flow/cmb_cache/picture.py $(FLOORPLAN_ARRANGEMENT) --def $< --lef $(FLOORPLAN_LEFS) \
+	  $(SLICE_DIR)/abstract/cmb_slice.lef --image $(TOP_DIR)/final/picture.png --labels $(TOP_DIR)/final/picture.mvg \
+	  > $(TOP_DIR)/final/picture.log 2>&1
 	$(IMAGE_TOOL) $(TOP_DIR)/final/picture.png -background none mvg:$(TOP_DIR)/final/picture.mvg -composite \
-	  doc/figures/cmb_cache_final.png
+	  doc/figures/cmb_cache$(if $(DERIVATIVE),_$(DERIVATIVE))_final.png
 
 # The routed slice with its units in colour and the wires of its macro
 # ports, drawn at about 0.08 um a pixel and scaled down for the documents
