@@ -300,6 +300,7 @@ def main():
     parser.add_argument("--image", required=True)
     parser.add_argument("--labels", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--arrangement", choices=["spine", "compact"], default="spine")
     args = parser.parse_args()
 
     sizes, classes = read_lef_sizes(args.lef)
@@ -411,9 +412,17 @@ def main():
     for strip in strips:
         labels.text("cell strip", strip.center(), 10, rotate=True, halo=True)
 
-    spine_label = "spine band"
+    spine_label = "spine band" if args.arrangement == "spine" else "memory row"
     spot = quietest_spot(cells.values(), spine, round(len(spine_label) * 7.5 / scale), um)
     labels.text(spine_label, spot, 12, halo=True)
+
+    # The compact arrangement's bands lie beyond the slice rows
+    if args.arrangement == "compact":
+        rows_low = min(box.bottom for box, _ in slices.values())
+        rows_high = max(box.top for box, _ in slices.values())
+        middle = (die.left + die.right) // 2
+        labels.text("south band", db.Point(middle, (die.bottom + rows_low) // 2), 12, halo=True)
+        labels.text("north band", db.Point(middle, (rows_high + die.top) // 2), 12, halo=True)
 
     bar = die.top + round(7 / scale)
     y = labels.bracket(west_region.left, west_region.right, bar)
