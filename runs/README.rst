@@ -75,4 +75,10 @@ SO12  slice  t23_m2_routes     sign-off          +34.8   0      +4.1   --       
 TO9   top    t23_m2_routes     sign-off          +35.2   0      +6.0   --        0    7,933
 RS4   slice  t23_m2_routes     release           +34.8   0      +4.1   --        0    4,849
 RT3   top    t23_m2_routes     release           +35.2   0      +6.0   --        0    7,933
+SLC1  slice  slc_tc_compact    GDS and views     +44.6   0      +6.3   --        0    4,809
+SLC2  slice  slc_tc_compact    GDS and views     +37.1   0      +5.7   --        0    4,859
+SC1   slice  slc_tc_compact    sign-off          +34.1   0      +5.5   --        0    4,859
+TC1   top    slc_tc_compact    GDS and views     +13.5   0      +8.1   126       0    9,053
+TC2   top    slc_tc_compact    GDS and views     +5.3    0      --     112       0    8,982
+TC3   top    slc_tc_compact    GDS and views     +9.3    0      +8.0   141       0    8,921
 ====  =====  ================  ================  ======  =====  =====  ========  ===  =====
