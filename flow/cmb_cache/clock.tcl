@@ -33,6 +33,9 @@ set_wire_rc -clock -layer M6
 # the host region and has a region junction only.
 read_columns
 set die_east [[$block getDieArea] xMax]
+if {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) eq "compact"} {
+  place_gates_at_sinks
+}
 
 set core_memories [macro_buffers core_clk]
 set core_junctions [clock_trunk core_clk [slice_pin_offset core_clk] [expr {$band_west / 2}]]

@@ -24,6 +24,33 @@ report_corner_slack $dir/eco.corners.before.rpt
 report_top_clock_trees $dir/eco.tree.before.rpt
 
 # ----------------------------------------------------------------------------
+# Slice branches on the routes (compact arrangement)
+# ----------------------------------------------------------------------------
+
+# The compact arrangement's slice branches are sized again from their
+# extracted arrivals (trees_compact.tcl), routed and extracted, before the
+# macro chains below are sized against the slices' new pins
+if {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) eq "compact"} {
+  set clock_frozen 1
+  set trims [open $dir/eco.branches.rpt w]
+  puts $trims [format "%-9s %-34s %10s %10s %10s %6s %s" clock branch routed_ps priced_ps target_ps delays drive]
+  global_route -start_incremental
+  set touched [retrim_routed_branches core_clk $trims]
+  close $trims
+  detailed_placement
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 3600
+  extract_parasitics {*}$extraction -for_timing
+  report_top_clock_trees $dir/eco.tree.trimmed.rpt
+}
+
+# ----------------------------------------------------------------------------
 # Host output pads
 # ----------------------------------------------------------------------------
 

@@ -783,7 +783,7 @@ proc retune_routed_leads {buffers report lead_low lead_high skew_high} {
     set driver [net_driver [[$buffer findITerm A] getNet]]
     set master [[$driver getMaster] getName]
     set margin [expr {min($lead_high - $ss_routed, $ff_routed - $lead_low, $skew_high - $skew_routed)}]
-    set best   [list $count $slow $master $margin]
+    set best   [list $count $slow $master $margin $::delay_master]
     puts $report [format "%-16s %-22s %6s %8.1f %8.1f %8.1f" $owner "routed $master" $count/$slow $ss_routed \
                     $ff_routed $margin]
 
@@ -802,9 +802,28 @@ proc retune_routed_leads {buffers report lead_low lead_high skew_high} {
         }
       }
     }
+    # Where a derivative gives chain_sizes, the chain's other buffers may
+    # take another drive as well, each size for the whole chain, at the
+    # chain's length or one buffer more or less
+    if {[info exists ::chain_sizes]} {
+      set front_size [string range $master 4 [string first _ $master]-1]
+      foreach try [list $count [expr {$count - 1}] [expr {$count + 1}]] {
+        if {$try < 2} {
+          continue
+        }
+        set try_slow [expr {max([least_slow $try], min($slow, $try - 1))}]
+        foreach chain_size $::chain_sizes {
+          lappend candidates [list $try $try_slow $front_size [expr {$try == $count ? 1.0 : 3.0}] \
+                                BUFx${chain_size}_ASAP7_75t_R]
+        }
+      }
+    }
     foreach candidate $candidates {
-      lassign $candidate try_count try_slow size gain
-      set_chain $buffer $try_count $::chain_start($owner) {} $try_slow
+      lassign $candidate try_count try_slow size gain chain_master
+      if {$chain_master eq ""} {
+        set chain_master $::delay_master
+      }
+      set_chain $buffer $try_count $::chain_start($owner) $chain_master $try_slow
       set front [net_driver [[$buffer findITerm A] getNet]]
       $front setDoNotTouch 0
       $front swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_R]
@@ -816,16 +835,19 @@ proc retune_routed_leads {buffers report lead_low lead_high skew_high} {
       set skew [expr {$skew_routed + $ss_est - $ss_base}]
       set margin [expr {min($lead_high - $ss, $ff - $lead_low, $skew_high - $skew)}]
       if {$margin > [lindex $best 3] + $gain} {
-        set best [list $try_count $try_slow BUFx${size}_ASAP7_75t_R $margin]
+        set best [list $try_count $try_slow BUFx${size}_ASAP7_75t_R $margin $chain_master]
       }
     }
-    lassign $best count slow size margin
-    set_chain $buffer $count $::chain_start($owner) {} $slow
+    lassign $best count slow size margin chain_master
+    set_chain $buffer $count $::chain_start($owner) $chain_master $slow
     set front [net_driver [[$buffer findITerm A] getNet]]
     $front setDoNotTouch 0
     $front swapMaster [[ord::get_db] findMaster $size]
     $front setDoNotTouch 1
     puts $report [format "%-16s %-22s %6s %8s %8s %8.1f" $owner "kept $size" $count/$slow - - $margin]
+    if {$chain_master ne $::delay_master} {
+      puts $report [format "%-16s %-22s %6s %8s %8s %8.1f" $owner "chain $chain_master" $count/$slow - - $margin]
+    }
 
     set entry [[ord::get_db_block] findInst clkmacro_${owner}_entry]
     if {$entry ne "NULL"} {

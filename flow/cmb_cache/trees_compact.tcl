@@ -369,3 +369,146 @@ proc owner_lead {owner corner} {
   lassign [owner_lead_at $owner FF] ff_min ff_max
   return [list [expr {min($ss_min, $ff_min)}] [expr {max($ss_max, $ff_max)}]]
 }
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The placer leaves clock nets out, so a clock gate stands where its enable
+# pulls it. On TC3 the completion buffer's sixteen gates stood at the top of
+# the west column's strip, 120 um from the middle of their 293 registers in
+# the host region, and their trees were the latest items of the balance
+# (up to 562.5 ps before any chain at SS), which set every other chain.
+# Each gate moves to the middle of its registers before the taps are laid,
+# and so joins the tap of the place where its registers are; the enable
+# wire gets the distance instead, which repair mends where it must.
+proc place_gates_at_sinks {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "clock: gate %s moved %.1f um to the middle of its %d registers" [$inst getName] \
+            [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] [llength $xs]]
+    incr moved
+  }
+  detailed_placement
+  puts "clock: $moved gates moved to their registers"
+}
+
+# ----------------------------------------------------------------------------
+# Chains and branches on the routes
+# ----------------------------------------------------------------------------
+
+# A data pair's chain may be all plain delay buffers. On TC4 the routes left
+# the west columns' pairs at 21 to 22 ps of lead at FF, and the routed
+# retune had no step between taking out the chain's slow buffer, which moved
+# the lead at SS past its bound, and another front drive, which moved it by
+# 3 ps at most. A plain buffer in place of the slow one is that step.
+proc least_slow {count} {
+  return 0
+}
+
+# On the routes every buffer of a pair's chain may also take another drive,
+# one size for the whole chain (retune_routed_leads in trees.tcl). On TC5 the
+# routed retune left the north-east pair at 24.5 ps of lead at FF, because
+# one plain buffer less moved its lead at SS past the bound and the front
+# drive alone moved it by a few ps. On TC6, with sizes up to BUFx8 at the
+# chain's own length, two pairs stayed at 25.9 and 26.2 ps at FF with 23 ps
+# to spare under the bound at SS.
+set chain_sizes {2 3 4f 5 6f 8 10 12 16f}
+
+# The routes moved the slices' clock pins later than the placement wires
+# that the balance was read on, and unevenly: on TC4 by 12 to 45 ps, the
+# two east north slices most, and their latest registers set the insertion
+# delay (596.4 ps against 573.5 ps at the clock stage). Each slice branch is
+# therefore sized again from its extracted arrival, toward the extracted mean
+# of the top's own registers of the clock: the branch buffer takes another
+# drive and its chain a buffer more or less, each priced by the change that
+# placement wires give it. A change is taken for 1 ps or more. Returns the
+# nets that lose their wires: the chain's, the branch's and the one that
+# feeds the chain.
+proc retrim_routed_branches {clock report} {
+  set block [ord::get_db_block]
+  set inner [lindex [dict get $::slice_tree $clock SS] 1]
+  set times {}
+  foreach pin [top_register_pins $clock] {
+    set time [clock_arrival $pin SS]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set target [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
+  set routed {}
+  foreach pin [slice_clock_pins $clock] {
+    dict set routed [get_full_name [get_cells -of_objects $pin]] [expr {[clock_arrival $pin SS] + $inner}]
+  }
+  estimate_parasitics -placement
+  set touched {}
+  foreach pin [slice_clock_pins $clock] {
+    set slice  [get_full_name [get_cells -of_objects $pin]]
+    set branch [$block findInst clkbranch_${clock}_$slice]
+    set feed   [[$branch findITerm A] getNet]
+    while {[net_driver $feed] ne "NULL" && [string match clkdelay_* [[net_driver $feed] getName]]} {
+      set feed [[[net_driver $feed] findITerm A] getNet]
+    }
+    set count  [chain_length $branch]
+    set master [[$branch getMaster] getName]
+    set base   [expr {[clock_arrival $pin SS] + $inner}]
+    set mean   [dict get $routed $slice]
+    set best   [list $count $master $mean]
+    $branch setDoNotTouch 0
+    foreach try [list [expr {$count - 1}] $count [expr {$count + 1}]] {
+      if {$try < 0} {
+        continue
+      }
+      set_chain $branch $try
+      foreach size $::trim_sizes {
+        $branch swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_R]
+        estimate_parasitics -placement
+        set guess [expr {$mean + [clock_arrival $pin SS] + $inner - $base}]
+        if {abs($guess - $target) < abs([lindex $best 2] - $target) - 1.0} {
+          set best [list $try BUFx${size}_ASAP7_75t_R $guess]
+        }
+      }
+    }
+    lassign $best count master guess
+    set_chain $branch $count
+    $branch swapMaster [[ord::get_db] findMaster $master]
+    $branch setDoNotTouch 1
+    puts $report [format "%-9s %-34s %10.1f %10.1f %10.1f %6d %s" $clock [$branch getName] $mean $guess $target \
+                    $count [string range $master 0 [string first _ $master]-1]]
+    lappend touched $feed [[$branch findITerm Y] getNet]
+    set net [[$branch findITerm A] getNet]
+    while {$net ne $feed} {
+      lappend touched $net
+      set net [[[net_driver $net] findITerm A] getNet]
+    }
+  }
+  estimate_parasitics -placement
+  return $touched
+}
