@@ -7,6 +7,11 @@ include = ["signoff/cmb_cache.limits.toml", "signoff/cmb_cache.bumps_$layout.tom
 name    = "cmb_cache$suffix"
 design  = "design.json"
 
+# The compact top's shift session at SS ran past the 60-minute time-out
+# while writing its path table, with other runs on the machine (TOC1);
+# every tool gets three times as long
+patience = 3
+
 # Release 1.1's layouts by default; the compact arrangement of release 1.2
 # with -D build=build/compact -D layout=compact -D suffix=-compact, recorded
 # under a name of its own
