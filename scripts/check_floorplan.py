@@ -241,8 +241,14 @@ def cell_box(component, macros):
     return [component["x"], component["y"], component["x"] + width, component["y"] + height]
 
 
+# Boxes that only touch share an edge up to the rounding of sums of DEF
+# units in um, such as a cell in the band's last row under a channel
+EDGE_UM = 1e-6
+
+
 def overlap(a, b):
-    return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
+    return (a[0] < b[2] - EDGE_UM and a[2] > b[0] + EDGE_UM and
+            a[1] < b[3] - EDGE_UM and a[3] > b[1] + EDGE_UM)
 
 
 def is_macro(component, macros):
