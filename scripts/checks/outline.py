@@ -19,6 +19,9 @@ UTILIZATION_TOLERANCE = 1.5
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.05
 CHANNEL_MAX_UM = 10.0
+# A cell that only shares an edge with a channel, such as one in the last
+# row below it, is not in it, whatever the rounding of DEF units in um
+EDGE_UM = 1e-6
 SLICES = 8
 
 
@@ -102,7 +105,8 @@ def check_top(args, macros, report):
             continue
         box = checklib.placed_box(entry, macros)
         for gap, _, _, channel in channels:
-            if box[0] < channel[2] and box[2] > channel[0] and box[1] < channel[3] and box[3] > channel[1]:
+            if (box[0] < channel[2] - EDGE_UM and box[2] > channel[0] + EDGE_UM and
+                    box[1] < channel[3] - EDGE_UM and box[3] > channel[1] + EDGE_UM):
                 crowded.append(name)
                 break
     report.figure("outline_top_channel_cells", len(crowded))
