@@ -207,9 +207,23 @@ read_columns
 set leads [open $dir/eco.leads.rpt w]
 puts $leads [format "%-16s %-22s %6s %8s %8s %8s" owner step buffers ss_max ff_min margin]
 set buffers {}
+# In the compact arrangement the west memories are sized again as well. On
+# TC7 the reorder memory u_rob_ram0 was clocked 109.1 ps before the latest
+# register of core_clk at SS, against the 100 ps that the skew through the
+# hierarchy may take, because only the data pairs were sized on the routes.
+# The lead bound at FF is the data pairs' (specification, section 9.2). A
+# west memory keeps its lead under the bound at SS and the skew, and only
+# ahead of the registers that face it at FF: with the pairs' bound at FF the
+# retune clocked two of them 44 ps earlier and widened the skew (TC8), and
+# with no bound at FF it clocked all three about as late as their registers
+# (TC9).
+set compact [expr {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) eq "compact"}]
 dict for {owner buffer} [existing_macro_buffers] {
-  if {[string match u_slice* $owner]} {
+  if {[string match u_slice* $owner] || $compact} {
     dict set buffers $owner $buffer
+  }
+  if {$compact && ![string match u_slice* $owner]} {
+    set owner_lead_low($owner) 0.0
   }
 }
 global_route -start_incremental

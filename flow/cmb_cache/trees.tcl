@@ -782,7 +782,9 @@ proc retune_routed_leads {buffers report lead_low lead_high skew_high} {
     set slow   [chain_slow $buffer]
     set driver [net_driver [[$buffer findITerm A] getNet]]
     set master [[$driver getMaster] getName]
-    set margin [expr {min($lead_high - $ss_routed, $ff_routed - $lead_low, $skew_high - $skew_routed)}]
+    # A derivative may give an owner a lower bound of its own
+    set low [expr {[info exists ::owner_lead_low($owner)] ? $::owner_lead_low($owner) : $lead_low}]
+    set margin [expr {min($lead_high - $ss_routed, $ff_routed - $low, $skew_high - $skew_routed)}]
     set best   [list $count $slow $master $margin $::delay_master]
     puts $report [format "%-16s %-22s %6s %8.1f %8.1f %8.1f" $owner "routed $master" $count/$slow $ss_routed \
                     $ff_routed $margin]
@@ -833,7 +835,7 @@ proc retune_routed_leads {buffers report lead_low lead_high skew_high} {
       set ss   [expr {$ss_routed + $ss_est - $ss_base}]
       set ff   [expr {$ff_routed + $ff_est - $ff_base}]
       set skew [expr {$skew_routed + $ss_est - $ss_base}]
-      set margin [expr {min($lead_high - $ss, $ff - $lead_low, $skew_high - $skew)}]
+      set margin [expr {min($lead_high - $ss, $ff - $low, $skew_high - $skew)}]
       if {$margin > [lindex $best 3] + $gain} {
         set best [list $try_count $try_slow BUFx${size}_ASAP7_75t_R $margin $chain_master]
       }
@@ -861,7 +863,7 @@ proc retune_routed_leads {buffers report lead_low lead_high skew_high} {
         set ss   [expr {$ss_routed + $ss_est - $ss_base}]
         set ff   [expr {$ff_routed + $ff_est - $ff_base}]
         set skew [expr {$skew_routed + $ss_est - $ss_base}]
-        set entry_margin [expr {min($lead_high - $ss, $ff - $lead_low, $skew_high - $skew)}]
+        set entry_margin [expr {min($lead_high - $ss, $ff - $low, $skew_high - $skew)}]
         if {$entry_margin > $margin + 1.0} {
           set margin $entry_margin
           set best_master BUFx${size}_ASAP7_75t_R
