@@ -213,10 +213,10 @@ set buffers {}
 # hierarchy may take, because only the data pairs were sized on the routes.
 # The lead bound at FF is the data pairs' (specification, section 9.2). A
 # west memory keeps its lead under the bound at SS and the skew, and only
-# ahead of the registers that face it at FF: with the pairs' bound at FF the
-# retune clocked two of them 44 ps earlier and widened the skew (TC8), and
-# with no bound at FF it clocked all three about as late as their registers
-# (TC9).
+# ahead of the registers that face it at FF. With the pairs' bound at FF the
+# retune clocked two of them 14 and 10 ps earlier and widened the skew
+# (TC8); with no bound at FF it clocked all three about as late as their
+# registers (TC9).
 set compact [expr {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) eq "compact"}]
 dict for {owner buffer} [existing_macro_buffers] {
   if {[string match u_slice* $owner] || $compact} {
