@@ -81,4 +81,13 @@ SC1   slice  slc_tc_compact    sign-off          +34.1   0      +5.5   --       
 TC1   top    slc_tc_compact    GDS and views     +13.5   0      +8.1   126       0    9,053
 TC2   top    slc_tc_compact    GDS and views     +5.3    0      --     112       0    8,982
 TC3   top    slc_tc_compact    GDS and views     +9.3    0      +8.0   141       0    8,921
+TOC1  top    tc4_tc10_compact  sign-off, error   +5.2    0      +1.4   --        0    8,921
+TC4   top    tc4_tc10_compact  final             +9.3    0      +8.1   144       0    9,012
+TC5   top    tc4_tc10_compact  final             +34.2   0      +8.0   206       0    8,955
+TC6   top    tc4_tc10_compact  final             +34.3   0      +8.0   206       0    8,955
+TC7   top    tc4_tc10_compact  GDS and views     +34.2   0      +8.0   206       0    8,955
+SC2   slice  tc4_tc10_compact  sign-off          +34.1   0      +5.5   --        0    4,859
+TC8   top    tc4_tc10_compact  GDS and views     +32.5   0      +8.0   206       0    8,952
+TC9   top    tc4_tc10_compact  GDS and views     +34.4   0      +8.0   206       0    8,996
+TC10  top    tc4_tc10_compact  GDS and views     +32.3   0      +8.0   206       0    8,964
 ====  =====  ================  ================  ======  =====  =====  ========  ===  =====

@@ -37,3 +37,22 @@ cmb_slice,setup_slack_ns,0.034754
 cmb_slice,synth_cells,19590
 cmb_slice,timed_endpoints,36960
 cmb_slice,wire_length_um,143518
+cmb_slice-compact,bench_sustained_hit_beats_pct,100
+cmb_slice-compact,bench_sustained_hit_beats_pct_32,100
+cmb_slice-compact,bench_sustained_hit_beats_pct_32_one_slice,100
+cmb_slice-compact,bench_sustained_hit_beats_pct_512,100
+cmb_slice-compact,bench_sustained_hit_beats_pct_64,100
+cmb_slice-compact,bench_sustained_hit_beats_pct_64_one_slice,100
+cmb_slice-compact,cell_area_um2,4859.43
+cmb_slice-compact,core_area_um2,7629.2
+cmb_slice-compact,die_area_um2,7776.05
+cmb_slice-compact,excepted_endpoints,1208
+cmb_slice-compact,exceptions,8
+cmb_slice-compact,hold_slack_ns,0.005534
+cmb_slice-compact,max_delays_ns,0.8889
+cmb_slice-compact,period_ns,0.8889
+cmb_slice-compact,power_mw,4.16785
+cmb_slice-compact,setup_slack_ns,0.034133
+cmb_slice-compact,synth_cells,19590
+cmb_slice-compact,timed_endpoints,36960
+cmb_slice-compact,wire_length_um,138446
