@@ -175,3 +175,53 @@ The first review also counted about 930 wires at the west end of the spine
 band against about 1,130 usable M4 and M6 tracks. The band is congested there
 but does not fail, and its height is left to the global-route runs of the
 floorplan (specification, section 8.4).
+
+Compact derivative (release 1.2)
+--------------------------------
+
+The first plan of the compact derivative stood each slice on its short edge
+with a memory on each long edge. It was reviewed once against the
+requirements and the rest of the plan, and findings D1 to D5 were shown with
+a failing case. The plan was redrawn: the slices keep their outline and
+edges, every data memory stands in one row between the two slice rows, and a
+band runs beyond each slice row (specification, section 8.6). Commands are
+run with ``DERIVATIVE=compact``; the runs are in the runs table.
+
+====  ========================================  ========  ========================================  ============================================
+No.   Failing case                              Severity  Fix                                       Covered by
+====  ========================================  ========  ========================================  ============================================
+D1    The standing slice put its spine ports    High      The slices keep their outline, spine      ``make check-floorplan-slice``: pin sides,
+      on a 62 um short edge and split its 532             edge and memory edge. Only the memory     outline and the memory pin strip at its
+      memory ports over both long edges,                  pin span moves, to a centre 29.65 um      compact place; ``make check-floorplan-top``:
+      against the requirement of spine ports              from the slice's west end.                slice orientation and pin sides (both pass
+      on one long edge and memory ports on                                                          on SLC2 and TC10)
+      the opposite one.
+
+D2    A memory stood between every two slices   High      No memory stands between slices. The      ``make check-floorplan-top``: slice
+      of a row, so neighbouring slices were               channels stay 5 um wide, and all 16       channels (widest 5.1 um, no top cells)
+      43.4 um apart against the 10 um channel             data memories share one row between the   and no memory between slices (pass on
+      limit.                                              slice rows.                               TC10); ``tests/cases/compact_memory_between.def``
+                                                                                                    must fail it
+
+D3    The die left 126.7 um above the band,     Medium    The west region is as tall as the die     ``make check-floorplan-top``: west
+      and the west stack of a reorder memory              (279.18 um) and holds both reorder        memories face east, clear of the host
+      and the per-tag memory needs 130.3 um,              memories and the per-tag memory           pins at 89.8 to 145.3 um; floorplan report
+      so the per-tag memory reached 3.6 um                (214.32 um of stack), clear of the host   lines ``west_memory_stack_um`` and
+      into the band and blocked M4 over 23.6              pins' M4 window.                          ``host_pin_window_*``
+      um of the host pin window.
+
+D4    A 3 um strip leaves no room for both      Medium    Each pair keeps release 1.1's 30 um       Grid connectivity (``check_power_grid`` in
+      M5 straps, so its rows lack a rail. A               strip between its memories with its own   the floorplan stage; sign-off grid check,
+      memory clock buffer near the trunk                  straps. Each pair's clock chain is        SC2 and TOC2); memory lead per corner in
+      would lead the memory-edge flops by                 tuned to the lead at SS and FF            the flow's tree reports and ``make
+      about the slice's insertion, over the               together on the routes.                   check-clocks``
+      100 ps bound.
+
+D5    The band was sized on its cut alone,      Medium    Each band is sized by its cut at 37 %     Band lines of ``place.bands.rpt`` (south
+      and each standing slice landed 680                  of the M4 and M6 tracks, with the         7.3 %, north 6.1 % of the band's area in
+      spine wires on 62 um of edge. The plan              slices' 124 um spine edges, and its       cells); global-route overflow of every
+      also said that release 1.1's M5                     cells stay far below release 1.1's 18 %   run (runs table). Open: the overflow is
+      spacing had cleared the band's                      band density. The plan quotes release     not 0 (206 tracks on TC10)
+      overflow, where 1.1 ends global routing             1.1's overflow, and the derivative's
+      with 1,986 overflowed tracks.                       runs report theirs.
+====  ========================================  ========  ========================================  ============================================

@@ -272,3 +272,58 @@ driving cells from which the timing models were written. The slice's tree
 report gives the insertion delay to which the top balances its branches.
 
 .. include:: generated/handoff_views.inc
+
+9. Release 1.2: compact arrangement
+===================================
+
+Release 1.2 builds the same block on a smaller die (specification, section
+8.6). Its ports, clocks, modes, resets, budgets and scan chains are those of
+sections 1 to 6 and 8; the layout figures below differ. The generated tables
+of the earlier sections are read from release 1.1's layouts (T24, SL9).
+
+9.1 Die and pins
+----------------
+
+The die is 624.456 by 279.18 um (174,336 um2, TC10), against 614.466 by
+360.18 um in release 1.1. The block routes on M1 to M7 and its supply pins
+are on M9, as before. The pins lie on the west and east edges, on M4 and M6,
+in um from the die's lower-left corner:
+
+======  =======================================================  ================
+Edge    Signals                                                  y range (um)
+======  =======================================================  ================
+West    ``host_*``, ``core_clk``, ``host_clk``, ``core_rst_n``,    89.4 to 145.7
+        ``host_rst_n``, ``scan_en``, ``scan_in[15:0]``
+East    ``ahb_*``                                                2.0 to 28.6
+East    ``axi_*``                                                28.4 to 277.0
+East    ``fab_clk``, ``fab_rst_n``                               158.1 to 176.4
+East    ``scan_out[15:0]``                                       32.3 to 246.6
+======  =======================================================  ================
+
+The host pins keep to the window between the west memories (88.32 to
+146.70 um), and the NoC pins spread over the east edge, which is as tall as
+the die.
+
+9.2 Bump plan and power
+-----------------------
+
+The bump plan keeps release 1.1's arrays (specification, section 10.3): 16 um
+pads on a 50 um pitch, the first VDD pad centred at (35, 50) um and the first
+VSS pad at (10, 25) um, the VSS array half a pitch off the VDD one in both
+axes. Over the compact die that gives these pads.
+
+======  ================  =======  =======  ====  ======
+Rail    First pad centre  Pitch    Columns  Rows  Pads
+======  ================  =======  =======  ====  ======
+VDD     (35, 50)          50       12       5     60
+VSS     (10, 25)          50       13       5     65
+======  ================  =======  =======  ====  ======
+
+Each pad lies over three M9 straps of its rail, 6.25 um apart, and the IR
+analysis feeds it at five points 3.2 um apart on each of them: 900 points on
+VDD and 975 on VSS (``signoff/cmb_cache.bumps_compact.toml``, written by
+``make ir-sources DERIVATIVE=compact`` from the routed top). A plan with
+other positions or a wider pitch needs the analysis to be run again. The
+M8 and M9 straps are 2.0 um wide, against 1.6 um in release 1.1, because
+the same power through a die a fifth smaller raises the current under each
+pad.

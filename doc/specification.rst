@@ -1032,6 +1032,97 @@ spread along the spine edge, where M5 at three tracks (0.144 um) gives about
 (section 8.3). The slices route on M1 to M6 and the top on M1 to M7. The
 top's wires cross the slices on M7 only.
 
+8.6 Compact arrangement (release 1.2)
+-------------------------------------
+
+Release 1.2 builds the same slices and top logic on a smaller die. Sections
+8.1 to 8.5 describe release 1.1. In the compact arrangement the slices keep
+their outline, spine edge and memory edge, and every data memory stands in
+one memory row between the two slice rows. The south row is placed
+unturned (R0) with its memory edge facing north, the north row turned by
+180 degrees (R180) with its memory edge facing south, and a band beyond
+each row, along the die's south and north edges, carries the slices' spine
+wires, the return registers and the AR paths. The host, the reorder buffer
+and the per-tag memory keep the west region, and the NoC pins the east
+edge.
+
+::
+
+   West (host)                                                            East (NoC)
+   +-----------+------------------------------------------------------------+------+
+   | ROB       |=================== north band ============================ |      |
+   | 256x256   |  slice 0 (R180)   slice 1       slice 2       slice 3      | AXI4 |
+   | tag 256x64| M M s M M s ...   memory row: both pairs of each column    | AHB  |
+   | host I/F  |  slice 4 (R0)     slice 5       slice 6       slice 7      | pins |
+   | ROB       |=================== south band ============================ |      |
+   +-----------+------------------------------------------------------------+------+
+
+A column's south and north slices each face their own pair in the memory
+row, side by side. For that, the slice's memory pin span lies in the west
+half of its memory edge, centred 29.65 um from the slice's west end: the
+south slice's pair stands below that point and the turned north slice's
+pair below the mirrored one, 0.72 um apart at the least. Each pair keeps
+release 1.1's 30.02 um strip between its memories, over the slice's 532
+memory pins. A turned slice keeps its M3 and M5 pins on the top's tracks
+only if the offsets of its own M3 and M5 tracks differ by a multiple of
+6 nm, so the slice's M5 tracks start at 15 nm; unturned slices stand on
+multiples of 144 nm and turned ones 72 nm off them. The slice's own figures
+are those of section 8.2 (SLC2: setup +34.1 ps at SS, hold +5.5 ps, static
+IR drop 0.57 %, SC2).
+
+The die follows from the parts below (floorplan report of TC10).
+
+=========  ====================================================  ===========
+Direction  Parts (um)                                            TC10
+=========  ====================================================  ===========
+Width      West region 99.94, four slices of 123.606, three      624.456 um
+           channels of 5.13, east region 14.93
+Height     South band 32.40, two slice rows of 62.91, memory     279.18 um
+           row 88.32 (84 um memories with 2.16 um to each row),
+           north band 32.64
+Area                                                             174,336 um2
+=========  ====================================================  ===========
+
+Each band is sized by the wires across its worst cut between two slice
+columns, as the spine band of release 1.1 was (section 8.4). A slice has
+334 spine ports whose nets reach other slices and 342 of its own, of which
+298 carry its return word and 29 its miss reads. The return word is
+registered per column, and the worst cut carries the shared buses, the
+other own ports of the slices east of the cut and the miss reads west of
+it: 436 wires. They run on M4 and M6 (36.46 tracks per um together) at
+37 % of the tracks, which gives 32.3 um, rounded up to the rows: 32.40 um.
+At 40 %, as in release 1.1, the bands' global route reported 126
+overflowed tracks, and at 37 % 112 (TC1 and TC2). The bands' cells
+cover 7.3 % and 6.1 % of their area (TC10's placement), against 18 % in
+release 1.1's spine band. The west region is 100 um wide: at 90 um the host
+clock's trees came about 30 ps later, and at 70 um the placer put about
+900 um2 of the reorder buffer into the west columns' strips. Its memories
+stack 214.32 um high, clear of the host pins' M4 window (88.32 to 146.70 um
+from the die's south edge). The east region is as wide as the NoC pins
+need.
+
+The routed top of TC10 uses its die as follows, counted as in section 8.4.
+
+=============================  =====================  =====================
+Part                           T24, release 1.1       TC10, release 1.2
+=============================  =====================  =====================
+Die                            221,318 um2, 100 %     174,336 um2, 100 %
+Slices (8 x 7,776.1)           62,208 um2, 28.1 %     62,208 um2, 35.7 %
+Memories (19)                  28,760 um2, 13.0 %     28,760 um2, 16.5 %
+Keep-outs                      70,758 um2, 32.0 %     25,694 um2, 14.7 %
+Standard cells                 7,933 um2, 3.6 %       8,964 um2, 5.1 %
+=============================  =====================  =====================
+
+The keep-outs are the channels between slices and the memory row beside
+each pair's strip. The top's grid is that of release 1.1 with M8 and M9
+straps of 2.0 um and a third strap of each rail through the middle of its
+pads, since the same power through a die a fifth smaller raises the
+current under each pad (section 10.3 and the integration notes, section
+7). The global-route overflow is not yet 0: 206 tracks after repair on
+TC10, over by one or two tracks on horizontal edges along the bands near
+the M5 strap columns and at the tops of the west columns' strips (run
+record *TOC1, TC4 to TC10, SC2*).
+
 9. Clock trees and scan
 =======================
 
