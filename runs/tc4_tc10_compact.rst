@@ -153,6 +153,53 @@ is now slice 7's pair (489.9 ps), 98.3 ps before the latest register. The
 west memories' leads are no target; their paths are timed and repaired
 like any other.
 
+Own checks on TC10
+------------------
+
+``make checks DERIVATIVE=compact THREADS=8`` on TC10 and SLC2 (commit
+13a3b8a's flow) gave 200 checks, all PASS. Excerpt:
+
+.. code-block:: text
+
+   CHECK clock_func_SS_core_clk_skew PASS 98.2 ps over 61073 sinks, limit 100.0
+   CHECK clock_func_SS_core_clk_insertion PASS 588.2 ps, limit 600.0
+   CHECK clock_func_SS_memory_lead_max PASS 71.1 ps in u_slice2, at most 100.0
+   CHECK clock_func_FF_memory_lead_min PASS 25.4 ps in u_slice3, at least 25.0
+   CHECK clock_func_SS_slice_core_clk_skew PASS worst 31.4 ps in u_slice1, limit 80.0
+   CHECK outline_top_channels PASS 6 channels in 2 rows, widest 5.13 um (u_slice0 to u_slice1), narrowest 4.99 um, limit 10 um
+   CHECK hold_slice_budget PASS 1880 buffers, 138.3 um2, 2.85 % of 4859 um2, limit 8 %
+   CHECK hold_top_budget PASS 1820 buffers, 152.5 um2, 1.70 % of 8964 um2, limit 10 %
+   CHECK slvt_top_share PASS 10283 of 59023 cells, 17.42 %, limit 35 %
+   CHECK flat_func_FF_fab_clk_hold PASS WNS 5.5 ps, 0 endpoints failing
+   CHECK scan_all_flops_chained PASS 83232 of 83232 scan flops (12464 top, 8 x 8846 slice)
+
+The hold buffers are the same cells at every corner and mode that the
+budget names (func and shift at SS and FF): 1,880 in the slice (2.85 % of
+its cell area, limit 8 %) and 1,820 at the top (1.70 %, limit 10 %). Flat
+timing of both levels meets setup at SS (worst +33.9 ps, host_clk) and hold
+at every corner (worst +5.5 ps, FF). In shift, with the constraints' 100 ps
+between every two clock ports included, the least hold slack between each
+pair of trees, over SS, TT and FF, is:
+
+===========================  ==========  ==========  ==========
+Launch tree to capture tree  SS          TT          FF
+===========================  ==========  ==========  ==========
+Core to fabric               +4,928.0    +4,912.3    +4,899.0
+Fabric to core               +4,890.6    +4,865.2    +4,853.7
+Host to core                 +210.7      +95.7       +27.2
+Core to host                 none        none        none
+Host to fabric               +351.8      +190.1      +98.8
+Fabric to host               +208.4      +110.2      +57.9
+===========================  ==========  ==========  ==========
+
+Every pair of ports therefore tolerates at least 127.2 ps either way (host
+to core at FF), by the method of release 1.1 (run record *SL7, SL8 and
+T21*). The scan shift runs with each clock port 100 ps late in turn passed,
+and the run with the fabric port 5.5 ns late failed as it must. On TC7 the
+same checks had failed the skew through the hierarchy (109.1 ps) and, by a
+rounding fault of the check since mended, counted the band's last row of
+cells under the channels' mouths as inside the channels.
+
 SC2: sign-off run of SLC2
 -------------------------
 
