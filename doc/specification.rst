@@ -1121,7 +1121,7 @@ current under each pad (section 10.3 and the integration notes, section
 7). The global-route overflow is not yet 0: 206 tracks after repair on
 TC10, over by one or two tracks on horizontal edges along the bands near
 the M5 strap columns and at the tops of the west columns' strips (run
-record *TOC1, TC4 to TC10, SC2*).
+record *TOC1, TC4 to TC10, SC2, TOC3*).
 
 9. Clock trees and scan
 =======================

@@ -90,4 +90,5 @@ SC2   slice  tc4_tc10_compact  sign-off          +34.1   0      +5.5   --       
 TC8   top    tc4_tc10_compact  GDS and views     +32.5   0      +8.0   206       0    8,952
 TC9   top    tc4_tc10_compact  GDS and views     +34.4   0      +8.0   206       0    8,996
 TC10  top    tc4_tc10_compact  GDS and views     +32.3   0      +8.0   206       0    8,964
+TOC3  top    tc4_tc10_compact  sign-off          +31.5   0      +5.4   --        0    8,964
 ====  =====  ================  ================  ======  =====  =====  ========  ===  =====

@@ -18,6 +18,25 @@ cmb_cache,setup_slack_ns,0.035241
 cmb_cache,synth_cells,33775
 cmb_cache,timed_endpoints,65693
 cmb_cache,wire_length_um,1.29963e+06
+cmb_cache-compact,bench_sustained_hit_beats_pct,100
+cmb_cache-compact,bench_sustained_hit_beats_pct_32,100
+cmb_cache-compact,bench_sustained_hit_beats_pct_32_one_slice,100
+cmb_cache-compact,bench_sustained_hit_beats_pct_512,100
+cmb_cache-compact,bench_sustained_hit_beats_pct_64,100
+cmb_cache-compact,bench_sustained_hit_beats_pct_64_one_slice,100
+cmb_cache-compact,cell_area_um2,8964.06
+cmb_cache-compact,core_area_um2,173601
+cmb_cache-compact,die_area_um2,174336
+cmb_cache-compact,excepted_endpoints,3854
+cmb_cache-compact,exceptions,22
+cmb_cache-compact,hold_slack_ns,0.005374
+cmb_cache-compact,max_delays_ns,1.8889
+cmb_cache-compact,period_ns,0.8889
+cmb_cache-compact,power_mw,183.704
+cmb_cache-compact,setup_slack_ns,0.031484
+cmb_cache-compact,synth_cells,33775
+cmb_cache-compact,timed_endpoints,65699
+cmb_cache-compact,wire_length_um,1.92009e+06
 cmb_slice,bench_sustained_hit_beats_pct,100
 cmb_slice,bench_sustained_hit_beats_pct_32,100
 cmb_slice,bench_sustained_hit_beats_pct_32_one_slice,100

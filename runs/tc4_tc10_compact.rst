@@ -1,5 +1,5 @@
-TOC1, TC4 to TC10, SC2: insertion delay, memory leads and skew of the compact top
-=================================================================================
+TOC1, TC4 to TC10, SC2, TOC3: insertion delay, memory leads and skew of the compact top
+=======================================================================================
 
 These runs continue the record *SLC1, SLC2, SC1 and TC1 to TC3*. They were
 made on 2026-12-24 with ``DERIVATIVE=compact`` at 8 threads, on the slice
@@ -225,6 +225,38 @@ SC2 (default)     36 of 91     36 (39.6 %)
 ``--seed 4``      36           73 (80.2 %)
 ``--seed 5``      36           80 (87.9 %)
 ================  ===========  ===================
+
+TOC3: sign-off run of TC10
+--------------------------
+
+``make signoff-top DERIVATIVE=compact THREADS=8`` (``--record``, out folder
+``build/compact/signoff-top``, ``patience = 3``) on TC10, with the own
+checks running beside it at first, ended in:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 4233 s
+   PASS  ir           2 of 2 items passed, 2445 s
+   PASS  drc          3 of 3 items passed, 6044 s
+           note: the deck ran on 353 of the die's 1764 windows; --seed draws others
+           note: 231921 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cmb_cache-compact: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +31.5 ps (func, SS), hold +5.4 ps (FF, both modes),
+static IR drop 1.42 % with the 1,875 bump feed points of the compact die,
+power 183.7 mW in the workload run, 1,920,091 um of wire, clock skew
+71.4 ps and clock slew 26.2 ps by the command's own measure, 0 DRC markers
+judged, line and branch coverage 99.9 % and 99.8 %, mutants 96.7 %. The
+shift sessions took about an hour each, as in TOC1, and finished within the
+longer time-out.
+
+A second draw of the top (``--only drc --seed 2``, -j 4, 5,802 s) found no
+marker that the command judges. Both draws together checked 537 of the
+die's 1,764 windows (30.4 %; ``runs/drc_windows_tc10.txt``, written by
+``scripts/drc_coverage.py --die 624.456 279.18 --save``): the second draw
+added only 184 windows to the first's 353.
 
 Runs
 ----
