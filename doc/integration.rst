@@ -327,3 +327,11 @@ other positions or a wider pitch needs the analysis to be run again. The
 M8 and M9 straps are 2.0 um wide, against 1.6 um in release 1.1, because
 the same power through a die a fifth smaller raises the current under each
 pad.
+
+The whole sign-off run of the compact top (TOC3, layout TC10) measured
+183.7 mW in the testbench's workload run, of which 154.0 mW in the SRAMs and
+the eight slices (estimate for the SRAMs, from their Liberty views and the
+SRAM power of section 7; 4.168 mW each slice, SC2). It found a static drop
+of 1.42 % on ``VDD`` (at the per-tag memory) and 0.95 % on ``VSS`` against
+the top's 2.0 % share of the 3 % limit. The slice's own drop is 0.57 % (SC2),
+so the drops add to at most 1.99 % at the worst slice.
