@@ -278,3 +278,7 @@ Hold buffers (area share)      1.6 %     1.6 %     1.6 %     1.6 %     1.6 %    
 Times are in ps. TC10 is the layout of record for the compact arrangement,
 die 624.456 x 279.18 um (174,336 um2) as TC3, with 8,964 um2 of standard
 cells (5.1 %) and 25,694 um2 of keep-outs (14.7 %).
+
+A third draw (``--seed 3``, -j 6, 4,271 s) found no marker that the command
+judges and added 117 windows: the three draws checked 654 of the 1,764
+windows (37.1 %).
