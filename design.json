@@ -95,7 +95,11 @@
       "+test=tags",
       "+test=model_cases",
       "+test=random +seed=1",
-      "+test=random +seed=6 +resets=6"
+      "+test=random +seed=6 +resets=6",
+      "+test=cpl_reset_tail",
+      "+test=notify_order",
+      "+test=window_move",
+      "+test=cpl_credit_share"
     ]
   },
   "spec": "doc/interface.rst",
