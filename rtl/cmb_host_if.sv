@@ -221,10 +221,13 @@ module cmb_host_if
     end
   end
 
-  // The ports open only while the queue keeps room for everything taken so
-  // far and one more read, or a read and a notify. They close a cycle after
-  // host_open falls, still within the three cycles allowed after a reset
-  // request, and well before any traffic logic enters reset.
+  // The notify port opens while the queue keeps room for everything taken so
+  // far and one more command, the request port only while it keeps room for
+  // a read and a notify. A read is then never taken ahead of a notify
+  // presented with it, and a waiting notify takes the first free place. Both
+  // close a cycle after host_open falls, still within the three cycles
+  // allowed after a reset request, and well before any traffic logic enters
+  // reset.
   logic [2:0] held;
 
   assign held = count_next + 3'(wn_take) + 3'(req_take);
@@ -234,8 +237,8 @@ module cmb_host_if
       req_ready_q <= 1'b0;
       wn_ready_q  <= 1'b0;
     end else begin
-      req_ready_q <= host_open & (held <= 3'd2);
-      wn_ready_q  <= host_open & (held <= 3'd1);
+      req_ready_q <= host_open & (held <= 3'd1);
+      wn_ready_q  <= host_open & (held <= 3'd2);
     end
   end
 
@@ -290,8 +293,15 @@ module cmb_host_if
 
   // Poisoned beat that finishes a piece cut short by a core or fabric reset:
   // the next block after the beat last loaded, until the piece's last block.
-  // block_q is the 32-byte block of that beat within its 128-byte block.
-  assign tail_due = loaded_q & ~main_q.eop;
+  // block_q is the 32-byte block of that beat within its 128-byte block. The
+  // tail runs from the fall of host_open to its eop beat, even where the port
+  // holds host_cpl_ready low until host_open has risen again, and no new
+  // completion is loaded before that beat.
+  logic cut_q;
+  logic tail_mode;
+
+  assign tail_due  = loaded_q & ~main_q.eop;
+  assign tail_mode = ~host_open | cut_q;
 
   always_comb begin
     tail_beat        = main_q;
@@ -303,10 +313,10 @@ module cmb_host_if
   end
 
   // Next beat for the output register, chosen from flops and the FIFO head
-  assign fifo_pop  = host_open & cpl_valid & ~skid_valid_q;
+  assign fifo_pop  = ~tail_mode & cpl_valid & ~skid_valid_q;
   assign cpl_ready = fifo_pop;
-  assign main_load = host_open ? (skid_valid_q | fifo_pop) : tail_due;
-  assign main_d    = !host_open ? tail_beat : (skid_valid_q ? skid_q : fifo_beat);
+  assign main_load = tail_mode ? tail_due : (skid_valid_q | fifo_pop);
+  assign main_d    = tail_mode ? tail_beat : (skid_valid_q ? skid_q : fifo_beat);
 
   // The output registers' clock gate opens on flops alone, because the gate
   // clocks well ahead of its registers and host_cpl_ready arrives late in the
@@ -339,17 +349,23 @@ module cmb_host_if
       main_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
       loaded_q     <= 1'b0;
+      cut_q        <= 1'b0;
     end else begin
       if (main_free) begin
         main_valid_q <= main_load;
       end
-      if (!host_open || main_free) begin
+      if (tail_mode || main_free) begin
         skid_valid_q <= 1'b0;
       end else if (fifo_pop) begin
         skid_valid_q <= 1'b1;
       end
       if (main_free && main_load) begin
         loaded_q <= 1'b1;
+      end
+      if (main_free && main_load && tail_mode && tail_beat.eop) begin
+        cut_q <= 1'b0;
+      end else if (!host_open && tail_due) begin
+        cut_q <= 1'b1;
       end
     end
   end
