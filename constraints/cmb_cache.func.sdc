@@ -129,8 +129,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 
 # The enable, idle and snapshot handshake levels cross through two-flop
 # synchronisers, and the counter copy is taken only after the acknowledge has
-# crossed. Window base and size are read in the core only while the cache is
-# disabled and idle. One core period bounds them all, and hold has no meaning
+# crossed. The core copies window base and size only in the first cycle of
+# each rise of the synchronised enable, and the registers change only while
+# CTRL.ENABLE is 0 and STATUS.IDLE is 1, so they have been still since before
+# that CTRL write. One core period bounds them all, and hold has no meaning
 # between unrelated clocks.
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]

@@ -670,10 +670,11 @@ module cmb_cache
     .idle          (rob_idle)
   );
 
-  // Idle once the core has seen the disable and no line that may still use
-  // the window or the NoC base is in flight. Reads that meet the disable in
-  // the splitter complete Unsupported Request without either, so they do not
-  // hold IDLE low, and software can move the window while the host reads.
+  // Idle once the core has seen the disable and no read or line that may
+  // still use the window or the NoC base is in flight. Reads that the
+  // splitter takes while disabled complete Unsupported Request without
+  // either, so they do not hold IDLE low, and software can move the window
+  // while the host reads.
   always_ff @(posedge core_clk) begin
     if (core_trst) begin
       core_idle_q <= 1'b1;

@@ -9,7 +9,7 @@ module cmb_splitter
   input  logic                       clk,
   input  logic                       rst,
 
-  // Configuration, quasi-static except the enable
+  // Configuration: the synchronised enable and the fabric's window registers
   input  logic                       enable,
   input  logic [63:12]               win_base,
   input  logic [20:0]                win_size,
@@ -80,11 +80,10 @@ module cmb_splitter
     logic                 notify;
     logic [11:0]          offset;
     logic [19:0]          page;
-    logic                 in_high;
-    logic                 crosses;
+    logic                 hit;
+    logic                 in_window;
     logic [3:0]           extra_lines;
     logic                 end_high;
-    logic                 malformed;
     logic [LEN_BITS-1:0]  len;
     logic [HTAG_BITS-1:0] tag;
     logic [2:0]           attr;
@@ -107,38 +106,75 @@ module cmb_splitter
   logic                 load;
   logic                 take;
   logic [20:0]          page_diff;
+  logic                 in_high;
+  logic                 front_page_ok;
   logic [63:12]         base_q;
   logic [31:0]          base_next_q;
   logic                 base_top_q;
   logic [20:0]          size_q;
   logic [20:0]          size_less_q;
+  logic                 copied_q;
 
-  // Core copies of the window registers, which change only while the cache
-  // is disabled and idle, so every path from the fabric ends in a register.
-  // The sum of the upper base word settles over two cycles.
+  // Core copies of the window registers, loaded in the first cycle of each
+  // rise of the synchronised enable. The registers change only while
+  // CTRL.ENABLE is 0 and STATUS.IDLE is 1, so they have been still since
+  // before the CTRL write whose enable is crossing. The copies and the sums
+  // below them settle over three cycles, in which no command is taken and
+  // no line is issued.
   logic [16:0] base_low_q;
+  logic        enable_q;
+  logic [1:0]  rise_q;
+  logic        copy_load;
+  logic        settling;
+
+  assign copy_load = enable & ~enable_q;
+  assign settling  = copy_load | (|rise_q);
 
   always_ff @(posedge clk) begin
-    base_q      <= win_base;
+    if (rst) begin
+      enable_q <= 1'b0;
+      rise_q   <= '0;
+      copied_q <= 1'b0;
+    end else begin
+      enable_q <= enable;
+      rise_q   <= {rise_q[0], copy_load};
+      copied_q <= copied_q | copy_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_load) begin
+      base_q <= win_base;
+      size_q <= win_size;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     base_low_q  <= {1'b0, base_q[47:32]} + 17'd1;
     base_next_q <= {base_q[63:48] + 16'(base_low_q[16]), base_low_q[15:0]};
     base_top_q  <= &base_q[63:32];
-    size_q      <= win_size;
     size_less_q <= size_q - 21'd1;
   end
 
-  assign page_diff = {1'b0, cmd_addr[31:12]} - {1'b0, base_q[31:12]};
+  // Window decision, taken once as the command loads: the last page touched
+  // lies below WIN_SIZE. A notify needs only the window, a read also the
+  // enable. Before the first enable there are no copies, and no line is valid
+  // that a notify could reach.
+  assign page_diff     = {1'b0, cmd_addr[31:12]} - {1'b0, base_q[31:12]};
+  assign in_high       = page_diff[20] ?
+                         (~base_top_q & (cmd_addr[63:32] == base_next_q)) :
+                         (cmd_addr[63:32] == base_q[63:32]);
+  assign front_page_ok = cmd_crosses ?
+                         ((size_q != '0) & ({1'b0, page_diff[19:0]} < size_less_q)) :
+                         ({1'b0, page_diff[19:0]} < size_q);
 
   assign front.notify      = cmd_notify;
   assign front.offset      = cmd_addr[11:0];
   assign front.page        = page_diff[19:0];
-  assign front.in_high     = page_diff[20] ?
-                             (~base_top_q & (cmd_addr[63:32] == base_next_q)) :
-                             (cmd_addr[63:32] == base_q[63:32]);
-  assign front.crosses     = cmd_crosses;
+  assign front.hit         = copied_q & in_high & front_page_ok;
+  assign front.in_window   = ~cmd_notify & enable & copied_q & in_high & front_page_ok & ~cmd_malformed;
   assign front.extra_lines = cmd_extra;
   assign front.end_high    = cmd_end_high;
-  assign front.malformed   = cmd_malformed;
   assign front.len         = cmd_len;
   assign front.tag         = cmd_tag;
   assign front.attr        = cmd_attr;
@@ -146,8 +182,8 @@ module cmb_splitter
 
   // Two head entries in a ring: a command loads into a free entry, and the
   // issue decision, late in the cycle, only moves the head pointer
-  assign load      = cmd_valid & ~entry_valid_q[tail_q];
-  assign cmd_ready = ~entry_valid_q[tail_q];
+  assign load      = cmd_valid & ~entry_valid_q[tail_q] & ~settling;
+  assign cmd_ready = ~entry_valid_q[tail_q] & ~settling;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -197,8 +233,6 @@ module cmb_splitter
   // Issue
   // ===========================================================================
 
-  logic                       page_ok;
-  logic                       window_hit;
   logic                       in_window;
   logic                       is_read;
   logic                       is_notify;
@@ -239,19 +273,12 @@ module cmb_splitter
   logic [1:0]                 req_beats_q;
   logic [META_BITS-1:0]       req_meta_q;
 
-  // Window: the last page touched lies below WIN_SIZE. A notify needs only
-  // the window, a read also the enable. The slices register the same enable
-  // at their edge and clear their lines in the cycle after its rise. A read
-  // issued in the first cycle of the enable is at the slice port a cycle
-  // later and is looked up a cycle after that, with every line clear.
-  assign page_ok    = main_q.crosses ?
-                      ((size_q != '0) & ({1'b0, main_q.page} < size_less_q)) :
-                      ({1'b0, main_q.page} < size_q);
-  assign window_hit = main_q.in_high & page_ok;
-  assign in_window  = enable & window_hit & ~main_q.malformed;
+  // The slices register the same enable at their edge and clear their lines
+  // in the cycle after its rise, well inside the settling cycles
+  assign in_window  = main_q.in_window;
 
   assign is_read    = ~main_q.notify;
-  assign is_notify  = main_q.notify & window_hit;
+  assign is_notify  = main_q.notify & main_q.hit;
   assign is_ur      = is_read & ~in_window;
   assign is_multi   = is_read & in_window & (main_q.extra_lines != 4'd0);
   assign sends_line = is_notify | (is_read & in_window);
@@ -262,10 +289,10 @@ module cmb_splitter
   assign ready      = (holdoff_q == 3'(HOLDOFF));
 
   // Cut lines of a multi-line read go first; the head waits for them
-  assign cut_go = ready & cut_valid_q & credit_ok_q[cut_line_q[2:0]];
+  assign cut_go = ready & ~settling & cut_valid_q & credit_ok_q[cut_line_q[2:0]];
 
   always_comb begin
-    go = ready & main_valid_q & ~cut_valid_q;
+    go = ready & ~settling & main_valid_q & ~cut_valid_q;
     if (is_read && main_busy_q) begin
       go = 1'b0;
     end
@@ -445,21 +472,26 @@ module cmb_splitter
 
   assign idle = ~|entry_valid_q & ~cut_valid_q & ~|req_valid_q;
 
-  // No line on its way to a slice
-  assign lines_idle = ~cut_valid_q & ~|req_valid_q;
+  // No read taken in the window waits to issue, and no line is on its way to
+  // a slice. Reads judged outside the window or while disabled use neither
+  // the window nor the NoC base.
+  assign lines_idle = ~cut_valid_q & ~|req_valid_q &
+                      ~(entry_valid_q[0] & entry_q[0].in_window) &
+                      ~(entry_valid_q[1] & entry_q[1].in_window);
 
-  // Enable order. The slices take this enable unregistered as sp_cfg_enable,
-  // so a read line issued while it is 1 reaches them after they saw its rise.
-  // Cut lines carry the enable under which their head was issued, since a
-  // fall may stop the head but not the lines already cut.
-  logic cut_enabled_q;
-  logic req_enabled_q;
+  // Enable order. The slices take this enable unregistered as sp_cfg_enable
+  // and clear their lines in the cycle after its rise; a read line may issue
+  // only once the copies have settled, three cycles after the rise.
+  logic [1:0] rise_age_q;
 
   always_ff @(posedge clk) begin
-    if (go && is_multi) begin
-      cut_enabled_q <= enable;
+    if (rst) begin
+      rise_age_q <= '0;
+    end else if (copy_load) begin
+      rise_age_q <= 2'd1;
+    end else if (rise_age_q != 2'd0 && rise_age_q != 2'd3) begin
+      rise_age_q <= rise_age_q + 2'd1;
     end
-    req_enabled_q <= cut_valid_q ? cut_enabled_q : enable;
   end
 
   // Checks run from the first reset cycle on. The flag starts at 0 even
@@ -474,7 +506,7 @@ module cmb_splitter
 
   always_ff @(posedge clk) begin
     if (reset_seen_q && !rst) begin
-      assert (!((|req_valid_q) && !req_notify_q && !req_enabled_q))
+      assert (!((|req_valid_q) && !req_notify_q && rise_age_q != 2'd3))
         else $error("read line issued before the slices saw the enable");
     end
   end

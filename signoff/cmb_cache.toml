@@ -182,9 +182,9 @@ from   = ["*snapshot*"]
 reason = "the counter copy is held while the acknowledge is high and taken only after the acknowledge has crossed"
 
 [[crossing]]
-scheme = "static"
+scheme = "qualified"
 from   = ["*win_base*", "*win_size*"]
-reason = "window base and size change only while the cache is disabled and idle, and the core reads them only while enabled"
+reason = "the splitter copies window base and size only in the first core cycle of each rise of the synchronised enable, and the registers change only while CTRL.ENABLE is 0 and STATUS.IDLE is 1, so they are still from before the CTRL write whose enable is crossing"
 
 # ----------------------------------------------------------------------------
 # Power
