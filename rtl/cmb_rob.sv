@@ -168,6 +168,8 @@ module cmb_rob
   logic [2:0]         spend_land;
   logic [4:0]         spend_read;
   logic [2:0]         flight_q;
+  logic               credit_short;
+  logic               credit_short_q;
 
   // Completion credits as a thermometer, bit k set while at least k credits
   // are left, so every check is one bit
@@ -220,7 +222,7 @@ module cmb_rob
   // its request's next piece, and is otherwise written to its slot.
   assign second    = arrive_two & ~arrive_error;
   assign beats     = 2'd1 + 2'(second);
-  assign fits      = ~out_busy_q[1] & (~second | ~out_busy_q[2]) & credit_q[5'(beats)];
+  assign fits      = ~out_busy_q[1] & (~second | ~out_busy_q[2]) & credit_q[5'(beats)] & ~credit_short_q;
   assign pass      = arrive_valid & ~arrive_single & pass_valid & fits;
   assign ring_line = arrive_valid & ~arrive_single & ~pass;
   assign bypass    = (arrive_valid & arrive_single & fits) | pass;
@@ -466,7 +468,9 @@ module cmb_rob
   logic [4:1]         out_taken;
   logic [4:0]         credit_ge;
   logic [ENTRIES-1:0] piece_fits;
+  logic [ENTRIES-1:0] piece_credit;
   logic [ENTRIES-1:0] piece_can;
+  logic               line_credit;
   logic [ENTRIES-1:0] older_can;
   logic [2:0]         can;
   logic [2:0]         choose;
@@ -511,14 +515,16 @@ module cmb_rob
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (piece_error[e]) begin
-        piece_fits[e] = ~out_taken[1] & credit_ge[1];
+        piece_credit[e] = credit_ge[1];
+        piece_fits[e]   = ~out_taken[1] & piece_credit[e];
       end else begin
-        piece_fits[e] = ~op_busy_q[1] &
-                        (~piece_two[e] | (next_odd & ~op_busy_q[3])) &
-                        (~piece_a0[e] | ~out_taken[2]) &
-                        (~piece_a1[e] | ~out_taken[3]) &
-                        (~piece_two[e] | ~out_taken[4]) &
-                        |(credit_ge & piece_beats[e]);
+        piece_credit[e] = |(credit_ge & piece_beats[e]);
+        piece_fits[e]   = ~op_busy_q[1] &
+                          (~piece_two[e] | (next_odd & ~op_busy_q[3])) &
+                          (~piece_a0[e] | ~out_taken[2]) &
+                          (~piece_a1[e] | ~out_taken[3]) &
+                          (~piece_two[e] | ~out_taken[4]) &
+                          piece_credit[e];
       end
       piece_can[e] = piece_ready[e] & piece_fits[e];
     end
@@ -594,20 +600,40 @@ module cmb_rob
   assign defer_header.lower  = defer_head.lower;
   assign defer_header.bcount = BCOUNT_BITS'(defer_head.bcount);
 
+  // Credit reservation. The paths need from three to six free credits, and
+  // credits come back one at a time below the port's full rate, so a path
+  // that needs few could take every credit as it returns. While any waiting
+  // piece, line or status beat lacks its credits, no path spends, and from
+  // the next cycle on a landing line is deferred or written to its slot
+  // instead of passing, until all of them have theirs; the rotation then
+  // serves each path in turn.
+  assign line_credit  = defer_head.error ? credit_ge[1] : credit_ge[3'(defer_beats)];
+  assign credit_short = |(piece_ready & ~piece_credit) |
+                        ((defer_count_q != '0) & ~line_credit) |
+                        ((ur_count_q != '0) & ~credit_ge[1]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_short_q <= 1'b0;
+    end else begin
+      credit_short_q <= credit_short;
+    end
+  end
+
   always_comb begin
-    can[PIECE] = |piece_can;
+    can[PIECE] = |piece_can & ~credit_short;
     can[LINE]  = 1'b0;
     if (defer_count_q != '0) begin
       if (defer_head.error) begin
-        can[LINE] = ~out_taken[1] & credit_ge[1];
+        can[LINE] = ~out_taken[1] & line_credit & ~credit_short;
       end else begin
         can[LINE] = ~op_busy_q[1] &
                     (~defer_head.has0 | ~out_taken[2]) &
                     (~defer_head.has1 | ~out_taken[3]) &
-                    credit_ge[3'(defer_beats)];
+                    line_credit & ~credit_short;
       end
     end
-    can[UNSUP] = (ur_count_q != '0) & ~out_taken[1] & credit_ge[1];
+    can[UNSUP] = (ur_count_q != '0) & ~out_taken[1] & credit_ge[1] & ~credit_short;
   end
 
   // Rotating priority
