@@ -40,11 +40,11 @@ R4    A miss is in flight when software         High      Disabling makes every 
       fill returns after the invalidate and               answer ERROR otherwise.
       installs old data under the new window.
 
-R5    A host or core reset alone reset the      High      The core reads base and size as           ``+test=reset_host``,
-      core's copy of the window while the                 quasi-static values qualified by the      ``+test=reset_core`` (first access
-      registers still read enabled, so every              enable, which crosses through a           after the reset)
-      later read completed Unsupported                    synchronizer and is seen again after the
-      Request.                                            release.
+R5    A host or core reset alone reset the      High      The core copies base and size at each     ``+test=reset_host``,
+      core's copy of the window while the                 rise of the enable, which crosses         ``+test=reset_core`` (first access
+      registers still read enabled, so every              through a synchronizer and rises again    after the reset)
+      later read completed Unsupported                    after the release.
+      Request.
 
 R6    A fabric reset dropped                    High      Handshake state resets only with its own  ``+test=reset_host``,
       ``host_cpl_valid`` in the middle of a               port's reset. A started piece is          ``+test=reset_core``,

@@ -89,7 +89,8 @@ Port                    First access after any reset
 ``host_wn_``            The first host cycle with ``host_wn_ready`` at 1
 ``host_cpl_``           The first completion answers a request accepted after the reset
 ``axi_ar``              The block issues no AR until the fabric domain has opened
-``axi_r``               ``axi_rready`` is 1 in every cycle outside a fabric reset
+``axi_r``               ``axi_rready`` rises within four fabric cycles of ``fab_rst_n``
+                        rising. Host and core resets leave it at 1
 ``ahb_``                Any cycle after ``fab_rst_n`` rises. A transfer in the first cycle
                         gets wait states until the registers have left reset
 ======================  ==================================================================
@@ -212,8 +213,9 @@ ARPROT       000        Data, secure, unprivileged
 ARQOS        0          No priority
 ===========  =========  ==================================
 
-``axi_araddr`` is 64-byte aligned. ``axi_rready`` is 1 in every cycle outside
-a fabric reset, so the NoC needs no buffering for the block. Beats of
+``axi_araddr`` is 64-byte aligned. ``axi_rready`` is 0 only around a fabric
+reset (interface specification, section 5), so the NoC needs no buffering for
+the block. Beats of
 different IDs may return in any order and may interleave. An ID is not reused
 until both beats of its previous read have returned.
 

@@ -75,11 +75,17 @@ A write-notify is transferred in a cycle of ``host_clk`` in which
 ``host_wn_valid`` and ``host_wn_ready`` are both 1. ``host_wn_line[57:0]`` is
 bits [63:6] of a host byte address. A notify whose line is in the window
 invalidates that line in the cache (section 7). A notify in the window takes
-effect whether or not the cache is enabled. A notify outside the window is
-accepted and has no effect.
+effect whether or not the cache is enabled. While the cache is disabled, the
+window is the one in force when it was last enabled, and before the first
+enable no notify has an effect. A notify outside the window is accepted and
+has no effect.
 
 A notify and a read transferred in the same cycle are ordered notify first.
-Otherwise they are ordered by the cycle of their transfer.
+Otherwise they are ordered by the cycle of their transfer. ``host_wn_ready``
+is 1 in every cycle in which ``host_req_ready`` is 1, so a read is never
+transferred ahead of a notify presented in the same cycle. A notify held
+valid is transferred as soon as the block can take one command, whatever
+reads are presented.
 
 4. Completion port
 ==================
@@ -100,7 +106,8 @@ Port                       Bits   Meaning
 ``host_cpl_tag``           8      Tag of the request
 ``host_cpl_status``        3      000 Successful Completion, 001 Unsupported Request,
                                   100 Completer Abort
-``host_cpl_poison``        1      The beat's data is not valid (section 9)
+``host_cpl_poison``        1      1 only on the beats that finish a piece cut by a reset
+                                  (section 9)
 ``host_cpl_attr``          3      Attributes of the request
 ``host_cpl_tc``            3      Traffic class of the request
 ``host_cpl_lower_addr``    7      Bits [6:0] of the address of the first byte of the piece
@@ -125,9 +132,10 @@ aligned bytes has four pieces of 128 bytes and a request of 64 bytes at offset
 that it touches.
 
 The beats of one piece leave back to back, with no beat of another request
-between them. The pieces of one request leave in address order. Pieces of
-different requests may leave in any order. A piece is started only when every
-line that it touches has returned from its slice.
+between them. ``host_cpl_valid`` stays 1 from a piece's first beat to its
+last. The pieces of one request leave in address order. Pieces of different
+requests may leave in any order. A piece is started only when every line that
+it touches has returned from its slice.
 
 4.3 Status-only beats
 ---------------------
@@ -139,8 +147,9 @@ address and byte count of the whole request.
 When a line of a request returns with an error (section 6.2), the piece that
 holds it, and every later piece of the request, is replaced by one beat with
 status Completer Abort, ``sop``, ``eop`` and ``last`` set, with the lower
-address and byte count of the replaced piece. Pieces before it have already
-left as successful completions. The reorder-buffer slot of a line that is
+address and byte count of the replaced piece. The pieces before it still
+leave as successful completions, in address order, before the Completer Abort
+beat, whichever line returns first. The reorder-buffer slot of a line that is
 still outstanding when its request ends is held until the line returns, and
 the line is then discarded.
 
@@ -156,14 +165,15 @@ up one per core_clk cycle, hits and misses alike, and a miss that finds a free
 miss entry does not wait for its AXI read to be issued. So when a read that
 waited at the slice input (section 6.1) hits, the *n*-th one-beat read behind
 it in that slice, if it hits too, sends its first beat no later than *n*
-core_clk cycles plus one host_clk cycle after the first beat of the read that
-waited, with no reads in other slices and ``host_cpl_ready`` held at 1.
+core_clk cycles plus one host_clk cycle, or *n* host_clk cycles if that is
+later, after the first beat of the read that waited, with no reads in other
+slices and ``host_cpl_ready`` held at 1.
 
-Back-to-back reads that hit, of 512, 64 or 32 bytes each, naturally aligned
-to their size, with ``host_cpl_ready`` held at 1, leave one beat in every
-host_clk cycle in the steady state. This holds whichever slices the reads fall
-in, also when every read falls in one slice, such as 32-byte reads of the two
-halves of one line in turn.
+Back-to-back reads that hit, of 512, 64 or 32 bytes each, in any mix,
+naturally aligned to their size, with ``host_cpl_ready`` held at 1, leave one
+beat in every host_clk cycle in the steady state. This holds whichever slices
+the reads fall in, also when every read falls in one slice, such as 32-byte
+reads of the two halves of one line in turn.
 
 5. AXI4 read port
 =================
@@ -178,16 +188,16 @@ Port               Bits   Meaning
 ``axi_arvalid``    1      Read address valid
 ``axi_arready``    1      Read address ready
 ``axi_arid``       7      {slice[2:0], miss entry[3:0]}
-``axi_araddr``     40     ``NOC_BASE + 64 * line address``
+``axi_araddr``     40     ``NOC_BASE + 64 * line address``, modulo 2^40
 =================  =====  ==============================================
 
 The R channel has ``axi_rvalid``, ``axi_rready``, ``axi_rid[6:0]``,
 ``axi_rdata[255:0]``, ``axi_rresp[1:0]`` and ``axi_rlast``. Beat 0 of a read
 carries bytes 0 to 31 of the line and beat 1, with ``rlast``, bytes 32 to 63.
 Beats of different IDs may return in any order and may interleave.
-``axi_rready`` is 1 in every cycle outside a fabric reset, so every beat is
-accepted in the cycle it is offered. A response of OKAY or EXOKAY is a success,
-SLVERR or DECERR an error.
+``axi_rready`` falls within four fabric cycles of ``fab_rst_n`` falling, rises
+within four of it rising, and is 1 in every other cycle. A response of OKAY or
+EXOKAY is a success, SLVERR or DECERR an error.
 
 No ID is issued again until both beats of its previous read have returned.
 Once ``axi_arvalid`` is 1, it and the AR fields stay unchanged until
@@ -273,10 +283,10 @@ Offset      Name           Access  Reset    Fields
 ==========  =============  ======  =======  =================================================
 0x000       CTRL           RW      0        [0] ENABLE
 0x004       STATUS         RO      0        [0] IDLE, [1] ENABLED
-0x008       WIN_BASE_LO    RW*     0        [31:12] window base [31:12]; [11:0] read as 0
+0x008       WIN_BASE_LO    RW*     0        [31:12] window base [31:12]
 0x00C       WIN_BASE_HI    RW*     0        [31:0] window base [63:32]
 0x010       WIN_SIZE       RW*     0        [20:0] window size in 4 KiB pages, at most 0x100000
-0x014       NOC_BASE_LO    RW*     0        [31:12] NoC base [31:12]; [11:0] read as 0
+0x014       NOC_BASE_LO    RW*     0        [31:12] NoC base [31:12]
 0x018       NOC_BASE_HI    RW*     0        [7:0] NoC base [39:32]
 0x01C       SNAPSHOT       RW      0        Write [0] = 1: copy the counters. Read [0]: copy
                                             under way
@@ -285,27 +295,34 @@ Offset      Name           Access  Reset    Fields
 0x028       MERGES         RO      0        Reads merged into a miss entry, in lines
 ==========  =============  ======  =======  =================================================
 
+Bits outside the fields read as 0 and are ignored on write.
+
 A register marked RW* can be written only while CTRL.ENABLE is 0 and
 STATUS.IDLE is 1. A write at any other time gets the ERROR response and
-changes nothing. WIN_SIZE values above 0x100000 are written as 0x100000.
+changes nothing. A write of a 32-bit value above 0x100000 stores 0x100000.
 
 STATUS.IDLE is 1 only when the cache is disabled, the core has seen the
 disable, and no read line, miss or fill that may still use the window or the
 NoC base is in flight. Reads that arrive while the cache is disabled complete
 with Unsupported Request and do not clear IDLE, so the window can be moved
-while the host keeps reading. Once set, IDLE stays 1 until the next CTRL
+while the host keeps reading. A read is judged against the enable and the
+window when the splitter takes it, so one transferred close to a CTRL write
+may complete either way. Once set, IDLE stays 1 until the next CTRL
 write. After ``fab_rst_n``
 rises it reads 0 until the core's report has crossed again, within 16
 fabric cycles. A write of CTRL clears
-STATUS.IDLE at once, and IDLE is set no earlier than eight fabric cycles after
-the last CTRL write. STATUS.ENABLED is the enable as the core last saw it.
+STATUS.IDLE at once. A STATUS read whose data phase ends less than eight
+fabric cycles after the data phase of the last CTRL write reads IDLE 0.
+STATUS.ENABLED is the enable as the core last saw it. Outside resets,
+STATUS.ENABLED equals CTRL.ENABLE within eight fabric cycles of a CTRL write.
 A write to STATUS, HITS, MISSES or MERGES gets the ERROR response. A SNAPSHOT
 write while a copy is under way is ignored and gets OKAY.
 
 HITS, MISSES and MERGES read the copy made by the last SNAPSHOT write. The
-counters themselves count in the core domain and wrap at 2^32. A copy
-completes within 16 fabric cycles, and reads during a copy return the old
-copy.
+counters themselves count in the core domain and wrap at 2^32. Reads during
+a copy return the old copy. A copy completes within 16 fabric cycles. A copy
+written while a reset is under way, or in the first 32 fabric cycles after the
+last reset input rises, completes within 48 fabric cycles of that rise.
 
 After ``fab_rst_n`` rises, a transfer may start in any cycle. The block holds
 ``ahb_hreadyout`` at 0 in its data phase until the registers have left reset,
@@ -322,12 +339,15 @@ and the port's own reset.
 ==============================================  ===============================================
 Event                                           Outcome
 ==============================================  ===============================================
-Any reset asserts                               ``host_req_ready`` and ``host_wn_ready`` fall
-                                                within 3 host cycles, no new completion starts,
-                                                and no new AR is issued.
+Any reset asserts                               Within three cycles of their clock,
+                                                ``host_req_ready`` and ``host_wn_ready`` fall
+                                                and the last new completion piece and AR
+                                                start.
 Completion piece under way on ``host_cpl_``     Its remaining beats are sent with ``poison``
 when a reset of the core or fabric asserts      set, and its final beat has ``eop`` and
-                                                ``last`` set.
+                                                ``last`` set, however long
+                                                ``host_cpl_ready`` stays 0. No other
+                                                completion starts before that beat.
 Requests accepted and not started on            Dropped. No completion is sent for them.
 ``host_cpl_``
 AR presented when a host or core reset asserts  Held until ``axi_arready``. Its ID counts as

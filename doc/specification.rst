@@ -146,8 +146,8 @@ cycles take 10 ns, would see the release first and keep its pointers.
 
 On entry the ports that feed any domain close at once, from the synchronized
 raw resets. ``host_open`` and ``fab_open`` fall within three cycles of their
-clock, so ``host_req_ready`` and ``host_wn_ready`` fall, no new completion
-starts and no new AR is issued. The eight-cycle delay before the traffic logic
+clock, so within three cycles of their clock ``host_req_ready`` and
+``host_wn_ready`` fall and the last new completion piece and AR start. The eight-cycle delay before the traffic logic
 enters reset covers the slowest synchronizer, so no transfer is accepted into
 logic that is in reset.
 
@@ -187,11 +187,15 @@ the tag array and drops every request that was accepted and had not started on
 ``host_cpl_``, which the transaction layer sees as completion timeouts. Three
 kinds of state are kept.
 
-* The AHB-Lite registers reset only with ``fab_port_rst``. The core uses the
-  window base and size directly as quasi-static values, qualified by the
-  enable, which crosses through a ``cmb_sync``. After a host or core reset
-  alone the core sees the enable again within four core cycles of leaving
-  reset, with no register write.
+* The AHB-Lite registers reset only with ``fab_port_rst``. The enable
+  crosses through a ``cmb_sync``, and the splitter copies the window base and
+  size in the first core cycle of each rise of that enable. The registers
+  change only while ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1, so they
+  have been still since before the ``CTRL`` write. The copies settle in
+  three core cycles, in which the splitter takes no command and issues no
+  line. After a host or core reset alone the core sees the enable rise again
+  within four core cycles of leaving reset, with no register write, and
+  copies the window again.
 * The outstanding-ID table of the AXI4 read master resets only with
   ``fab_port_rst``, because the NoC shares that reset. After a host or core
   reset alone the read master keeps ``axi_rready`` at 1, discards the beats of
@@ -446,8 +450,12 @@ stale as well.
 
 Reads and write-notifies share the command FIFO, so their host-clock order
 reaches the slices. A notify and a read transferred in the same host cycle are
-ordered notify first. Each line request travels to its slice in one in-order
-channel. The transaction layer raises a notify only once its write is visible
+ordered notify first. ``host_wn_ready`` is 1 in every cycle in which
+``host_req_ready`` is 1, because the request port opens only with room for a
+read and a notify, the notify port with room for one command. A read is
+therefore never transferred ahead of a notify presented with it, and a waiting
+notify takes the first place that frees, whatever reads arrive. Each line
+request travels to its slice in one in-order channel. The transaction layer raises a notify only once its write is visible
 to NoC reads, and presents no later read to the window until the notify of
 every earlier write has been accepted. With that rule no read returns data
 older than a write that preceded it.
@@ -500,25 +508,35 @@ bit clears.
 synchronizers that it has seen the disable and has nothing in flight, and no
 earlier than eight fabric cycles after the last ``CTRL`` write, which covers
 the round trip through the synchronizers. The core reports idle when it sees
-the enable at 0, every slice reports ``sp_cfg_idle``, and the splitter,
-reorder buffer, return net and completion FIFO are empty. The NoC base is used
+the enable at 0, no read that the splitter took as in the window waits in it
+to issue, no line is on its way from the splitter to a slice, and every slice
+reports ``sp_cfg_idle`` (input queue and return stages empty, no lookup or
+fill under way, no miss entry busy). Reads judged outside the window or while
+disabled, and the reorder buffer, return net and completion FIFO, are not
+waited for, because they no longer use the window or the NoC base. The NoC base is used
 only in the fabric domain when an AR is formed, so it cannot change under a
 miss in flight.
 
 Disabling makes every busy miss entry stale, so no fill issued under the old
 window is installed. A miss allocated while its slice sees the enable at 0 is
 stale from the start, because reads accepted before the disable can reach a
-slice after it. Reads that arrive while the cache is disabled complete with
-Unsupported Request. Enabling invalidates every line, and the splitter passes
-the first read after an enable only once every slice has seen the enable.
+slice after it. The splitter judges each command once, when it takes it from
+the command FIFO, against the enable and its copy of the window (section
+2.5). A read taken while the cache is disabled completes with Unsupported
+Request whatever happens later, and a read taken in the window is served
+through that window. A notify taken while disabled is judged against the
+window as it was last enabled. Enabling invalidates every line, and the
+splitter passes the first read after an enable only once every slice has seen
+the enable.
 
 4.4 End of a request on error
 -----------------------------
 
 The first line of a request that returns with error status ends the request
-(section 5.3). Lines of the request that have not yet returned are discarded
-when they arrive, and their slots are held until then, so that a late line
-cannot land in a slot that has been allocated again.
+after the pieces before its own (section 5.3). Lines of the request that have
+not yet returned are discarded when they arrive, and their slots are held
+until then, so that a late line cannot land in a slot that has been allocated
+again.
 
 4.5 Model checking
 ------------------
@@ -643,6 +661,15 @@ for it and for every line already granted that has not yet landed. Once the
 completion port stops and the FIFO fills, lines wait in the return stages of
 their slices until ``host_cpl_ready`` rises again.
 
+Ring pieces, deferred lines and status-only beats take turns in rotation.
+Each needs completion credits for its beats, from three for a status beat to
+six for a piece of four beats. While any of them waits without its credits,
+none spends credits, and a landing line is written to its slot or deferred
+instead of passing, until every waiting one has its credits. Below the
+port's full rate, credits come back one at a time, so without this a path
+that needs few credits would take each credit as it returns and hold the
+others without bound.
+
 5.3 Status-only beats
 ---------------------
 
@@ -650,8 +677,8 @@ A read that is outside the window or malformed, or arrives while the cache is
 disabled, completes with one Unsupported Request beat. When a line returns
 with error status, the piece that holds it and every later piece of the
 request are replaced by one Completer Abort beat with ``sop``, ``eop`` and
-``last`` set. Earlier pieces have already left as successful completions,
-which PCIe allows.
+``last`` set. Earlier pieces leave as successful completions before it,
+whichever line returns first, which PCIe allows.
 
 6. Latency and throughput
 =========================
