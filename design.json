@@ -86,20 +86,16 @@
     "plusargs": [
       "+test=workload",
       "+test=misses",
-      "+test=notify",
-      "+test=errors",
-      "+test=window",
+      "+test=notify,notify_order",
+      "+test=errors,cpl_credit_share",
+      "+test=window,window_move",
       "+test=reset_host",
-      "+test=reset_core",
+      "+test=reset_core,cpl_reset_tail",
       "+test=reset_fab",
       "+test=tags",
       "+test=model_cases",
       "+test=random +seed=1",
-      "+test=random +seed=6 +resets=6",
-      "+test=cpl_reset_tail",
-      "+test=notify_order",
-      "+test=window_move",
-      "+test=cpl_credit_share"
+      "+test=random +seed=6 +resets=6"
     ]
   },
   "spec": "doc/interface.rst",
