@@ -675,11 +675,18 @@ module cmb_cache
   // splitter takes while disabled complete Unsupported Request without
   // either, so they do not hold IDLE low, and software can move the window
   // while the host reads.
+  // A line reaches a slice's input register a cycle after it leaves the
+  // splitter, and the slice's registered idle shows it a cycle later still,
+  // so the splitter's own idle must have held for two cycles.
+  logic lines_idle_q;
+
   always_ff @(posedge core_clk) begin
     if (core_trst) begin
-      core_idle_q <= 1'b1;
+      lines_idle_q <= 1'b1;
+      core_idle_q  <= 1'b1;
     end else begin
-      core_idle_q <= ~core_enabled & splitter_lines_idle & (&sp_cfg_idle);
+      lines_idle_q <= splitter_lines_idle;
+      core_idle_q  <= ~core_enabled & splitter_lines_idle & lines_idle_q & (&sp_cfg_idle);
     end
   end
 
