@@ -87,7 +87,9 @@ Port                    First access after any reset
 ======================  ==================================================================
 ``host_req_``           The first host cycle with ``host_req_ready`` at 1
 ``host_wn_``            The first host cycle with ``host_wn_ready`` at 1
-``host_cpl_``           The first completion answers a request accepted after the reset
+``host_cpl_``           The first piece started after the reset answers a request accepted
+                        after it. The poisoned end of a piece cut by the reset can come
+                        first
 ``axi_ar``              The block issues no AR until the fabric domain has opened
 ``axi_r``               ``axi_rready`` rises within four fabric cycles of ``fab_rst_n``
                         rising. Host and core resets leave it at 1
@@ -194,6 +196,12 @@ boundaries, with ``host_cpl_sop`` and ``host_cpl_eop`` around each piece and
 ``host_cpl_last`` on the request's last beat. Attributes and traffic class
 come back unchanged. ``host_cpl_ready`` may be held low at any time. Reads that
 arrive while the cache is disabled complete with Unsupported Request.
+
+A piece cut by a core or fabric reset is finished with ``host_cpl_poison`` at
+1 on its remaining beats, after a first beat that carried 0 (interface
+specification, section 9). The header of that completion may already be on
+the link, so the transaction layer must be able to poison or nullify a
+completion TLP after its header has been sent.
 
 5. NoC
 ======

@@ -118,9 +118,10 @@ Port                       Bits   Meaning
 ``host_cpl_last``          1      Last beat of the request
 =========================  =====  ==========================================================
 
-Bytes of a beat outside its piece carry no meaning. Tag, status, poison,
-attributes, traffic class, lower address and byte count are the same on every
-beat of a piece.
+Bytes of a beat outside its piece carry no meaning. Tag, status, attributes,
+traffic class, lower address and byte count are the same on every beat of a
+piece. Poison can rise within a piece, on the beats that finish a piece cut by
+a reset (section 9).
 
 4.2 Pieces
 ----------
@@ -172,8 +173,10 @@ slices and ``host_cpl_ready`` held at 1.
 Back-to-back reads that hit, of 512, 64 or 32 bytes each, in any mix,
 naturally aligned to their size, with ``host_cpl_ready`` held at 1, leave one
 beat in every host_clk cycle in the steady state. This holds whichever slices
-the reads fall in, also when every read falls in one slice, such as 32-byte
-reads of the two halves of one line in turn.
+the reads fall in. Reads of one size keep it also when every read falls in one
+slice, such as 32-byte reads of the two halves of one line in turn. Alternating
+32-byte and 64-byte reads that all fall in one slice leave at least 75 beats
+in 100 core_clk cycles (specification, section 3.5).
 
 5. AXI4 read port
 =================
@@ -343,13 +346,16 @@ Any reset asserts                               Within three cycles of their clo
                                                 ``host_req_ready`` and ``host_wn_ready`` fall
                                                 and the last new completion piece and AR
                                                 start.
-Completion piece under way on ``host_cpl_``     Its remaining beats are sent with ``poison``
-when a reset of the core or fabric asserts      set, and its final beat has ``eop`` and
-                                                ``last`` set, however long
-                                                ``host_cpl_ready`` stays 0. No other
-                                                completion starts before that beat.
-Requests accepted and not started on            Dropped. No completion is sent for them.
-``host_cpl_``
+Core or fabric reset during a completion piece  A beat of the piece already presented on
+                                                ``host_cpl_`` is sent unchanged. The piece's
+                                                remaining beats are sent with ``poison`` set,
+                                                and its final beat has ``eop`` and ``last``
+                                                set, however long ``host_cpl_ready`` stays 0.
+                                                No other completion starts before that beat.
+Requests not yet started on ``host_cpl_``       Dropped. No completion is sent for them. A
+                                                request whose earlier pieces were sent, with
+                                                none under way, loses the rest, and no beat
+                                                with ``last`` is sent for it.
 AR presented when a host or core reset asserts  Held until ``axi_arready``. Its ID counts as
                                                 issued before the reset.
 Reads issued before a host or core reset        Their beats are accepted and discarded. Their
