@@ -225,3 +225,46 @@ D5    The band was sized on its cut alone,      Medium    Each band is sized by 
       overflow, where 1.1 ends global routing             1.1's overflow, and the derivative's
       with 1,986 overflowed tracks.                       runs report theirs.
 ====  ========================================  ========  ========================================  ============================================
+
+Repairs at the ports and the window (after release 1.1)
+-------------------------------------------------------
+
+Four defects at the ports were repaired in the RTL: the tail of a piece cut
+by a reset, the readiness of the notify port against the request port, the
+window decision and its copy of the window registers, and the sharing of
+completion credits (specification, sections 2.5, 4.1, 4.3 and 5.2). The
+changes were reviewed in the same way, against the requirements and the
+documents only, and findings C1 to C3 were shown with a failing case. C4 was
+found by reasoning from a note of that review and then shown with a test.
+
+====  ========================================  ========  ========================================  ============================================
+No.   Failing case                              Severity  Fix                                       Covered by
+====  ========================================  ========  ========================================  ============================================
+C1    Alternating 32-byte and 64-byte hits      Medium    The interface specification promises the  Specification, section 3.5 (the return
+      that all fall in one slice leave 75                 host rate on one slice only for reads of  stage's room). Not measured: the workload
+      beats per 100 core cycles (0.84 per                 one size, and states the floor of 75      run has no stream that mixes sizes in one
+      host cycle), which the new wording "in              beats per 100 core cycles for             slice.
+      any mix" of section 4.4 did not allow.              alternating sizes.
+
+C2    A piece cut by a reset carries poison     Medium    Poison is a per-beat field. The           ``+test=cpl_reset_tail`` (every beat after
+      only on its later beats, against the                integration notes ask the transaction     the waiting one poisoned)
+      rule that poison is the same on every               layer to poison or nullify a completion
+      beat of a piece. A transaction layer                after its header.
+      that takes poison from the first beat
+      forwards the tail as good data.
+
+C3    A beat presented at the reset cannot      Low       A presented beat leaves unchanged; a      ``+test=cpl_reset_tail`` (the waiting beat
+      change; a request with pieces sent and              request with pieces sent and none under   leaves first); integration notes,
+      none under way had no stated outcome;               way loses the rest; the first piece       section 2.3
+      integration notes 2.3 said the first                after a reset answers a new request, and
+      completion after a reset answers a new              the poisoned end of a cut piece can come
+      request.                                            first.
+
+C4    A read judged in the window waits in      High      The splitter's own idle must hold for     ``+test=window,window_move,idle_pulse``
+      the splitter for its tag and issues                 two cycles before the core reports idle.  (IDLE read 1 before the read's AR in 8 of
+      after the disable to an idle cache. The                                                       20 phases before the fix)
+      slice's registered idle shows the line
+      a cycle late, the core's report pulses
+      for one cycle, STATUS.IDLE is set, and
+      the window can move under the miss.
+====  ========================================  ========  ========================================  ============================================
