@@ -177,8 +177,9 @@ Reset ports                    Active-low pulses of at least the widths of secti
 =============================  ===============================================================
 
 The shift constraints of both levels carry the 100 ps between the clock
-ports. The built block meets hold in shift with any two ports at least
-110.6 ps apart, either way, at every corner (specification, section 9.4).
+ports. The built block (T26) meets hold in shift with any two ports at
+least 107.9 ps apart, either way, at every corner (specification, section
+9.4).
 
 4. Transaction layer
 ====================
@@ -255,13 +256,13 @@ or with gaps over the block needs the analysis to be run again.
 
 .. include:: generated/power_sources.inc
 
-The whole sign-off run of the routed top (TO9, layout T24) measured 179.5 mW
-in the testbench's workload run: 120.6 mW in the SRAMs (estimate, from their
-Liberty views and the SRAM power above), 32.7 mW in the eight slices
-(4.085 mW each, SO12) and 26.2 mW in the top's own cells. It found a static
-drop of 1.53% on ``VDD`` and 1.04% on ``VSS`` against the top's 2.0% share
-of the 3% limit. The slice's own drop is 0.50% (SO12), so the drops add to
-at most 2.03% at the worst slice. The
+The whole sign-off run of the routed top (TO12, layout T26) measured
+179.7 mW in the testbench's workload run: 120.6 mW in the SRAMs (estimate,
+from their Liberty views and the SRAM power above), 32.9 mW in the eight
+slices (4.109 mW each, SO15) and 26.3 mW in the top's own cells. It found a
+static drop of 1.54% on ``VDD`` and 1.05% on ``VSS`` against the top's 2.0%
+share of the 3% limit. The slice's own drop is 0.50% (SO15), so the drops add
+to at most 2.03% at the worst slice. The
 specification, section 10.3, derives the bump plan.
 
 8. Hand-off views
@@ -289,7 +290,8 @@ report gives the insertion delay to which the top balances its branches.
 Release 1.2 builds the same block on a smaller die (specification, section
 8.6). Its ports, clocks, modes, resets, budgets and scan chains are those of
 sections 1 to 6 and 8; the layout figures below differ. The generated tables
-of the earlier sections are read from release 1.1's layouts (T24, SL9).
+of the earlier sections are read from the layouts of release 1.1's
+arrangement (T26, SL9).
 
 9.1 Die and pins
 ----------------

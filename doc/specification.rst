@@ -1021,7 +1021,7 @@ port to the landing register, so every cut carries one return word. The
 worst cut of T6 carries 836 wires, and the band of the routed top is 57.5 um
 high, with a global-route overflow of 144 tracks at placement (T6).
 
-The routed top of T24 uses its die as follows. Standard cells are the top's
+The routed top of T26 uses its die as follows. Standard cells are the top's
 own, without fill and taps. The keep-outs are the placement blockages over
 the macro rows beside each memory pair and over the channels.
 
@@ -1032,20 +1032,20 @@ Die                            221,318     100 %
 Slices (8 x 7,776.1)           62,208      28.1 %
 Memories (19)                  28,760      13.0 %
 Keep-outs                      70,758      32.0 %
-Standard cells                 7,933       3.6 %
+Standard cells                 8,103       3.7 %
 =============================  ==========  =========
 
-The cells lie in the spine band (5,144 um2 over 29,303 um2, 18 %), the west
-region (2,669 um2 over 25,207 um2, beside 6,288 um2 of memories), the strips
-(75 um2) and the east region (45 um2 over 12,590 um2). The white space is
-where the die's size comes from something other than cells. The band's
-height is set by the tracks of the wires across its worst cut, not by its
-cells, and its west half, next to the host and the reorder buffer, holds
-most of them. The macro rows are as tall as the memories (84 um) and as
-long as four slices, and beside each pair only the strip between its
-memories takes cells. The east region is as wide as the AXI4 and AHB-Lite
-pins need, and their logic sits in the band's east end, next to the slices'
-miss ports.
+The cells lie in the spine band (5,341 um2 over 29,303 um2, 18 %), the west
+region (2,645 um2 over 25,207 um2, beside 6,288 um2 of memories), the strips
+(75 um2) and the east region (42 um2 over 12,590 um2), counted on the final
+layout of T26 with the band, strip and column limits of the floorplan check.
+The white space is where the die's size comes from something other than cells.
+The band's height is set by the tracks of the wires across its worst cut, not
+by its cells, and its west half, next to the host and the reorder buffer,
+holds most of them. The macro rows are as tall as the memories (84 um) and as
+long as four slices, and beside each pair only the strip between its memories
+takes cells. The east region is as wide as the AXI4 and AHB-Lite pins need,
+and their logic sits in the band's east end, next to the slices' miss ports.
 
 8.5 Pins and layers
 -------------------
@@ -1194,18 +1194,19 @@ reorder-buffer and per-tag macros are clocked from the west end of the trunk.
 
 The routed top is measured by ``make check-clocks`` in both levels at once.
 The table gives T9, T13, which has the trimmed branches and the macro chains
-of section 9.2, T18, T22, and the final layout T24.
+of section 9.2, T18, T22, T24 of release 1.1, and the final layout T26 after
+the repairs of the top's RTL (own checks on T26 and SL9).
 
-=======================================  ========  ========  ========  ========  ========  ======  ======
-Figure                                   T9        T13       T18       T22       T24       Limit   Corner
-=======================================  ========  ========  ========  ========  ========  ======  ======
-``core_clk`` insertion                   570.9 ps  565.6 ps  562.0 ps  559.0 ps  566.7 ps  600 ps  SS
-Skew through the hierarchy, with macros  110.6 ps  95.4 ps   91.3 ps   93.1 ps   91.2 ps   100 ps  SS
-Skew through the hierarchy, with macros  72.6 ps   74.2 ps   72.6 ps   76.3 ps   71.7 ps   100 ps  TT
-Skew through the hierarchy, with macros  58.8 ps   64.6 ps   66.0 ps   68.5 ps   64.4 ps   100 ps  FF
-Macro clock lead, least                  24.3 ps   28.0 ps   28.3 ps   27.9 ps   29.7 ps   25 ps   FF
-Macro clock lead, most                   98.7 ps   72.6 ps   74.4 ps   73.2 ps   71.7 ps   100 ps  SS
-=======================================  ========  ========  ========  ========  ========  ======  ======
+=======================================  ========  ========  ========  ========  ========  ========  ======  ======
+Figure                                   T9        T13       T18       T22       T24       T26       Limit   Corner
+=======================================  ========  ========  ========  ========  ========  ========  ======  ======
+``core_clk`` insertion                   570.9 ps  565.6 ps  562.0 ps  559.0 ps  566.7 ps  574.1 ps  600 ps  SS
+Skew through the hierarchy, with macros  110.6 ps  95.4 ps   91.3 ps   93.1 ps   91.2 ps   93.7 ps   100 ps  SS
+Skew through the hierarchy, with macros  72.6 ps   74.2 ps   72.6 ps   76.3 ps   71.7 ps   81.4 ps   100 ps  TT
+Skew through the hierarchy, with macros  58.8 ps   64.6 ps   66.0 ps   68.5 ps   64.4 ps   74.8 ps   100 ps  FF
+Macro clock lead, least                  24.3 ps   28.0 ps   28.3 ps   27.9 ps   29.7 ps   25.3 ps   25 ps   FF
+Macro clock lead, most                   98.7 ps   72.6 ps   74.4 ps   73.2 ps   71.7 ps   64.6 ps   100 ps  SS
+=======================================  ========  ========  ========  ========  ========  ========  ======  ======
 
 9.2 Macro clock lead
 --------------------
@@ -1283,16 +1284,20 @@ delay chain is balanced to the common target at the clock-tree stage, and
 it changes its length only when that brings the tap more than 6 ps closer
 to the target. On T23 a tap that went from 16 ps early to 16 ps late for
 2 ps made the region's registers the latest sinks by 13 ps, and the least
-lead fell to 23.5 ps at FF. T24 gives these leads and skews
-(``make check-clocks``).
+lead fell to 23.5 ps at FF. T26 gives these leads and skews
+(``make check-clocks``, own checks on T26 and SL9).
 
 =======  ==============  ==============  =====================
 Corner   Least lead      Most lead       Skew, with macros
 =======  ==============  ==============  =====================
-SS       47.5 ps         71.7 ps         91.2 ps
-TT       38.5 ps         54.6 ps         71.7 ps
-FF       29.7 ps         47.2 ps         64.4 ps
+SS       40.0 ps         64.6 ps         93.7 ps
+TT       32.4 ps         49.3 ps         81.4 ps
+FF       25.3 ps         43.9 ps         74.8 ps
 =======  ==============  ==============  =====================
+
+The least lead at FF, 25.3 ps in u_slice4, is 0.3 ps above the 25 ps bound.
+The flow's own tree report of T26 reads 27.8 ps for that pair
+(``u_sdata4_0``), below the window's 29 ps.
 
 9.3 Host and fabric clocks
 --------------------------
@@ -1333,8 +1338,8 @@ tolerates that skew as follows.
   half period in which that clock is high, so a hop meets hold while the
   receiving tree lags by less than half the 10 ns period, less the latch's
   delay, and setup while it leads by as much. The lock-up hops between the
-  core and fabric trees meet hold in flat timing with at least 4,882 ps to
-  spare beyond the 100 ps (FF).
+  core and fabric trees meet hold in flat timing with at least 4,875 ps to
+  spare beyond the 100 ps (FF, own checks on T26).
 * The functional inputs of scan flops (``D``) store nothing in shift. The
   scan flop's next state at ``QN`` is the inverse of ``SI`` when ``SE`` is 1
   and of ``D`` when it is 0 (Liberty: ``(!D * !SE) + (!D * !SI) + (SE *
@@ -1386,22 +1391,22 @@ core tree. The chains run from the core tree to the fabric tree, and the top
 times the hop from a chain's last flop to its own scan output.
 
 The table gives the worst hold slack in flat timing in shift between each
-pair of trees, with the 100 ps included, on T24 and SL9 (``make checks``).
+pair of trees, with the 100 ps included, on T26 and SL9 (``make checks``).
 The skew that a pair tolerates is that slack plus 100 ps. No timed path runs
 from the core tree to the host tree.
 
 ===========================  ==========  ==========  ==========  ====================
 Launch tree to capture tree  SS          TT          FF          Tolerated lag (FF)
 ===========================  ==========  ==========  ==========  ====================
-Core to fabric               +4,928 ps   +4,905 ps   +4,890 ps   4,990 ps
-Fabric to core               +4,745 ps   +4,780 ps   +4,801 ps   4,901 ps
-Host to core                 +197.3 ps   +100.4 ps   +38.3 ps    138.3 ps
+Core to fabric               +4,924 ps   +4,902 ps   +4,887 ps   4,987 ps
+Fabric to core               +4,903 ps   +4,884 ps   +4,876 ps   4,976 ps
+Host to core                 +4,943 ps   +4,888 ps   +4,857 ps   4,957 ps
 Core to host                 none        none        none        no timed path
-Host to fabric               +316.5 ps   +176.7 ps   +89.2 ps    189.2 ps
-Fabric to host               +139.9 ps   +56.0 ps    +10.6 ps    110.6 ps
+Host to fabric               +271.2 ps   +148.6 ps   +71.9 ps    171.9 ps
+Fabric to host               +131.1 ps   +52.5 ps    +7.9 ps     107.9 ps
 ===========================  ==========  ==========  ==========  ====================
 
-Every pair of clock ports therefore tolerates at least 110.6 ps either way
+Every pair of clock ports therefore tolerates at least 107.9 ps either way
 in shift, at every corner. Setup in shift keeps over 3.3 ns of slack with the
 skew in its 400 ps uncertainty.
 
@@ -1530,8 +1535,8 @@ Level                     VDD      VSS      Worst instance
 ========================  =======  =======  =================================
 Slice (SO3)               0.49%    0.51%    slice clock buffers
 Top, TO1                  2.92%    5.64%    ``u_tag_ram`` on both rails
-Top, present grid         1.54%    1.03%    ``u_tag_ram`` (VDD), ``u_slice6``
-Top and slice, summed     2.03%    1.54%    against 3%
+Top, present grid (TO12)  1.54%    1.05%    ``u_tag_ram`` (VDD), ``u_slice6``
+Top and slice, summed     2.03%    1.56%    against 3%
 ========================  =======  =======  =================================
 
 In TO1 every VSS bump site fell on a column of VDD straps. Each VSS source
@@ -1577,7 +1582,7 @@ testbench's workload run, at TT. The slice draws 4.04 mW in that run (SO3),
 so the eight slices draw about 32 mW. The analysis adds the memory power of
 the requirements, given below, to each memory's own power from its Liberty
 model (3.2 to 3.4 mW in the workload run), so the memories are analyzed at 5.2
-to 8.4 mW each and the top at 179 mW. These memory figures are estimates.
+to 8.4 mW each and the top at 179.7 mW (TO12). These memory figures are estimates.
 
 ======================  ==========  =========  =======
 Macro                   Each        Instances  Total
@@ -1685,9 +1690,9 @@ of 0 ps asks the slice to hold its outputs only up to its own clock edge. Of
 the balancing error between the top's branch and the slice, up to 20 ps of
 the hierarchy skew, the budgets therefore cover about 13 ps on inputs and none
 on outputs. Hold on the spine paths is closed by flat timing across the
-hierarchy (``make check-flat-timing``). On T24 every path into or inside a
-slice meets hold in both modes at every corner, shift included with the skew
-of section 9.4.
+hierarchy (``make check-flat-timing``). On T26 and SL9 every path into or
+inside a slice meets hold in both modes at every corner, shift included with
+the skew of section 9.4 (own checks on T26).
 
 The macro budgets follow from the lead window of section 9.2 and the
 abstracts, and are estimates. Read data arrives at most 218 ps after a macro
@@ -1751,33 +1756,34 @@ FIFO and the slot state of the reorder buffer.
 
 The slice of the final RTL synthesizes to 19,590 cells, 8,846 of them
 registers, and is routed with 24,217 cells (SL9). The top's own logic
-synthesizes to 33,802 cells, 12,464 of them registers, and is routed with
-48,104 cells (T24). All levels together hold 190,469 cells (TO3, with
-the same synthesized netlists).
+synthesizes to 35,053 cells, 12,469 of them registers, and is routed with
+50,389 cells (T26). After synthesis the eight slices and the top hold
+191,773 cells together (SL9 and T26).
 
 13. Sign-off status
 ===================
 
 Both levels have a whole sign-off run on their final layouts from one commit,
-de88bc1: SO12 for the slice on SL9 and TO9 for the top on T24. Both end in
+fcadcf5: SO15 for the slice on SL9 and TO12 for the top on T26. Both end in
 SIGNOFF PASS. The table gives the results.
 
 ========================  =================  ==========================
-Check                     Slice (SO12)       Top (TO9)
+Check                     Slice (SO15)       Top (TO12)
 ========================  =================  ==========================
 Verdict                   SIGNOFF PASS       SIGNOFF PASS
-Setup, hold               +34.8 ps, +4.1 ps  +35.2 ps, +6.0 ps
-Line and branch coverage  99.6 %, 99.6 %     99.9 %, 99.8 %
+Setup, hold               +34.8 ps, +4.1 ps  +43.0 ps, +5.1 ps
+Line and branch coverage  99.6 %, 99.6 %     99.9 %, 99.9 %
 DRC, router               0, 0               0, 0
 LVS                       Pass               Pass
 Equivalence, RTL          Proved             Proved
 Mutants caught            96.7 %             96.7 %
-Static IR drop            0.50 %             1.53 % (VDD), 1.04 % (VSS)
+Static IR drop            0.50 %             1.54 % (VDD), 1.05 % (VSS)
 Port buffers              Pass               Pass
 ========================  =================  ==========================
 
 LVS traces the metal to the cell pins, because the kit has no device
 extraction. The DRC deck checks a sample of windows in each run, and further
 draws widen it (``--seed``); the README gives the share of windows checked.
-Every one of the project's own checks passes on T24 and SL9
-(``make checks``), and the sign-off configuration's pending list is empty.
+Every one of the project's own checks passes on T26 and SL9
+(``make checks``), and the sign-off configuration's pending list holds no
+sign-off check.

@@ -91,4 +91,12 @@ TC8   top    tc4_tc10_compact  GDS and views     +32.5   0      +8.0   206      
 TC9   top    tc4_tc10_compact  GDS and views     +34.4   0      +8.0   206       0    8,996
 TC10  top    tc4_tc10_compact  GDS and views     +32.3   0      +8.0   206       0    8,964
 TOC3  top    tc4_tc10_compact  sign-off          +31.5   0      +5.4   --        0    8,964
+T25   top    t25_t26_repairs   GDS, views        +32.3   0      +7.7   3,401     0    8,284
+SO13  slice  t25_t26_repairs   sign-off          +34.8   0      +4.1   --        0    4,849
+TO10  top    t25_t26_repairs   sign-off, failed  --      --     --     --        --   8,284
+SO14  slice  t25_t26_repairs   sign-off          +34.8   0      +4.1   --        0    4,849
+TO11  top    t25_t26_repairs   sign-off, halted  --      --     --     --        --   8,284
+T26   top    t25_t26_repairs   GDS, views        +38.6   0      +8.2   1,983     0    8,103
+SO15  slice  t25_t26_repairs   sign-off          +34.8   0      +4.1   --        0    4,849
+TO12  top    t25_t26_repairs   sign-off          +43.0   0      +5.1   --        0    8,103
 ====  =====  ================  ================  ======  =====  =====  ========  ===  =====

@@ -5,19 +5,19 @@ cmb_cache,bench_sustained_hit_beats_pct_32_one_slice,100
 cmb_cache,bench_sustained_hit_beats_pct_512,100
 cmb_cache,bench_sustained_hit_beats_pct_64,100
 cmb_cache,bench_sustained_hit_beats_pct_64_one_slice,100
-cmb_cache,cell_area_um2,7933.14
+cmb_cache,cell_area_um2,8103.42
 cmb_cache,core_area_um2,220577
 cmb_cache,die_area_um2,221318
-cmb_cache,excepted_endpoints,3848
+cmb_cache,excepted_endpoints,3844
 cmb_cache,exceptions,22
-cmb_cache,hold_slack_ns,0.005994
+cmb_cache,hold_slack_ns,0.005087
 cmb_cache,max_delays_ns,1.8889
 cmb_cache,period_ns,0.8889
-cmb_cache,power_mw,179.469
-cmb_cache,setup_slack_ns,0.035241
-cmb_cache,synth_cells,33775
-cmb_cache,timed_endpoints,65693
-cmb_cache,wire_length_um,1.29963e+06
+cmb_cache,power_mw,179.746
+cmb_cache,setup_slack_ns,0.043041
+cmb_cache,synth_cells,35026
+cmb_cache,timed_endpoints,65717
+cmb_cache,wire_length_um,1.30268e+06
 cmb_cache-compact,bench_sustained_hit_beats_pct,100
 cmb_cache-compact,bench_sustained_hit_beats_pct_32,100
 cmb_cache-compact,bench_sustained_hit_beats_pct_32_one_slice,100
@@ -51,7 +51,7 @@ cmb_slice,exceptions,8
 cmb_slice,hold_slack_ns,0.004062
 cmb_slice,max_delays_ns,0.8889
 cmb_slice,period_ns,0.8889
-cmb_slice,power_mw,4.08538
+cmb_slice,power_mw,4.10853
 cmb_slice,setup_slack_ns,0.034754
 cmb_slice,synth_cells,19590
 cmb_slice,timed_endpoints,36960

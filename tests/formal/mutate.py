@@ -20,7 +20,7 @@ MUTATIONS = {
     # that it can stand beside the splitter in one proof.
     "m93": {
         "file": "cmb_splitter.sv",
-        "line": 262,
+        "line": 289,
         "old": "  assign ready      = (holdoff_q == 3'(HOLDOFF));\n",
         "new": "  assign ready      = 1'b1;\n",
         "rename": ("module cmb_splitter\n", "module cmb_splitter_m93\n", "cmb_splitter_m93.sv"),
