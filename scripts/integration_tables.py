@@ -160,9 +160,25 @@ def views_table(args):
     return text
 
 
+def power_config(path):
+    # The [power] table of the configuration and of the files it includes,
+    # with the configuration's own variables put into the included names
+    with open(path, "rb") as source:
+        config = tomllib.load(source)
+    power = dict(config.get("power", {}))
+    includes = config.get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
+    for include in includes:
+        for name, value in config.get("vars", {}).items():
+            include = include.replace(f"${name}", value)
+        with open(include, "rb") as source:
+            power.update(tomllib.load(source).get("power", {}))
+    return power
+
+
 def power_table(args):
-    with open(args.signoff, "rb") as source:
-        power = tomllib.load(source)["power"]
+    power = power_config(args.signoff)
     text = header(args, "the top's sign-off configuration")
     text.append("Static IR analysis takes a supply source at each of these points, one set per "
                 "rail, and adds the memory power below to the cell power of the workload run.")
