@@ -224,9 +224,13 @@ Not run or open
 
 The DRC deck checks a sample of windows in each run. On T26 only TO12's draw
 (459 of 2,294 windows) and the further draws listed in the README were made,
-short of the 80 % of windows asked. ``make formal-mutants`` was not run
-again; its copy of top mutant 93 names the splitter's hold-off line, which
-moved with the repair, and the script now points at the new line. Timing
+short of the 80 % of windows asked. The copy of top mutant 93 in ``make
+formal-mutants`` names the splitter's hold-off line, which moved with the
+repair, and the script now points at the new line. The proofs ran again on
+commit bd3cb26 (the RTL of SO15 and TO12) in about ten minutes, and all 13
+tasks gave their expected verdicts: mutants 15, 27 and 93 proved under
+their rules, each rule's absence failing as expected, and mutant 93's
+guarantee holding to 80 steps by BMC. Its unbounded proof stays open. Timing
 figures of the SRAMs rest on their abstract views and are estimates.
 Alternating 32-byte and 64-byte hits in one slice were not measured (review
 finding C1).
