@@ -222,9 +222,22 @@ in the top's own cells.
 Not run or open
 ---------------
 
-The DRC deck checks a sample of windows in each run. On T26 only TO12's draw
-(459 of 2,294 windows) and the further draws listed in the README were made,
-short of the 80 % of windows asked. The copy of top mutant 93 in ``make
+The DRC deck checks a sample of windows in each run. Besides TO12's draw,
+four further draws ran on T26 (``signoff run signoff/cmb_cache.toml --only
+drc --seed N``, N from 2 to 5, two at a time on seven cores each, about 31
+minutes each), and each passed with no judged marker. ``scripts/drc_coverage.py``
+counts the windows that they checked together:
+
+.. code-block:: text
+
+   TO12 (recorded): 457 windows, 457 of 2294 so far (19.9 %)
+   seed2: 459 windows, 670 of 2294 so far (29.2 %)
+   seed3: 459 windows, 834 of 2294 so far (36.4 %)
+   seed4: 459 windows, 961 of 2294 so far (41.9 %)
+   seed5: 459 windows, 1076 of 2294 so far (46.9 %)
+
+That is short of the 80 % of windows asked, and the draws overlap more with
+each one added (``runs/drc_windows_t26.txt``). The copy of top mutant 93 in ``make
 formal-mutants`` names the splitter's hold-off line, which moved with the
 repair, and the script now points at the new line. The proofs ran again on
 commit bd3cb26 (the RTL of SO15 and TO12) in about ten minutes, and all 13
