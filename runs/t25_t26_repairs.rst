@@ -223,8 +223,8 @@ Not run or open
 ---------------
 
 The DRC deck checks a sample of windows in each run. Besides TO12's draw,
-four further draws ran on T26 (``signoff run signoff/cmb_cache.toml --only
-drc --seed N``, N from 2 to 5, two at a time on seven cores each, about 31
+six further draws ran on T26 (``signoff run signoff/cmb_cache.toml --only
+drc --seed N``, N from 2 to 7, two at a time on seven cores each, 30 to 32
 minutes each), and each passed with no judged marker. ``scripts/drc_coverage.py``
 counts the windows that they checked together:
 
@@ -235,6 +235,8 @@ counts the windows that they checked together:
    seed3: 459 windows, 834 of 2294 so far (36.4 %)
    seed4: 459 windows, 961 of 2294 so far (41.9 %)
    seed5: 459 windows, 1076 of 2294 so far (46.9 %)
+   seed6: 459 windows, 1175 of 2294 so far (51.2 %)
+   seed7: 458 windows, 1265 of 2294 so far (55.1 %)
 
 That is short of the 80 % of windows asked, and the draws overlap more with
 each one added (``runs/drc_windows_t26.txt``). The copy of top mutant 93 in ``make
