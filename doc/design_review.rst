@@ -241,10 +241,13 @@ found by reasoning from a note of that review and then shown with a test.
 No.   Failing case                              Severity  Fix                                       Covered by
 ====  ========================================  ========  ========================================  ============================================
 C1    Alternating 32-byte and 64-byte hits      Medium    The interface specification promises the  Specification, section 3.5 (the return
-      that all fall in one slice leave 75                 host rate on one slice only for reads of  stage's room). Not measured: the workload
-      beats per 100 core cycles (0.84 per                 one size, and states the floor of 75      run has no stream that mixes sizes in one
-      host cycle), which the new wording "in              beats per 100 core cycles for             slice.
-      any mix" of section 4.4 did not allow.              alternating sizes.
+      that all fall in one slice leave 75                 host rate for reads of one size           stage's room). Not measured: the workload
+      beats per 100 core cycles (0.84 per host            whichever slices they fall in, and for    run has no stream that mixes sizes.
+      cycle), and mixes of sizes whose reads              mixed sizes spread evenly over the
+      fall mostly in one slice also leave less            slices. For mixed sizes in any slices it
+      than the host rate, which the wording               states the floor of 75 beats per 100
+      "in any mix" and "whichever slices" of              core cycles.
+      section 4.4 did not allow.
 
 C2    A piece cut by a reset carries poison     Medium    Poison is a per-beat field. The           ``+test=cpl_reset_tail`` (every beat after
       only on its later beats, against the                integration notes ask the transaction     the waiting one poisoned)

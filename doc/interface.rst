@@ -170,13 +170,14 @@ core_clk cycles plus one host_clk cycle, or *n* host_clk cycles if that is
 later, after the first beat of the read that waited, with no reads in other
 slices and ``host_cpl_ready`` held at 1.
 
-Back-to-back reads that hit, of 512, 64 or 32 bytes each, in any mix,
-naturally aligned to their size, with ``host_cpl_ready`` held at 1, leave one
-beat in every host_clk cycle in the steady state. This holds whichever slices
-the reads fall in. Reads of one size keep it also when every read falls in one
-slice, such as 32-byte reads of the two halves of one line in turn. Alternating
-32-byte and 64-byte reads that all fall in one slice leave at least 75 beats
-in 100 core_clk cycles (specification, section 3.5).
+Back-to-back reads that hit, of 512, 64 or 32 bytes each, naturally aligned
+to their size, with ``host_cpl_ready`` held at 1, leave one beat in every
+host_clk cycle in the steady state in two cases. Reads of one size keep this
+rate whichever slices they fall in, also when every read falls in one slice,
+such as 32-byte reads of the two halves of one line in turn. Reads of mixed
+sizes keep it when they spread evenly over the slices. Whichever slices they
+fall in, reads of mixed sizes leave at least 75 beats in 100 core_clk cycles
+(specification, section 3.5).
 
 5. AXI4 read port
 =================

@@ -367,7 +367,8 @@ not find room for its beats waits. The shortest hold of a beat is four cycles
 (decision, the two read cycles, grant), so four beats keep one-beat hits
 flowing at one a cycle. The fifth keeps a two-beat line behind a one-beat line
 from waiting, so that alternating 32-byte and 64-byte hits of one slice keep
-the 75 beats per 100 core cycles of the earlier design.
+75 beats per 100 core cycles. This is the least rate of one slice for any mix
+of sizes.
 
 3.6 Lookup pipeline
 -------------------
@@ -731,9 +732,12 @@ earlier, the same run measured 21.000 ns for two lines.
 --------------
 
 Back-to-back hits must return one beat per host cycle (1.0 G beats/s). The
-rate is promised for naturally aligned reads of 512, 64 and 32 bytes. At
-1.125 GHz it is 1.0 / 1.125 = 0.89 beats per core cycle. The table gives the
-load on each shared resource at that rate.
+rate is promised for naturally aligned reads of 512, 64 or 32 bytes, in
+streams of one size whichever slices the reads fall in, and in mixes of sizes
+spread evenly over the slices. Mixes of sizes in any slices leave at least 75
+beats per 100 core cycles (section 3.5). At 1.125 GHz the host rate is
+1.0 / 1.125 = 0.89 beats per core cycle. The table gives the load on each
+shared resource at that rate.
 
 =============================  =======================  =========  ========  ========
 Resource                       Capacity                 512 bytes  64 bytes  32 bytes
