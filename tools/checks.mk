@@ -230,6 +230,16 @@ check-flat-timing:
 check-flat-timing-%:
 	$(call check_timer,flat_timing_$*,flat_timing.tcl,$*,cmb_cache)
 
+# The fabric clock pin's lag behind the core clock pin at every slice, within
+# the window that the slice's shift constraints carry
+.PHONY: check-clock-lag
+
+check-clock-lag:
+	$(call check_all,$(addprefix check-clock-lag-,$(CHECK_CORNERS)))
+
+check-clock-lag-%:
+	$(call check_timer,clock_lag_$*,clock_lag.tcl,func-$*,cmb_cache)
+
 # ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
@@ -237,7 +247,8 @@ check-flat-timing-%:
 .PHONY: checks
 
 CHECK_TARGETS := check-four-state check-scan-shift check-hold-slice check-hold-top check-slvt-slice check-slvt-top \
-                 check-outline-slice check-outline-top check-clocks-slice check-clocks check-flat-timing
+                 check-outline-slice check-outline-top check-clocks-slice check-clocks check-flat-timing \
+                 check-clock-lag
 
 checks:
 	$(call check_all,$(CHECK_TARGETS))
@@ -261,7 +272,7 @@ define check_must_fail
 	@echo "selftest: $(1) fails as it must: $$(grep -m1 "^CHECK $(2) FAIL" $(SELFTEST_DIR)/$(1).txt)"
 endef
 
-SELFTEST_CASES := four-state scan-shift hold slvt outline clocks flat-timing
+SELFTEST_CASES := four-state scan-shift hold slvt outline clocks flat-timing clock-lag
 
 check-selftest: $(addprefix selftest-,$(SELFTEST_CASES))
 
@@ -309,3 +320,14 @@ selftest-flat-timing:
 	  CHECK_MODE=func CHECK_CORNER=FF CHECK_THREADS=1 CHECK_SDC=tests/cases/timing_case.sdc \
 	  CHECK_SLICE_NETLIST=tests/cases/timing_case_slice.v CHECK_TOP_NETLIST=tests/cases/timing_case_top.v \
 	  $(CHECK_TIMER) -threads 1 -exit $(CHECK_SCRIPT)/flat_timing.tcl)
+
+# The fabric clock late at four slices and the core clock at the other four
+selftest-clock-lag:
+	$(call check_must_fail,clock_lag_latest,clock_lag_TT_latest,env PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CHECK_MODE=func CHECK_CORNER=TT CHECK_THREADS=1 CHECK_SDC=tests/cases/timing_case.sdc \
+	  CHECK_SLICE_NETLIST=tests/cases/timing_case_slice.v CHECK_TOP_NETLIST=tests/cases/clock_lag_top.v \
+	  $(CHECK_TIMER) -threads 1 -exit $(CHECK_SCRIPT)/clock_lag.tcl)
+	$(call check_must_fail,clock_lag_earliest,clock_lag_TT_earliest,env PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CHECK_MODE=func CHECK_CORNER=TT CHECK_THREADS=1 CHECK_SDC=tests/cases/timing_case.sdc \
+	  CHECK_SLICE_NETLIST=tests/cases/timing_case_slice.v CHECK_TOP_NETLIST=tests/cases/clock_lag_top.v \
+	  $(CHECK_TIMER) -threads 1 -exit $(CHECK_SCRIPT)/clock_lag.tcl)
