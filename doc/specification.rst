@@ -1372,16 +1372,20 @@ copies, on top of the 8 ps hold and 300 ps setup uncertainty of each clock,
 in both directions, so one timing run covers both signs. The top adds
 100 ps to every pair of ``scan_clk``, ``scan_host_clk`` and
 ``scan_fab_clk``. The slice, which sees only its two pins, adds the lag of
-the top's ``fab_clk`` pin behind its ``core_clk`` pin as well. The table gives
-that lag measured on T18 in flat timing with derates, over the eight slices,
-widened by 6 ps each way and rounded to whole ps.
+the top's ``fab_clk`` pin behind its ``core_clk`` pin as well, as a window
+of -26 to 92 ps. The window is the lag measured on T18 in flat timing with
+derates (-19.8 to 85.2 ps over the corners and slices), widened by 6 ps each
+way and rounded to whole ps. The clock lag check (``make check-clock-lag``)
+measures the lag in the same way on the final layouts and fails when it
+leaves the window. The table gives its figures on T26 and SL9, over the eight
+slices.
 
 ======================  =====================  =====================
 Corner                  Latest lag             Earliest lag
 ======================  =====================  =====================
-SS                      85.2 ps (u_slice4)     -19.8 ps (u_slice7)
-TT                      64.0 ps (u_slice6)     -14.0 ps (u_slice7)
-FF                      53.3 ps (u_slice6)     -11.0 ps (u_slice7)
+SS                      88.3 ps (u_slice4)     -17.4 ps (u_slice3)
+TT                      67.5 ps (u_slice2)     -12.1 ps (u_slice3)
+FF                      56.6 ps (u_slice2)     -9.4 ps (u_slice3)
 Window                  92 ps                  -26 ps
 ======================  =====================  =====================
 
