@@ -99,4 +99,6 @@ TO11  top    t25_t26_repairs   sign-off, halted  --      --     --     --       
 T26   top    t25_t26_repairs   GDS, views        +38.6   0      +8.2   1,983     0    8,103
 SO15  slice  t25_t26_repairs   sign-off          +34.8   0      +4.1   --        0    4,849
 TO12  top    t25_t26_repairs   sign-off          +43.0   0      +5.1   --        0    8,103
+RS5   slice  t25_t26_repairs   release           +34.8   0      +4.1   --        0    4,849
+RT4   top    t25_t26_repairs   release           +43.0   0      +5.1   --        0    8,103
 ====  =====  ================  ================  ======  =====  =====  ========  ===  =====

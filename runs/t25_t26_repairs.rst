@@ -219,6 +219,23 @@ and top mutant 93. The power of TO12 splits into 120.6 mW in the SRAMs
 (estimate), 32.9 mW in the eight slices (4.109 mW each, SO15) and 26.3 mW
 in the top's own cells.
 
+Release 1.1.1
+-------------
+
+The release runs RS5 (slice) and RT4 (top) ran with ``--release`` (``make
+release``) on commit 7ac96ec, whose RTL, constraints and flow are those of
+fcadcf5, on SL9 and T26. Both passed, with the figures of SO15 and TO12:
+
+.. code-block:: text
+
+   SIGNOFF PASS cmb_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cmb_cache: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice run took 19 minutes and the top run 66 minutes, beside one DRC
+draw on seven cores. ``make checks`` on the same commit and layouts passed
+all 209 checks, the 200 of fcadcf5 and the nine of the clock lag check
+(specification, section 9.4), in four minutes.
+
 Not run or open
 ---------------
 
