@@ -236,33 +236,55 @@ draw on seven cores. ``make checks`` on the same commit and layouts passed
 all 209 checks, the 200 of fcadcf5 and the nine of the clock lag check
 (specification, section 9.4), in four minutes.
 
-Not run or open
----------------
+DRC draws on T26
+----------------
 
 The DRC deck checks a sample of windows in each run. Besides TO12's draw,
-six further draws ran on T26 (``signoff run signoff/cmb_cache.toml --only
-drc --seed N``, N from 2 to 7, two at a time on seven cores each, 30 to 32
-minutes each), and each passed with no judged marker. ``scripts/drc_coverage.py``
-counts the windows that they checked together:
+sixteen further draws ran on T26 (``signoff run signoff/cmb_cache.toml
+--only drc --seed N``, N from 2 to 16 and 18, two at a time on seven cores
+each, 30 to 46 minutes each), and each passed with no judged marker; every
+one read the GDS of TO12 (SHA-256 4a400e10f7b1...). ``scripts/drc_coverage.py``
+counts the windows that they checked together (``runs/drc_windows_t26.txt``):
 
 .. code-block:: text
 
    TO12 (recorded): 457 windows, 457 of 2294 so far (19.9 %)
-   seed2: 459 windows, 670 of 2294 so far (29.2 %)
-   seed3: 459 windows, 834 of 2294 so far (36.4 %)
-   seed4: 459 windows, 961 of 2294 so far (41.9 %)
-   seed5: 459 windows, 1076 of 2294 so far (46.9 %)
-   seed6: 459 windows, 1175 of 2294 so far (51.2 %)
-   seed7: 458 windows, 1265 of 2294 so far (55.1 %)
+   seed2 (recorded): 459 windows, 670 of 2294 so far (29.2 %)
+   seed3 (recorded): 459 windows, 834 of 2294 so far (36.4 %)
+   seed4 (recorded): 459 windows, 961 of 2294 so far (41.9 %)
+   seed5 (recorded): 459 windows, 1076 of 2294 so far (46.9 %)
+   seed6 (recorded): 459 windows, 1175 of 2294 so far (51.2 %)
+   seed7 (recorded): 458 windows, 1265 of 2294 so far (55.1 %)
+   seed8 (recorded): 459 windows, 1356 of 2294 so far (59.1 %)
+   seed9 (recorded): 459 windows, 1426 of 2294 so far (62.2 %)
+   seed10 (recorded): 458 windows, 1492 of 2294 so far (65.0 %)
+   seed11 (recorded): 457 windows, 1560 of 2294 so far (68.0 %)
+   seed12 (recorded): 458 windows, 1627 of 2294 so far (70.9 %)
+   seed14 (recorded): 459 windows, 1665 of 2294 so far (72.6 %)
+   seed13 (recorded): 459 windows, 1715 of 2294 so far (74.8 %)
+   seed16 (recorded): 459 windows, 1772 of 2294 so far (77.2 %)
+   seed15 (recorded): 457 windows, 1807 of 2294 so far (78.8 %)
+   seed18 (recorded): 458 windows, 1838 of 2294 so far (80.1 %)
+   windows checked: at least 1838 of 2294 (80.1 %)
 
-That is short of the 80 % of windows asked, and the draws overlap more with
-each one added (``runs/drc_windows_t26.txt``). The copy of top mutant 93 in ``make
-formal-mutants`` names the splitter's hold-off line, which moved with the
-repair, and the script now points at the new line. The proofs ran again on
+The draws checked at least 80.1 % of the top's windows, above the 80 %
+asked, with no marker. The count is a lower bound, since in some draws two
+window files fell on one grid cell. The windows of the spine band between
+the slice rows were drawn in nearly every run and those outside it far less
+often, so the draws added fewer new windows as they went on (213 for the
+second, 31 for the last). Of the 456 windows not checked, seven lie in the
+spine band.
+
+Not run or open
+---------------
+
+Timing figures of the SRAMs rest on their abstract views and are estimates.
+Streams of mixed read sizes are not measured by the workload run (review
+finding C1).
+
+The copy of top mutant 93 in ``make formal-mutants`` names the splitter's
+hold-off line, which moved with the repair, and the script now points at the new line. The proofs ran again on
 commit bd3cb26 (the RTL of SO15 and TO12) in about ten minutes, and all 13
 tasks gave their expected verdicts: mutants 15, 27 and 93 proved under
 their rules, each rule's absence failing as expected, and mutant 93's
-guarantee holding to 80 steps by BMC. Its unbounded proof stays open. Timing
-figures of the SRAMs rest on their abstract views and are estimates.
-Alternating 32-byte and 64-byte hits in one slice were not measured (review
-finding C1).
+guarantee holding to 80 steps by BMC. Its unbounded proof stays open.
