@@ -88,7 +88,7 @@
       "+test=misses",
       "+test=notify,notify_order",
       "+test=errors,cpl_credit_share",
-      "+test=window,window_move,idle_pulse",
+      "+test=window,window_move,idle_pulse,ahb_transfers",
       "+test=reset_host",
       "+test=reset_core,cpl_reset_tail",
       "+test=reset_fab",
