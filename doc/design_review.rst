@@ -263,7 +263,7 @@ C3    A beat presented at the reset cannot      Low       A presented beat leave
       completion after a reset answers a new              the poisoned end of a cut piece can come
       request.                                            first.
 
-C4    A read judged in the window waits in      High      The splitter's own idle must hold for     ``+test=window,window_move,idle_pulse``
+C4    A read judged in the window waits in      High      The splitter's own idle must hold for     ``+test=idle_pulse``
       the splitter for its tag and issues                 two cycles before the core reports idle.  (IDLE read 1 before the read's AR in 8 of
       after the disable to an idle cache. The                                                       20 phases before the fix)
       slice's registered idle shows the line

@@ -282,6 +282,11 @@ The registers are 32 bits wide on ``fab_clk``. Only word transfers
 (``ahb_hsize`` = 2) to the offsets below are allowed. Any other transfer gets
 the two-cycle ERROR response and changes nothing. ``ahb_haddr`` is 12 bits.
 
+A transfer is an address phase with ``ahb_hsel`` and ``ahb_hready`` at 1 and
+``ahb_htrans`` NONSEQ or SEQ, so the beats of a burst are taken one by one.
+An address phase with ``ahb_htrans`` IDLE or BUSY is no transfer: its data
+phase gets a zero-wait OKAY and changes nothing, also with ``ahb_hsel`` at 1.
+
 ==========  =============  ======  =======  =================================================
 Offset      Name           Access  Reset    Fields
 ==========  =============  ======  =======  =================================================
